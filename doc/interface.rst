@@ -1,0 +1,167 @@
+Silver-MDET interface
+=====================
+
+The block has three valid/ready streams in the core clock domain, an
+AHB-Lite slave in the fabric clock domain, two clocks with their resets, and
+scan ports. Every port is registered inside the block, and no combinational
+path joins two ports.
+
+Ports
+-----
+
+============== ===== ======== ================== ===========================================
+Port           Dir   Width    Clock              Function
+============== ===== ======== ================== ===========================================
+clk            in    1                           core clock
+rst_n          in    1        (async)            core reset, active low
+hclk           in    1                           fabric clock
+hresetn        in    1        (async)            fabric reset, active low
+in_valid       in    1        clk                input stream from the pre-processor (west)
+in_ready       out   1        clk
+in_data        in    192      clk
+llr_valid      out   1        clk                extrinsic LLR stream to the decoder (east)
+llr_ready      in    1        clk
+llr_data       out   96       clk
+llr_last       out   1        clk                last beat of a pass
+apr_valid      in    1        clk                a-priori LLR stream from the decoder (east)
+apr_ready      out   1        clk
+apr_data       in    96       clk
+hsel           in    1        hclk               AHB-Lite slave (south)
+haddr          in    12       hclk
+htrans         in    2        hclk
+hwrite         in    1        hclk
+hsize          in    3        hclk
+hwdata         in    32       hclk
+hready         in    1        hclk
+hreadyout      out   1        hclk
+hresp          out   1        hclk
+hrdata         out   32       hclk
+scan_en        in    1                           scan shift enable
+test_mode      in    1                           test mode, bypasses the reset synchronizers
+scan_in        in    32                          scan chain inputs
+scan_out       out   32                          scan chain outputs
+============== ===== ======== ================== ===========================================
+
+A beat is transferred in a cycle in which valid and ready are both high at
+the closing clock edge. A source holds valid and its data until the beat is
+transferred.
+
+Input stream
+------------
+
+An RE arrives in two beats, always in the order beat 0, beat 1.
+
+====== ============ =====================================================
+Beat   Bits         Content
+====== ============ =====================================================
+0      63 - 0       gain row of layer 0
+0      127 - 64     gain row of layer 1
+0      191 - 128    gain row of layer 2
+1      63 - 0       gain row of layer 3
+1      95 - 64      noise: N(k) in bits 64 + 8k + 7 to 64 + 8k
+1      191 - 96     symbols: layer k in bits 96 + 24k + 23 to 96 + 24k
+====== ============ =====================================================
+
+In a gain row of layer k, bits 16j + 15 to 16j hold G(k, j), with GI in the
+low byte and GQ in the high byte. In a symbol, bits 11 to 0 hold yI and bits
+23 to 12 hold yQ. Gains, noise and symbols of layers at or above the layer
+count are ignored.
+
+A batch's REs arrive in index order, 0 to the batch length less one. The block
+holds ``in_ready`` low while the core is in reset, until a commit has
+completed after the last core reset, while ENABLE is clear in the core's
+configuration, while the pipeline is stalled, and from the last beat of a
+batch until the next batch may start.
+
+Extrinsic LLR stream
+--------------------
+
+Each RE leaves in two beats in the LLR order of the specification: positions 0
+to 11 in beat 0 and 12 to 23 in beat 1, position p of a beat in bits 8p + 7 to
+8p. Unused positions are zero. ``llr_last`` is high on the second beat of the
+last RE of each pass. REs leave in the order in which they entered the lanes:
+pass 1 of a batch, then pass 2, then pass 3, then the next batch.
+
+A-priori stream
+---------------
+
+The decoder returns, for each pass after the first, one row of 24 a-priori
+LLRs for each RE, in two beats and in the same order and format as the
+extrinsic stream. Rows arrive in RE order; after the last row of pass q, the
+next row is row 0 of pass q + 1. The block holds ``apr_ready`` low while the
+core is in reset, while no batch is in the buffers, when the batch has no
+pass left to take a-priori rows for, and while the row being assembled would
+overwrite a row that the current pass has not yet read.
+
+The decoder must return a batch's a-priori LLRs without waiting for LLRs of a
+later batch. The block holds one batch, and a later batch cannot start until
+the last pass of the current one has read its last RE, so a decoder that
+waits for the next batch deadlocks.
+
+Registers
+---------
+
+The registers are 32-bit words at word-aligned byte addresses of ``haddr``.
+Accesses of another size, unaligned accesses, accesses to an unlisted address
+and writes to a read-only register get an ERROR response and change nothing.
+IDLE and BUSY transfers get a zero-wait OKAY response.
+
+======= ========= ====== ============ =====================================================
+Address Name      Access Reset        Fields
+======= ========= ====== ============ =====================================================
+0x000   ID        RO     0x4D444554   constant
+0x004   CTRL      RW     0x00000000   bit 0 ENABLE
+0x008   CONFIG    RW     0x00FF0323   bits 1-0 LAYERS (count less one), bits 5-4 MOD (0 QPSK,
+                                      1 16-QAM, 2 64-QAM), bits 9-8 PASSES (1 to 3),
+                                      bits 23-16 LENGTH (batch length less one)
+0x00C   COMMIT    WO     0            bit 0 COMMIT: writing 1 starts a commit; reads as 0
+0x010   STATUS    RO     see below    bit 0 PENDING, bit 1 CONFIGURED, bit 2 BUSY,
+                                      bit 3 CORE_RESET
+======= ========= ====== ============ =====================================================
+
+Unlisted bits of CTRL and CONFIG read as zero and ignore writes. A write to
+CONFIG with MOD = 3 or PASSES = 0 gets an ERROR response and leaves CONFIG
+unchanged.
+
+A commit copies CTRL and CONFIG into a commit register, which has no reset and
+does not change while the commit is pending. The core then copies the commit
+register through a request and acknowledge handshake, sets CONFIGURED, and
+PENDING clears once the acknowledge is back. A write of 1 to COMMIT while
+PENDING is set gets an ERROR response and has no effect. Writes to CTRL and
+CONFIG while a commit is pending are accepted, and are taken by the next
+commit. A commit during a batch changes the core's configuration at once, but
+the running batch keeps the configuration that it copied at its start.
+
+STATUS bits:
+
+=========== ============================================================
+Bit         Meaning
+=========== ============================================================
+PENDING     a commit is under way
+CONFIGURED  the core holds a configuration committed since its last reset
+BUSY        a batch is in the buffers
+CORE_RESET  the core is in reset
+=========== ============================================================
+
+Resets
+------
+
+A core reset (``rst_n`` low) clears the core: the batch in the buffers and
+every RE in flight are dropped, ``in_ready``, ``apr_ready`` and ``llr_valid``
+fall, and CONFIGURED clears. The fabric registers keep their values. A commit
+that is pending, or is started while the core is in reset, stays pending and
+completes after the core leaves reset. After a core reset the pre-processor and
+the decoder must restart their streams at RE 0, beat 0; they are reset with
+``rst_n`` or flushed by the integration. ``in_ready`` and ``apr_ready`` stay low
+until a commit has completed after the reset, so a beat that a neighbour still
+holds from before the reset is never taken as part of a new batch.
+
+A fabric reset (``hresetn`` low) sets the registers to their reset values and
+clears PENDING. The core keeps its configuration and any batch in progress.
+The commit register keeps its value, so a core that is copying it while the
+fabric is reset copies a whole configuration, the old or the new.
+
+An AHB-Lite transfer whose address phase falls while the fabric's
+synchronized reset is still active, after ``hresetn`` has risen, is captured.
+The block holds ``hreadyout`` low in its data phase until the reset has ended,
+and then performs it.
