@@ -67,6 +67,9 @@ low byte and GQ in the high byte. In a symbol, bits 11 to 0 hold yI and bits
 23 to 12 hold yQ. Gains, noise and symbols of layers at or above the layer
 count are ignored.
 
+Clearing ENABLE by a commit during a batch stops the batch's pass-1 input,
+while its later passes go on reading.
+
 A batch's REs arrive in index order, 0 to the batch length less one. The block
 holds ``in_ready`` low while the core is in reset, until a commit has
 completed after the last core reset, while ENABLE is clear in the core's
@@ -91,7 +94,10 @@ extrinsic stream. Rows arrive in RE order; after the last row of pass q, the
 next row is row 0 of pass q + 1. The block holds ``apr_ready`` low while the
 core is in reset, while no batch is in the buffers, when the batch has no
 pass left to take a-priori rows for, and while the row being assembled would
-overwrite a row that the current pass has not yet read.
+overwrite a row that the current pass has not yet read. ``apr_ready`` is
+registered. It rises two cycles after a batch's first input beat at the
+earliest, its overwrite rule counts the reads issued up to the cycle before,
+and once beat 0 of a row is taken, beat 1 is always taken.
 
 The decoder must return a batch's a-priori LLRs without waiting for LLRs of a
 later batch. The block holds one batch, and a later batch cannot start until
@@ -104,7 +110,10 @@ Registers
 The registers are 32-bit words at word-aligned byte addresses of ``haddr``.
 Accesses of another size, unaligned accesses, accesses to an unlisted address
 and writes to a read-only register get an ERROR response and change nothing.
-IDLE and BUSY transfers get a zero-wait OKAY response.
+IDLE and BUSY transfers get a zero-wait OKAY response. Every NONSEQ or SEQ
+transfer gets one wait state, because a write's response depends on its data,
+and an ERROR response takes the usual two cycles. Writing 0 to COMMIT has no
+effect and gets OKAY.
 
 ======= ========= ====== ============ =====================================================
 Address Name      Access Reset        Fields
@@ -126,7 +135,8 @@ unchanged.
 A commit copies CTRL and CONFIG into a commit register, which has no reset and
 does not change while the commit is pending. The core then copies the commit
 register through a request and acknowledge handshake, sets CONFIGURED, and
-PENDING clears once the acknowledge is back. A write of 1 to COMMIT while
+PENDING clears once the acknowledge has returned low, at the end of the
+four-phase handshake. A write of 1 to COMMIT while
 PENDING is set gets an ERROR response and has no effect. Writes to CTRL and
 CONFIG while a commit is pending are accepted, and are taken by the next
 commit. A commit during a batch changes the core's configuration at once, but
@@ -139,12 +149,19 @@ Bit         Meaning
 =========== ============================================================
 PENDING     a commit is under way
 CONFIGURED  the core holds a configuration committed since its last reset
-BUSY        a batch is in the buffers
+BUSY        a batch is in the buffers, from its first input beat to the cycle
+            of its last read (for a one-pass batch, its last second beat)
 CORE_RESET  the core is in reset
 =========== ============================================================
 
 Resets
 ------
+
+``rst_n`` must be held low for at least 3 ``clk`` cycles and ``hresetn`` for
+at least 3 ``hclk`` cycles, with both clocks running. Each reset is asserted
+at once through its synchronizer and reaches every register of its domain
+through a two-stage pipeline, so every register is cleared at the third rising
+edge. The domain leaves reset four edges after its reset input rises.
 
 A core reset (``rst_n`` low) clears the core: the batch in the buffers and
 every RE in flight are dropped, ``in_ready``, ``apr_ready`` and ``llr_valid``

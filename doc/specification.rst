@@ -138,7 +138,7 @@ Matched output and scaling
 
 - rI = GI(k, k) zI + GQ(k, k) zQ and rQ = GI(k, k) zQ - GQ(k, k) zI;
 - g = GI(k, k)^2 + GQ(k, k)^2;
-- e is the position of the leading one of s4 (6 to 23), and f is the six bits
+- e is the position of the leading one of s4 (6 to 24), and f is the six bits
   of s4 below it (bits e - 1 to e - 6);
 - R = round(32768 / (64 + f)), halves up, from the table below, so that R /
   2^(e + 9) approximates 1 / s4;
@@ -184,16 +184,20 @@ cycle 19 and its second in cycle 20, on every pass and for every
 configuration. The latency, 20 cycles, is fixed and is within the bound of 24.
 
 ======= ====================================================================================
-Cycle   Stage
+Cycle   Stage (layers 0 and 1; layers 2 and 3 one cycle later from cycle 3)
 ======= ====================================================================================
 1       SRAM access into the read registers, or the pass-1 input register
 2       Transport from the west buffers, and reorder of the a-priori row to layer order
-3 - 5   Soft-symbol mapping of layers 0 and 1; squared gain magnitudes
-4 - 6   Soft-symbol mapping of layers 2 and 3
-6       Layer exchange register holds all four layers of the RE
-7 - 8   Cross products, their sums, rounding of z and the residual variance
-9 - 10  Normalization of s4 and the reciprocal table; matched output r and g
-11 - 13 Scaling, candidate metrics, a-priori sums and minimum search
+3       Soft-bit table and the products of soft bits
+4 - 5   Mean level, second moment and variance
+6       Layer exchange register; squared gain magnitudes P
+7       Partial sums of the cross products and of the residual variance
+8       Rounding and saturation of z; floor and normalization of s4
+9       Reciprocal table; matched output r and g
+10      Products g R and r R
+11      Shift by e + 1; steps between neighbouring candidate metrics
+12      Candidate metrics with their a-priori sums
+13      Minimum search
 14      Extrinsic LLR and saturation of layers 0 and 1
 15      The same for layers 2 and 3
 16 - 17 Reorder from layer order to decoder order
@@ -202,8 +206,17 @@ Cycle   Stage
 ======= ====================================================================================
 
 Lane 0 takes layers 0 and 2 and lane 1 layers 1 and 3, in the first and
-second cycle of the RE, so layers 2 and 3 trail layers 0 and 1 by one cycle
-from cycle 7 on. The four cycles of reserve in the bound are kept.
+second cycle of the RE, so layers 2 and 3 trail layers 0 and 1 by one cycle.
+A first-half register in the exchange keeps layers 0 and 1 of an RE until its
+second half has been taken, because the next RE's first half arrives two
+cycles later. The four cycles of reserve in the bound are kept.
+
+The demapper forms the candidate metrics of a dimension as a sum of steps
+between neighbouring levels, each step clamped to 12 bits. A clamp changes
+only candidates that lie at least 8,188 metric units above the best level of
+the dimension, and every LLR that such a candidate can reach is saturated in
+both forms, so the result equals the formula of the section Max-log demapping
+in every bit.
 
 Batches and passes
 ------------------
@@ -226,9 +239,9 @@ else in cycle t + 2. The read of RE r of pass q is issued in the first cycle c
 in which all of these hold:
 
 - row r of pass q was written in an earlier cycle;
-- c is at least two cycles after the read of RE r - 1 of the same pass, or,
-  for RE 0, after the read of the last RE of pass q - 1 (in pass 1, its second
-  input beat);
+- at least one cycle in which the pipeline is not stalled lies between c and
+  the read of RE r - 1 of the same pass, or, for RE 0, the read of the last RE
+  of pass q - 1 (in pass 1, its second input beat);
 - the pipeline is not stalled in cycle c.
 
 The next batch may start in the cycle after the last read of its predecessor's
