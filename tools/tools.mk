@@ -1,0 +1,33 @@
+SYNTH_TOOL := gatesyn
+ROUTER_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+TOOL_THREADS := 8
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(ROUTER_TOOL) -version; $(EQUIV_TOOL) --version)
+
+SYNTH_EFFORT := medium
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+
+# synthesis: $(1) output folder
+synthesize = SYNTH_OUT=$(1) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
+  $(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
+# layout stage: $(1) script, $(2) folder of the stage
+layout = $(ROUTER_TOOL) -threads $(TOOL_THREADS) -no_init -no_splash -exit -log $(2)/stage.log $(1) > /dev/null \
+  || { grep -E 'FLOW FAIL|ERROR|Error' $(2)/stage.log | tail -20; exit 1; }
+
+# equivalence of a layout netlist with the rtl: $(1) netlist, $(2) folder, $(3) synthesis folder
+EQUIV_BUDGET := 3000
+equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
+  $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+    --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 && \
+  tclsh tools/drop_ports.tcl $(1) $(2)/in/net.v scan_out && \
+  cp -r $(3)/stages $(2)/in/stages && \
+  sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))|' \
+    -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(TOOL_THREADS)|' tools/equiv.yaml > $(2)/job.yaml && \
+  cd "$$(realpath $(2))" && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+  status=$$?; tail -5 equiv.log; exit $$status
+
+space := $(empty) $(empty)
+comma := ,
