@@ -62,6 +62,11 @@ stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
 [[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[6]", "hwdata[7]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the registers hold no field at these write-data bits, and NONSEQ and SEQ transfers are served alike"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the core clock to the fabric clock"
