@@ -55,13 +55,25 @@
     "top": "mdet_tb",
     "files": [
       "model/mdet_model_pkg.sv",
+      "tb/mdet_tb_pkg.sv",
       "tb/mdet_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=config_sweep +seed=1",
+      "+test=config_sweep +seed=2",
+      "+test=llr_backpressure +seed=1",
+      "+test=llr_backpressure +seed=2",
+      "+test=apriori_early +seed=3",
+      "+test=apriori_early +seed=4",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=reset_access",
+      "+test=unexpected_beats"
     ]
   },
   "spec": "doc/specification.rst",
