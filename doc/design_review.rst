@@ -26,8 +26,9 @@ marked planned does not exist yet.
        passes and batches follow each other without draining. The remaining
        dependence on the decoder's turnaround is bounded in the
        specification, section Capacity.
-     - ``test=workload`` (``batch_cycles``) and ``test=backpressure``
-       (a-priori rows in bursts and with gaps), planned
+     - ``test=workload`` (``batch_cycles``), ``test=llr_backpressure``
+       (a-priori rows with gaps) and ``test=apriori_early`` (rows in
+       bursts and with gaps)
    * - 2
      - A batch of 3 REs at four layers and 64-QAM, followed at once by a
        batch at two layers and QPSK. The new configuration reached the first
@@ -36,8 +37,8 @@ marked planned does not exist yet.
      - serious
      - The layer count, modulation order, pass number and a last-RE flag
        travel with each RE.
-     - ``test=sweep`` (lengths 1, 3 and 256 with changing configuration,
-       checked bit for bit with ``llr_last``), planned
+     - ``test=config_sweep`` (lengths 1, 3 and 256 with changing
+       configuration, checked bit for bit with ``llr_last``)
    * - 3
      - A 4-layer 64-QAM batch holds 6,144 bits, so a large code block spans
        two batches. A decoder that holds back this batch's a-priori LLRs
@@ -49,7 +50,7 @@ marked planned does not exist yet.
        later batch.
      - Silver-MDET interface, section A-priori stream, and the integration
        notes, section Decoder. The testbench's decoder model keeps the
-       contract (planned).
+       contract.
    * - 4
      - ``re_per_kcycle`` was counted within each pass only. It read 500 while
        the block delivered about 98 REs per thousand cycles, and 600 for a
@@ -58,7 +59,7 @@ marked planned does not exist yet.
      - The figure counts whole passes, both ends included, and
        ``batch_cycles`` reports whole batches.
      - ``test=workload``, with an assertion that the figure never exceeds
-       1000 × ``LANES`` / 4, planned
+       1000 × ``LANES`` / 4
    * - 5
      - A 2-layer batch in a later pass runs at one RE every two cycles, half a
        layer-RE per lane per cycle.
@@ -66,7 +67,7 @@ marked planned does not exist yet.
      - None. Every RE keeps the two-beat format on all three streams, so the
        decoder sees one format and one latency, and the stated load has four
        layers.
-     - ``test=sweep`` (RE rate for 1 to 4 layers), planned
+     - ``test=config_sweep`` (RE rate for 1 to 4 layers)
    * - 6
      - A commit followed by a zero-wait write to CONFIG, or a fabric reset in
        the cycle of the commit, changed the fields while the core was copying
@@ -75,8 +76,8 @@ marked planned does not exist yet.
      - The core copies from a commit register that has no reset and holds
        its value while a commit is pending.
      - ``test=registers`` (a write in each cycle after a commit) and
-       ``test=resets`` (a fabric reset in each cycle of the handshake),
-       planned
+       ``test=fabric_reset`` (a fabric reset in each cycle of the
+       handshake)
    * - 7
      - Software commits while ``rst_n`` is still low, or the core is reset in
        mid-traffic. The commit was lost or the core's copy cleared, and the
@@ -86,8 +87,8 @@ marked planned does not exist yet.
      - A commit stays pending through a core reset. STATUS.CONFIGURED shows
        whether the core holds a configuration, and no batch starts until a
        commit has completed after a core reset.
-     - ``test=resets`` (a core reset in mid-traffic and during a commit,
-       then a batch), planned
+     - ``test=core_reset`` (a core reset in mid-traffic and during a
+       commit, then a batch)
    * - 8
      - ``llr_ready`` falls so that the stall freezes the read register in
        the cycle after a read. The SRAM model drives unknown data in a cycle
@@ -95,8 +96,8 @@ marked planned does not exist yet.
      - serious
      - Each read register loads in the cycle after every issued read,
        whatever the stall.
-     - ``test=backpressure`` (random back-pressure in every cycle of later
-       passes, on RTL and netlists), planned
+     - ``test=llr_backpressure`` (random back-pressure in every cycle of
+       later passes; on netlists through the sign-off gate simulation)
    * - 9
      - The decoder returns row 0 of the next pass while the current pass
        reads RE 150. On a single-port SRAM the read returned the wrong row or
@@ -105,23 +106,23 @@ marked planned does not exist yet.
      - Reads take the first cycle of each RE slot and writes the second. The
        a-priori port holds a full row until a write slot is free, and keeps
        ``apr_ready`` low while the row would overwrite one still to be read.
-     - ``test=backpressure`` (next pass's rows returned during the current
-       pass), planned
+     - ``test=apriori_early`` (the next pass's rows returned during the
+       current pass)
    * - 10
      - ``rst_n`` and ``hresetn`` had no bound, and ``scan_out`` had a delay
        only in ``shift``, so the constraints left paths unconstrained.
      - minor
      - Each reset input is bounded to its synchronizer with its hold path
        false, and every port has a delay in every mode.
-     - Early sign-off run in CI, planned
+     - Early sign-off run in CI
    * - 11
      - Chains stitched by location ended on the first stage of a
        synchronizer near the south pins, which the crossings check rejects.
      - minor
      - The first stage of a synchronizer is stitched directly before its
        second and never ends a chain.
-     - Crossings check of the full sign-off run and the project's chain
-       check, planned
+     - Crossings check of the sign-off command (passed on the placed
+       netlist) and the project's chain check in CI
    * - 12
      - Four columns of west SRAMs need 73.5 um, and the western third is
        70 um wide.
@@ -129,7 +130,7 @@ marked planned does not exist yet.
      - Three columns, with the symbol 256x64 above the two 256x32 macros
        side by side and the western one unmirrored, about 60 um in all.
      - Floorplan check in CI (macros in their thirds, orientation,
-       channels), planned
+       channels)
    * - 13
      - The second half of each RE trails the first by one cycle, so the last
        beat leaves in cycle 20 (four cycles of reserve), and in cycle 24 at
@@ -137,7 +138,7 @@ marked planned does not exist yet.
      - minor
      - Stage table corrected.
      - Latency assertion in every run and ``test=workload``
-       (``latency_cycles``), planned
+       (``latency_cycles``)
    * - 14
      - The three small west SRAMs put 7.5 mW into about 2,500 um2
        (3 W/mm2), and the drop there was estimated at about 2.6% against the
@@ -154,7 +155,7 @@ marked planned does not exist yet.
      - The address phase is captured during the tail of the reset.
        ``hreadyout`` is held low in the data phase, and the access is
        performed when the reset ends.
-     - ``test=ahb_after_reset``, planned
+     - ``test=reset_access``
    * - 16
      - After a core reset in mid-traffic, the input and a-priori streams
        could resume out of step, because the input stream has no marker of
@@ -163,4 +164,4 @@ marked planned does not exist yet.
      - The neighbours must restart at RE 0, beat 0 after a core reset.
        ``in_ready`` and ``apr_ready`` stay low until a commit has completed
        after the reset.
-     - ``test=resets``, planned
+     - ``test=core_reset``

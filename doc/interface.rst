@@ -70,6 +70,12 @@ count are ignored.
 Clearing ENABLE by a commit during a batch stops the batch's pass-1 input,
 while its later passes go on reading.
 
+When nothing else holds it low, ``in_ready`` is high from the cycle after the
+last read of the batch before (for a one-pass batch, the cycle after its last
+second beat). A batch takes the configuration that the core holds at its first
+beat, so a batch that starts while a commit is under way runs with the old or
+the new configuration, whichever the core held in that cycle.
+
 A batch's REs arrive in index order, 0 to the batch length less one. The block
 holds ``in_ready`` low while the core is in reset, until a commit has
 completed after the last core reset, while ENABLE is clear in the core's
@@ -110,7 +116,9 @@ Registers
 The registers are 32-bit words at word-aligned byte addresses of ``haddr``.
 Accesses of another size, unaligned accesses, accesses to an unlisted address
 and writes to a read-only register get an ERROR response and change nothing.
-IDLE and BUSY transfers get a zero-wait OKAY response. Every NONSEQ or SEQ
+Outside the data phase of a transfer to the block, ``hreadyout`` is high and
+``hresp`` is OKAY, in reset too. IDLE and BUSY transfers get a zero-wait OKAY
+response. Every NONSEQ or SEQ
 transfer gets one wait state, because a write's response depends on its data,
 and an ERROR response takes the usual two cycles. Writing 0 to COMMIT has no
 effect and gets OKAY.
@@ -172,6 +180,11 @@ the decoder must restart their streams at RE 0, beat 0; they are reset with
 ``rst_n`` or flushed by the integration. ``in_ready`` and ``apr_ready`` stay low
 until a commit has completed after the reset, so a beat that a neighbour still
 holds from before the reset is never taken as part of a new batch.
+
+A core reset that falls after the core has copied a commit but before PENDING
+has cleared clears CONFIGURED, and the handshake may then end without a new
+copy. Software therefore reads CONFIGURED once PENDING has cleared, and
+commits again if it is clear.
 
 A fabric reset (``hresetn`` low) sets the registers to their reset values and
 clears PENDING. The core keeps its configuration and any batch in progress.
