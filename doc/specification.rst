@@ -24,6 +24,40 @@ two 100 MHz carriers need at three passes. ``LANES`` = 1 peaks at 281 M RE/s
 and cannot carry that load, so the RTL refuses any value other than 2 at
 elaboration.
 
+The first synthesis at full size, with registers kept and before scan, gave
+the counts below (SS Liberty of the LVT, RVT and SLVT cells; areas without the
+macros, whose 6,320 um2 the buffer rows leave out). A lane with its share of
+the detector takes about 15,500 cells, so ``LANES`` = 1 would come to about
+25,000 cells and ``LANES`` = 2 to about 40,400. Two lanes lie nearer the
+planned 48,000 placed cells, which the clock tree, scan, hold and timing
+repair approach from the synthesized count, and only two lanes meet the
+throughput target.
+
+=================================== ======== ========= ===========
+Unit                                Cells    Flops     Area (um2)
+=================================== ======== ========= ===========
+Demapper, per lane                  5,690    816       756
+Cancellation, per lane              2,760    176       367
+Soft-symbol mapper, per lane        2,070    138       243
+Scaling, per lane                   1,410    70        186
+Reciprocal, per lane                1,160    75        155
+Lane registers and glue, per lane   2,610    1,067     432
+Detector top and layer exchange     2,397    352       316
+Input port                          1,181    779       246
+Reorder to decoder order            899      388       156
+LLR port                            828      305       138
+A-priori port                       552      322       112
+Reorder to layer order              550      192       92
+Pass control                        249      80        40
+Register file and crossing          248      126       48
+SRAM wrappers (read registers)      1,767    584       266
+Resets and top                      372      15        25
+Total                               40,425   7,825     5,719
+=================================== ======== ========= ===========
+
+The threshold mix of that netlist is 22.3% SLVT, 23.1% LVT and 54.6% RVT,
+against the limit of 35% SLVT.
+
 Number formats
 --------------
 
