@@ -66,9 +66,9 @@
       "+test=config_sweep +seed=1",
       "+test=config_sweep +seed=2",
       "+test=llr_backpressure +seed=1",
-      "+test=llr_backpressure +seed=2",
+      "+test=llr_backpressure +seed=2 +input_gap=0",
       "+test=apriori_early +seed=3",
-      "+test=apriori_early +seed=4",
+      "+test=apriori_ahead",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",

@@ -191,7 +191,15 @@ clears PENDING. The core keeps its configuration and any batch in progress.
 The commit register keeps its value, so a core that is copying it while the
 fabric is reset copies a whole configuration, the old or the new.
 
-An AHB-Lite transfer whose address phase falls while the fabric's
-synchronized reset is still active, after ``hresetn`` has risen, is captured.
-The block holds ``hreadyout`` low in its data phase until the reset has ended,
-and then performs it.
+No AHB-Lite transfer may be issued while ``hresetn`` is low. A transfer whose
+address phase falls while the fabric's synchronized reset is still active,
+after ``hresetn`` has risen, is captured. The block holds ``hreadyout`` low in
+its data phase until the reset has ended, and then performs it. A transfer
+whose address phase is sampled at the k-th rising edge of ``hclk`` after
+``hresetn`` rises gets max(1, 5 - k) wait states, and one more if its response
+is ERROR.
+
+With a commit pending from before ``rst_n`` rises and ENABLE set in it,
+``in_ready`` is first high at the ninth rising edge of ``clk`` after
+``rst_n`` rises: four edges of reset, two of the request synchronizer, then
+the copy, its application and the ``in_ready`` register.

@@ -6,9 +6,10 @@ module mdet_tb;
   import mdet_model_pkg::*;
   import mdet_tb_pkg::*;
 
-  // minimum reset lengths until the specification states them
-  localparam int CORE_RESET_CYCLES = 8;
-  localparam int FABRIC_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 3;
+  localparam int FABRIC_RESET_CYCLES = 3;
+  localparam int RELEASE_EDGES = 4;
+  localparam int READY_AFTER_RELEASE = 9;
 
   localparam int LATENCY = 20;
   localparam int RING = 32;
@@ -46,6 +47,7 @@ module mdet_tb;
     logic [31:0] check_value;
     int other_waits;
     int tag;
+    int phase_edge;
   } bus_item_t;
 
   logic clk;
@@ -123,6 +125,9 @@ module mdet_tb;
   bit hold_over;
   bit check_rates;
   bit apriori_jitter;
+  int quiet_percent;
+  int edge_percent;
+  int edge_count;
 
   logic [63:0] random_input;
   logic [63:0] random_rows;
@@ -150,6 +155,9 @@ module mdet_tb;
 
   // resets as sampled
   int core_reset_count;
+  int core_since_release;
+  int fabric_since_release;
+  bit ready_watch;
   bit core_window;
   bit core_held;
   int fabric_reset_count;
@@ -241,6 +249,8 @@ module mdet_tb;
   bus_item_t bus_queue [$];
   bus_item_t address_item;
   bus_item_t data_item;
+  bus_item_t address_late;
+  bit address_settle;
   bit address_busy;
   bit data_busy;
   bit data_ours;
@@ -430,12 +440,23 @@ module mdet_tb;
     end
   endfunction
 
+  // a commit that waited through a core reset is copied as soon as the core leaves reset
+  function automatic void check_ready_edge();
+    if (core_since_release < READY_AFTER_RELEASE && in_ready) begin
+      fail($sformatf("in_ready rose %0d clk edges after rst_n rose, expected %0d", core_since_release, READY_AFTER_RELEASE));
+    end
+    if (core_since_release == READY_AFTER_RELEASE) begin
+      if (in_ready !== 1'b1) fail($sformatf("in_ready was still low %0d clk edges after rst_n rose", READY_AFTER_RELEASE));
+      ready_watch = 0;
+    end
+  endfunction
+
   // ready and valid rules
   function automatic void check_rules();
     bit known;
     if (core_window) return;
-    if ($isunknown(in_ready) || $isunknown(apr_ready) || $isunknown(llr_valid)) begin
-      fail("a valid or ready output is unknown");
+    if ($isunknown(in_ready) || $isunknown(apr_ready) || $isunknown(llr_valid) || $isunknown(llr_last)) begin
+      fail($sformatf("a control output is unknown (in_ready %b, apr_ready %b, llr_valid %b, llr_last %b)", in_ready, apr_ready, llr_valid, llr_last));
     end
     if (llr_valid && ($isunknown(llr_last) || $isunknown(llr_data))) begin
       fail("llr_data or llr_last is unknown while llr_valid is high");
@@ -734,7 +755,7 @@ module mdet_tb;
     layers = int'(batch_config[slot][0].layers);
     pass_gapless[slot][check_pass + 1] = (decoder_mode == DECODER_AFTER_PASS) && apriori_gap_percent == 0 && apriori_burst_limit == 0;
     if (decoder_mode == DECODER_EAGER) return;
-    row = derive_apriori(random_decoder, extrinsic, layers, used);
+    row = derive_apriori(random_decoder, extrinsic, layers, used, quiet_percent);
     if (decoder_mode == DECODER_AFTER_PASS) begin
       decoder_rows.push_back(row);
     end else begin
@@ -787,7 +808,8 @@ module mdet_tb;
       return;
     end
     if (!source_generated) begin
-      make_element(random_input, int'(plans[0].setting.layers), int'(plans[0].setting.modulation), plans[0].setting.passes > 1, source_first, source_second);
+      make_element(random_input, int'(plans[0].setting.layers), int'(plans[0].setting.modulation), plans[0].setting.passes > 1, quiet_percent, edge_percent, edge_count,
+                   source_first, source_second);
       source_generated = 1;
     end
     in_valid <= 1'b1;
@@ -850,11 +872,14 @@ module mdet_tb;
     if (cycle > watchdog_cycles) fail("watchdog: the run did not finish in time");
     if (!rst_n) begin
       core_reset_count++;
+      core_since_release = 0;
       if (core_reset_count == 1) flush_core();
     end else begin
       core_reset_count = 0;
       commit_in_reset = 0;
+      if (core_since_release < 1000) core_since_release++;
     end
+    if (ready_watch) check_ready_edge();
     core_window = !rst_n && core_reset_count <= CORE_RESET_CYCLES;
     core_held = !rst_n && core_reset_count > CORE_RESET_CYCLES;
     check_rules();
@@ -870,6 +895,7 @@ module mdet_tb;
   // register model
   function automatic void bus_complete(input bus_item_t item, input int response, input logic [31:0] data, input int waits);
     int expected;
+    int expected_waits;
     bit pending_sure;
     logic [31:0] mask;
     logic [31:0] value;
@@ -928,6 +954,14 @@ module mdet_tb;
       fail($sformatf("%s of 0x%08h at 0x%03h (size %0d) got %s, expected %s", item.write ? "write" : "read", item.data, item.address, item.size,
                      response ? "ERROR" : "OKAY", expected ? "ERROR" : "OKAY"));
     end
+
+    // an address phase taken before the fabric leaves reset waits for it
+    expected_waits = (item.phase_edge > RELEASE_EDGES) ? 1 : RELEASE_EDGES + 1 - item.phase_edge;
+    if (response == RESPONSE_ERROR) expected_waits++;
+    if (waits != expected_waits) begin
+      fail($sformatf("%s at 0x%03h, address phase %0d hclk edges after hresetn rose, got %0d wait states, expected %0d", item.write ? "write" : "read",
+                     item.address, item.phase_edge, waits, expected_waits));
+    end
     if (response != RESPONSE_OKAY) return;
     if (!item.write && (data & mask) != (value & mask)) begin
       fail($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h under mask 0x%08h", item.address, data, value, mask));
@@ -976,13 +1010,27 @@ module mdet_tb;
     idle_run = 0;
   endtask
 
+  // the address settles only in the second half of the cycle, which AHB allows
   task automatic drive_address(input bus_item_t item);
+    logic [63:0] noise;
+    noise = next_random(random_bus);
     hsel <= item.select;
-    haddr <= item.address;
     htrans <= item.trans;
-    hwrite <= item.write;
-    hsize <= item.size;
+    haddr <= noise[11:0];
+    hwrite <= noise[12];
+    hsize <= noise[15:13];
+    address_late = item;
+    address_settle = 1;
   endtask
+
+  always @(negedge hclk) begin
+    if (address_settle) begin
+      haddr <= address_late.address;
+      hwrite <= address_late.write;
+      hsize <= address_late.size;
+      address_settle = 0;
+    end
+  end
 
   task automatic bus_step();
     int response;
@@ -990,9 +1038,11 @@ module mdet_tb;
     logic [63:0] noise;
     if (!hresetn) begin
       fabric_reset_count++;
+      fabric_since_release = 0;
       if (fabric_reset_count == 1) fabric_reset();
     end else begin
       fabric_reset_count = 0;
+      if (fabric_since_release < 1000) fabric_since_release++;
     end
     fabric_window = !hresetn && fabric_reset_count <= FABRIC_RESET_CYCLES;
     if (!hresetn && !armed) return;
@@ -1033,6 +1083,7 @@ module mdet_tb;
     end
     data_busy = address_busy;
     data_item = address_item;
+    data_item.phase_edge = fabric_since_release;
     data_ours <= address_busy && address_item.select;
     wait_count = 0;
     error_first = 0;
@@ -1197,7 +1248,11 @@ module mdet_tb;
     hresetn = 1'b1;
   endtask
 
+  // both resets fall after time 0, so that every simulator sees the edge that clears the synchronizers at once
   task automatic start_up();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     hresetn = 1'b0;
     in_valid = 1'b0;
@@ -1290,6 +1345,8 @@ module mdet_tb;
     turnaround = 6;
     check_rates = 1;
     apriori_jitter = 1;
+    quiet_percent = 40;
+    edge_percent = 20;
     watchdog_cycles = 30000;
     for (int layers = 1; layers <= 4; layers++) begin
       for (int modulation = 0; modulation < 3; modulation++) begin
@@ -1332,10 +1389,11 @@ module mdet_tb;
     exact_timing = 0;
     decoder_mode = mode;
     turnaround = 30;
-    input_gap_percent = 20;
+    if (!$value$plusargs("input_gap=%d", input_gap_percent)) input_gap_percent = 20;
     apriori_gap_percent = (mode == DECODER_EAGER) ? 0 : 15;
     apriori_burst_limit = (mode == DECODER_EAGER) ? 12 : 0;
     llr_ready_percent = 50;
+    quiet_percent = 25;
     watchdog_cycles = 30000;
     for (int index = 0; index < 10; index++) begin
       settings.push_back(random_config(lengths));
@@ -1346,6 +1404,24 @@ module mdet_tb;
     $display("cycles with an LLR beat held by llr_ready: %0d, a-priori rows taken while the pass before was in flight: %0d", stalled_cycles, rows_ahead);
     if (stalled_cycles < 200) fail("too little back-pressure");
     if (mode == DECODER_EAGER && rows_ahead < 20) fail("too few a-priori rows returned ahead of the running pass");
+  endtask
+
+  // the decoder returns whole passes ahead while llr_ready stays high, so that the
+  // overwrite rule is checked cycle by cycle with the a-priori backlog at its largest
+  task automatic test_apriori_ahead();
+    config_t settings [$];
+    exact_timing = 1;
+    decoder_mode = DECODER_EAGER;
+    input_gap_percent = 20;
+    watchdog_cycles = 30000;
+    settings.push_back(make_config(4, 2, 3, 256));
+    settings.push_back(make_config(2, 1, 3, 40));
+    settings.push_back(make_config(4, 0, 2, 256));
+    settings.push_back(make_config(1, 2, 3, 7));
+    settings.push_back(make_config(3, 1, 3, 256));
+    run_sequence(settings);
+    $display("a-priori rows taken while the pass before was in flight: %0d", rows_ahead);
+    if (rows_ahead < 200) fail("too few a-priori rows returned ahead of the running pass");
   endtask
 
   task automatic test_registers();
@@ -1385,24 +1461,24 @@ module mdet_tb;
     // error responses
     for (int size = 0; size < 8; size++) begin
       if (size != 2) begin
-        tags.push_back(queue_transfer(ADDRESS_CTRL, 1, 32'h1, 0, 3'(size)));
+        tags.push_back(queue_transfer(ADDRESS_CTRL, 1, 32'h0000_0101, 0, 3'(size)));
         tags.push_back(queue_transfer(ADDRESS_CONFIG, 0, '0, 0, 3'(size)));
       end
     end
     for (int offset = 1; offset < 4; offset++) begin
-      tags.push_back(queue_transfer(ADDRESS_CTRL + 12'(offset), 1, 32'h1));
+      tags.push_back(queue_transfer(ADDRESS_CTRL + 12'(offset), 1, 32'h0000_0101));
       tags.push_back(queue_transfer(ADDRESS_STATUS + 12'(offset), 0, '0));
     end
     foreach (tags[index]) wait_transfer(tags[index]);
     tags.delete();
     tags.push_back(queue_transfer(12'h014, 0, '0));
-    tags.push_back(queue_transfer(12'h014, 1, '0));
+    tags.push_back(queue_transfer(12'h014, 1, 32'h0000_0101));
     tags.push_back(queue_transfer(12'h800, 0, '0, 1));
     tags.push_back(queue_transfer(12'hFFC, 1, 32'h1, 0, 3'b010, 2'b10, 0, '0, '0, 3));
     tags.push_back(queue_transfer(12'hFFC, 0, '0));
     tags.push_back(queue_transfer(12'h020, 1, 32'h1, 0, 3'b010, 2'b10, 0, '0, '0, 2));
-    tags.push_back(queue_transfer(ADDRESS_ID, 1, 32'h0));
-    tags.push_back(queue_transfer(ADDRESS_STATUS, 1, 32'h0));
+    tags.push_back(queue_transfer(ADDRESS_ID, 1, 32'h0000_0101));
+    tags.push_back(queue_transfer(ADDRESS_STATUS, 1, 32'h0000_0101));
     tags.push_back(queue_transfer(ADDRESS_CONFIG, 1, 32'h0000_0233));
     tags.push_back(queue_transfer(ADDRESS_CONFIG, 1, 32'h0000_0021));
     tags.push_back(queue_transfer(ADDRESS_CONFIG, 0, '0));
@@ -1517,6 +1593,7 @@ module mdet_tb;
     #0.2;
     rst_n = 1'b1;
     release_stale = 1;
+    ready_watch = 1;
     wait_commit();
     read_register(ADDRESS_STATUS, value, 32'h2, 32'h2);
     settings.delete();
@@ -1633,9 +1710,9 @@ module mdet_tb;
     decoder_mode = DECODER_AFTER_PASS;
     turnaround = 10;
     watchdog_cycles = 8000;
-    for (int edge_index = 0; edge_index < 4; edge_index++) begin
+    for (int edge_index = 0; edge_index < 6; edge_index++) begin
       for (int phase = 0; phase < 3; phase++) begin
-        setting = make_config(edge_index + 1, phase, phase + 1, 17 * edge_index + phase + 1);
+        setting = make_config(edge_index % 4 + 1, phase, phase + 1, 17 * edge_index + phase + 1);
 
         // write first
         fabric_reset_begin();
@@ -1739,6 +1816,9 @@ module mdet_tb;
     hold_over = 0;
     check_rates = 0;
     apriori_jitter = 0;
+    quiet_percent = 0;
+    edge_percent = 0;
+    edge_count = 0;
     core_config = '0;
     core_configured = 0;
     core_alternative = '0;
@@ -1752,9 +1832,12 @@ module mdet_tb;
     shadow_control = '0;
     shadow_config = CONFIG_RESET;
     core_reset_count = 0;
+    core_since_release = 0;
+    ready_watch = 0;
     core_window = 1;
     core_held = 0;
     fabric_reset_count = 0;
+    fabric_since_release = 0;
     fabric_window = 1;
     started = 0;
     input_open = 0;
@@ -1802,6 +1885,7 @@ module mdet_tb;
     apriori_gap_left = 0;
     stale_apriori = 0;
     address_busy = 0;
+    address_settle = 0;
     data_busy = 0;
     other_left = 0;
     idle_run = 0;
@@ -1823,6 +1907,7 @@ module mdet_tb;
       "config_sweep": test_config_sweep();
       "llr_backpressure": test_backpressure(DECODER_PER_ELEMENT);
       "apriori_early": test_backpressure(DECODER_EAGER);
+      "apriori_ahead": test_apriori_ahead();
       "registers": test_registers();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();

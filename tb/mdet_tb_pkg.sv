@@ -82,6 +82,30 @@ package mdet_tb_pkg;
     return (modulation == 0) ? 1 : (modulation == 1) ? 3 : 7;
   endfunction
 
+  function automatic int middle_level(input int level, input int high);
+    return (level < high) ? level + 1 : level - 1;
+  endfunction
+
+  // multiple of twice the scaled gain in the metric step before a position
+  function automatic int step_weight(input int position, input int modulation);
+    case (position)
+      1: return -3;
+      2: return (modulation == 2) ? -2 : -1;
+      3: return -1;
+      4: return 0;
+      5: return 1;
+      6: return (modulation == 2) ? 2 : 1;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic longint floor_divide(input longint value, input longint divisor);
+    longint quotient;
+    quotient = value / divisor;
+    if (value % divisor < 0) quotient--;
+    return quotient;
+  endfunction
+
   function automatic int random_gain(inout logic [63:0] state, input int limit);
     int value;
     value = random_range(state, -limit, limit);
@@ -96,6 +120,9 @@ package mdet_tb_pkg;
     input int layers,
     input int modulation,
     input bit later_passes,
+    input int quiet_percent,
+    input int edge_percent,
+    inout int edge_count,
     output logic [191:0] beat_first,
     output logic [191:0] beat_second
   );
@@ -110,11 +137,24 @@ package mdet_tb_pkg;
     int level_i [4];
     int level_q [4];
     int high;
+    int spread;
+    bit quiet;
+    bit tie;
+    bit twin;
+    bit near_clamp;
+    bit negative;
+    int positions;
+    int dimension;
+    int position;
+    int bit_index;
+    longint target;
+    longint matched;
     longint sum_i;
     longint sum_q;
     beat_first = random_wide(state);
     beat_second = random_wide(state);
-    style = random_range(state, 0, 10);
+    quiet = quiet_percent > 0 && random_range(state, 0, 99) < quiet_percent;
+    style = quiet ? 4 : random_range(state, 0, 10);
     case (style)
       0: limit = 0;
       1: limit = 15;
@@ -125,10 +165,19 @@ package mdet_tb_pkg;
     endcase
     cross_limit = (style >= 4) ? 20 : limit;
 
+    // weak signal, so that the low bits of the candidate metrics decide unsaturated LLRs
+    if (quiet) begin
+      limit = 10;
+      cross_limit = 6;
+    end
+
     // cross gains of a multi-pass batch stay within 90 so that s4 stays below 2^24 with
     // soft-symbol variances up to 255, where the reciprocal's exponent range ends.
     if (later_passes && cross_limit > 90) cross_limit = 90;
     high = level_limit(modulation);
+
+    // the cross gains of the extreme style saturate z in one dimension or the other
+    twin = (style == 10) && random_range(state, 0, 1) == 1;
     for (int j = 0; j < 4; j++) begin
       level_i[j] = 2 * random_range(state, 0, high) - high;
       level_q[j] = 2 * random_range(state, 0, high) - high;
@@ -139,21 +188,25 @@ package mdet_tb_pkg;
         gain_q[k][j] = random_gain(state, (j == k) ? limit : cross_limit);
         if (style == 10 && j != k) begin
           gain_i[k][j] = (level_i[k] > 0) ? 90 : -90;
-          gain_q[k][j] = -gain_i[k][j];
+          gain_q[k][j] = twin ? gain_i[k][j] : -gain_i[k][j];
         end
       end
       case (style)
         0: noise[k] = 0;
         1: noise[k] = random_range(state, 0, 3);
         3: noise[k] = (random_range(state, 0, 3) == 0) ? 255 : random_range(state, 0, 255);
-        default: noise[k] = random_range(state, 0, 40);
+        default: noise[k] = quiet ? random_range(state, 16, 160) : random_range(state, 0, 40);
       endcase
       if (style >= 4) begin
-        sum_i = random_range(state, -40, 40);
-        sum_q = random_range(state, -40, 40);
+        tie = quiet && random_range(state, 0, 3) == 0;
+        spread = tie ? 2 : quiet ? 48 : 40;
+        sum_i = random_range(state, -spread, spread);
+        sum_q = random_range(state, -spread, spread);
+
+        // a tie puts the symbol midway between two levels
         for (int j = 0; j < layers; j++) begin
-          sum_i = sum_i + gain_i[k][j] * level_i[j] - gain_q[k][j] * level_q[j];
-          sum_q = sum_q + gain_i[k][j] * level_q[j] + gain_q[k][j] * level_i[j];
+          sum_i = sum_i + gain_i[k][j] * (tie ? middle_level(level_i[j], high) : level_i[j]) - gain_q[k][j] * (tie ? middle_level(level_q[j], high) : level_q[j]);
+          sum_q = sum_q + gain_i[k][j] * (tie ? middle_level(level_q[j], high) : level_q[j]) + gain_q[k][j] * (tie ? middle_level(level_i[j], high) : level_i[j]);
         end
         symbol_i[k] = clamp(sum_i, -2048, 2047);
         symbol_q[k] = clamp(sum_q, -2048, 2047);
@@ -163,6 +216,37 @@ package mdet_tb_pkg;
       end else begin
         symbol_i[k] = random_range(state, -2048, 2047);
         symbol_q[k] = random_range(state, -2048, 2047);
+      end
+    end
+
+    // one metric step just beyond the clamp range, by lane, dimension, position and bit in turn
+    near_clamp = edge_percent > 0 && random_range(state, 0, 99) < edge_percent;
+    if (near_clamp) begin
+      for (int k = 0; k < layers; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          gain_i[k][j] = 0;
+          gain_q[k][j] = 0;
+        end
+        gain_i[k][k] = random_range(state, 64, 127);
+        gain_q[k][k] = 1;
+        noise[k] = 0;
+        positions = (modulation == 0) ? 1 : (modulation == 1) ? 3 : 7;
+        dimension = (edge_count / 2) % 2;
+        position = (modulation == 0) ? 4 : (modulation == 1) ? 2 + 2 * ((edge_count / 4) % 3) : 1 + (edge_count / 4) % 7;
+        bit_index = 11 + (edge_count / (4 * positions)) % 6;
+        negative = ((edge_count / (24 * positions)) % 2) == 1;
+        target = negative ? -(longint'(1) << bit_index) - 4 * random_range(state, 1, 50) : (longint'(1) << bit_index) + 4 * random_range(state, 0, 50);
+
+        // with no noise and no cross gains s4 is 64, so gs is 4 g and rs is 4 r exactly
+        matched = (step_weight(position, modulation) * 8 * (longint'(gain_i[k][k]) * gain_i[k][k] + 1) - target) / 4;
+        if (dimension == 0) begin
+          symbol_i[k] = clamp(floor_divide(matched, gain_i[k][k]), -2048, 2047);
+          symbol_q[k] = clamp(matched - gain_i[k][k] * symbol_i[k], -2048, 2047);
+        end else begin
+          symbol_q[k] = clamp(-floor_divide(-matched, gain_i[k][k]), -2048, 2047);
+          symbol_i[k] = clamp(gain_i[k][k] * symbol_q[k] - matched, -2048, 2047);
+        end
+        edge_count++;
       end
     end
 
@@ -198,19 +282,22 @@ package mdet_tb_pkg;
   endfunction
 
   // a-priori row from extrinsic LLRs
-  function automatic logic [191:0] derive_apriori(inout logic [63:0] state, input logic [191:0] extrinsic, input int layers, input int used);
+  function automatic logic [191:0] derive_apriori(inout logic [63:0] state, input logic [191:0] extrinsic, input int layers, input int used, input int quiet_percent);
     llr_row_t received;
     llr_row_t result;
     int style;
     int sign;
     received = unpack_row(extrinsic);
     style = random_range(state, 0, 7);
+    if (quiet_percent > 0 && random_range(state, 0, 99) < quiet_percent) style = 8;
     sign = (random_range(state, 0, 1) == 0) ? 1 : -1;
     for (int p = 0; p < 24; p++) begin
 
       // corner rows
       if (p < used && style == 0) begin
         result[p] = (p / layers < 2) ? 127 * sign : -128;
+      end else if (p < used && style == 8) begin
+        result[p] = random_range(state, -4, 4);
       end else if (p < used && style == 1) begin
         result[p] = (received[p] < 0) ? -128 + random_range(state, 0, 1) : 127;
       end else if (p < used) begin
