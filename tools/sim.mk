@@ -1,0 +1,49 @@
+SIM_TOOL := poppy
+SIM_THREADS := 4
+SIM_BUILD ?= $(BUILD)/sim
+SRAM_MODELS := sim/fakeram7_256x32.sv sim/fakeram_256x128.sv sim/fakeram_256x64.sv
+RTL_CELL_MODELS := sim/and_or_cell.sv sim/icg_cell.sv sim/inverter_cell.sv
+BENCH_FILES := model/mdet_model_pkg.sv tb/mdet_tb_pkg.sv tb/mdet_tb.sv
+
+.PHONY: scan-shift xcheck
+
+# scan shift on the layout netlist
+# the kit models only its RVT cells, and the LVT and SLVT cells of the same name
+# have the same function, so a copy of the netlist names them as RVT
+SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN_TOP).v
+SCAN_CHAINS ?= $(BUILD)/gplace/chains.txt
+SCAN_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_DIR = $(SIM_BUILD)/scan
+
+scan-shift:
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SCAN_NETLIST) > $(SCAN_DIR)/netlist.v
+	awk '/^chain / {printf "+chain%s=%s\n", $$2, $$4}' $(SCAN_CHAINS) > $(SCAN_DIR)/chains.f
+	$(SIM_TOOL) sim --top mdet_scan_tb -nospecify --threads $(SIM_THREADS) --seed 1 tb/mdet_scan_tb.sv $(SRAM_MODELS) \
+	  $(SCAN_DIR)/netlist.v $(addprefix -v ,$(SCAN_CELL_MODELS)) -f $(SCAN_DIR)/chains.f > $(SCAN_DIR)/scan.log 2>&1; \
+	  status=$$?; grep -E '^chain |^scan shift' $(SCAN_DIR)/scan.log; \
+	  result=$$(grep -E '^SCAN (PASS|FAIL)' $(SCAN_DIR)/scan.log); \
+	  if [ $$status -ne 0 ] || [ -z "$$result" ]; then tail -5 $(SCAN_DIR)/scan.log; fi; \
+	  echo "scan-shift: $${result:-SCAN FAIL: the simulation ended without a result}"; \
+	  [ $$status -eq 0 ] && echo "$$result" | grep -q '^SCAN PASS'
+
+# four-state runs of the rtl from unknown registers
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_RUNS := core_reset fabric_reset registers
+XCHECK_DIR = $(SIM_BUILD)/xcheck
+
+xcheck:
+	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	@passed=0; failed=0; \
+	for run in $(XCHECK_RUNS); do \
+	  $(SIM_TOOL) sim --top mdet_tb --threads $(SIM_THREADS) --seed 1 $(RTL_CELL_MODELS) $(SRAM_MODELS) $(XCHECK_RTL) $(BENCH_FILES) \
+	    +test=$$run +period_ns=0.8888 > $(XCHECK_DIR)/$$run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(XCHECK_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(XCHECK_DIR)/$$run.log; then \
+	    passed=$$((passed + 1)); echo "$$run: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$run: fail"; grep -m 1 'BENCH FAIL' $(XCHECK_DIR)/$$run.log || tail -3 $(XCHECK_DIR)/$$run.log; \
+	  fi; \
+	done; \
+	echo "xcheck: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
