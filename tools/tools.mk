@@ -31,3 +31,6 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
 
 space := $(empty) $(empty)
 comma := ,
+
+# commands of the router's own that the layout scripts source at fixed points
+export ROUTER_HOOKS := tools/hooks
