@@ -22,6 +22,7 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 export DESIGN_TOP FLOW_SETTINGS FLOW_SDC PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export DESIGN_FILES := $(RTL_FILES)
@@ -34,11 +35,18 @@ SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
 GPLACE := $(BUILD)/gplace
 PLACE := $(BUILD)/place
+CTS := $(BUILD)/cts
+GROUTE := $(BUILD)/groute
+ROUTE := $(BUILD)/route
+ECO := $(BUILD)/eco
+FINAL := $(BUILD)/final
+VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
-FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all synth floorplan gplace place ci-flow equiv early check-floorplan check-vt cell-counts picture query clean FORCE
-all: place
+.PHONY: all synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+  check-floorplan check-vt cell-counts picture query clean FORCE
+all: gds
 
 # a stage runs again only when the content of its inputs changes, each stamp
 # holds a digest of the inputs and keeps its date while the digest stays the same.
@@ -81,10 +89,120 @@ $(PLACE)/$(DESIGN_TOP).odb: $(STAMPS)/place
 	grep -A2 '^unrepaired timing' $(PLACE)/stage.log
 	grep -A4 '^placed timing' $(PLACE)/stage.log
 
+CTS_INPUTS := $(PLACE)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/clock_tree.tcl flow/report_placed.tcl \
+  flow/shift_hold.tcl flow/slack.tcl constraints/shift.sdc scripts/clock_skew.tcl $(ROUTER_HOOKS)/clock_tree.tcl
+$(STAMPS)/cts: $(PLACE)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(CTS_INPUTS))
+
+$(CTS)/$(DESIGN_TOP).odb: $(STAMPS)/cts
+	rm -rf $(CTS) && mkdir -p $(CTS)
+	mkdir -p $(CTS)/tree $(CTS)/shift
+	STAGE_DIR=$(CTS)/tree STAGE_DB=$(PLACE)/$(DESIGN_TOP).odb $(call layout,flow/clock_tree.tcl,$(CTS)/tree)
+	sed -n '/^clock skew$$/,/^clock skew [PF]/p' $(CTS)/tree/stage.log
+	grep -A4 '^placed timing' $(CTS)/tree/stage.log
+	STAGE_DIR=$(CTS) STAGE_DB=$(CTS)/tree/$(DESIGN_TOP).odb FLOW_SDC=constraints/shift.sdc \
+	  $(call layout,flow/shift_hold.tcl,$(CTS)/shift)
+	grep -A2 '^shift timing$$' $(CTS)/shift/stage.log
+
+GROUTE_INPUTS := $(CTS)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/route_global.tcl flow/scan_slew.tcl flow/report_routed.tcl flow/slack.tcl
+$(STAMPS)/groute: $(CTS)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(GROUTE_INPUTS))
+
+$(GROUTE)/$(DESIGN_TOP).odb: $(STAMPS)/groute
+	rm -rf $(GROUTE) && mkdir -p $(GROUTE)
+	STAGE_DIR=$(GROUTE) STAGE_DB=$(CTS)/$(DESIGN_TOP).odb $(call layout,flow/route_global.tcl,$(GROUTE))
+	grep -A6 "^routed timing" $(GROUTE)/stage.log
+
+ROUTE_INPUTS := $(GROUTE)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/route_detail.tcl flow/report_routed.tcl flow/slack.tcl \
+  $(ROUTER_HOOKS)/route_detail.tcl
+$(STAMPS)/route: $(GROUTE)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(ROUTE_INPUTS))
+
+$(ROUTE)/$(DESIGN_TOP).odb: $(STAMPS)/route
+	rm -rf $(ROUTE) && mkdir -p $(ROUTE)
+	STAGE_DIR=$(ROUTE) STAGE_DB=$(GROUTE)/$(DESIGN_TOP).odb $(call layout,flow/route_detail.tcl,$(ROUTE))
+	grep -A6 '^routed timing' $(ROUTE)/stage.log
+
+ECO_INPUTS := $(ROUTE)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/eco.tcl flow/scan_slew.tcl flow/report_routed.tcl flow/slack.tcl
+$(STAMPS)/eco: $(ROUTE)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(ECO_INPUTS))
+
+$(ECO)/$(DESIGN_TOP).odb: $(STAMPS)/eco
+	rm -rf $(ECO) && mkdir -p $(ECO)
+	STAGE_DIR=$(ECO) STAGE_DB=$(ROUTE)/$(DESIGN_TOP).odb STAGE_SPEF=$(ROUTE)/$(DESIGN_TOP).spef $(call layout,flow/eco.tcl,$(ECO))
+	grep -A6 '^routed timing' $(ECO)/stage.log
+
+FINAL_INPUTS := $(ECO)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/finish.tcl
+$(STAMPS)/final: $(ECO)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(FINAL_INPUTS))
+
+# the stage deletes the GDS beside it, so the GDS stamp goes as well, or make
+# would take the GDS for current by the stamp's unchanged date
+$(FINAL)/$(DESIGN_TOP).odb: $(STAMPS)/final
+	rm -rf $(FINAL) $(STAMPS)/gds && mkdir -p $(FINAL)
+	STAGE_DIR=$(FINAL) STAGE_DB=$(ECO)/$(DESIGN_TOP).odb $(call layout,flow/finish.tcl,$(FINAL))
+	grep -A3 '^final layout' $(FINAL)/stage.log
+
+GDS_INPUTS := $(FINAL)/$(DESIGN_TOP).odb scripts/stream_gds.py
+$(STAMPS)/gds: $(FINAL)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(GDS_INPUTS))
+
+$(FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/gds
+	STAGE_DEF=$(FINAL)/$(DESIGN_TOP).def STAGE_GDS=$@ GDS_FILES='$(CELL_GDS)' \
+	  klayout -zz -r scripts/stream_gds.py > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+	tail -2 $(FINAL)/gds.log
+
+VIEWS_INPUTS := $(FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl
+$(STAMPS)/views: $(FINAL)/$(DESIGN_TOP).gds FORCE
+	@$(call digest,$(VIEWS_INPUTS))
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/views
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(FINAL)/$(DESIGN_TOP).gds $(VIEWS)/
+	sed '/set_driving_cell/d' $(FLOW_SDC) > $(VIEWS)/views.sdc
+	for corner in slow fast; do \
+	  mkdir -p $(VIEWS)/$$corner && \
+	  STAGE_DIR=$(VIEWS)/$$corner STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/views.sdc \
+	    $(call layout,flow/views.tcl,$(VIEWS)/$$corner) || exit 1; \
+	  mv $(VIEWS)/$$corner/$(DESIGN_TOP)_* $(VIEWS)/; \
+	done
+	mv $(VIEWS)/slow/$(DESIGN_TOP).lef $(VIEWS)/slow/$(DESIGN_TOP).v $(VIEWS)/
+	cp constraints/func.sdc $(VIEWS)/$(DESIGN_TOP)_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc
+	ls $(VIEWS)
+
 synth: $(SYNTH)/$(DESIGN_TOP).v
 floorplan: $(FLOORPLAN)/$(DESIGN_TOP).odb
 gplace: $(GPLACE)/$(DESIGN_TOP).odb
 place: $(PLACE)/$(DESIGN_TOP).odb
+cts: $(CTS)/$(DESIGN_TOP).odb
+groute: $(GROUTE)/$(DESIGN_TOP).odb
+route: $(FINAL)/$(DESIGN_TOP).odb
+gds: $(FINAL)/$(DESIGN_TOP).gds
+views: $(VIEWS)/$(DESIGN_TOP).lef
+
+# the whole sign-off on a layout rebuilt from this checkout, then the checks of our own
+signoff: gds
+	status=0; signoff run signoff/$(DESIGN_TOP).toml || status=1; \
+	$(MAKE) --no-print-directory check-clocks check-bumps || status=1; exit $$status
+
+# the feed points of the drop analysis, from the final grid, against those in the configuration
+BUMPS := $(BUILD)/bumps
+check-bumps: $(FINAL)/$(DESIGN_TOP).odb
+	mkdir -p $(BUMPS)
+	STAGE_DIR=$(BUMPS) STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb $(call layout,flow/check_bumps.tcl,$(BUMPS))
+	grep '^bump sites' $(BUMPS)/stage.log
+	grep '^sources\.' $(BUMPS)/stage.log > $(BUMPS)/grid.txt
+	grep '^sources\.' signoff/$(DESIGN_TOP).toml > $(BUMPS)/configured.txt
+	cmp -s $(BUMPS)/grid.txt $(BUMPS)/configured.txt || { echo 'FAIL: power.sources differ from the grid'; exit 1; }
+	grep -q '^bump sites PASS' $(BUMPS)/stage.log
+
+# clock skew and insertion delay of the final layout, on extracted wires
+check-clocks: $(FINAL)/$(DESIGN_TOP).odb
+	mkdir -p $(BUILD)/clocks
+	STAGE_DIR=$(BUILD)/clocks STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb $(call layout,flow/check_clocks.tcl,$(BUILD)/clocks)
+	sed -n '/^clock skew$$/,/^clock skew [PF]/p' $(BUILD)/clocks/stage.log
+	grep -q '^clock skew PASS' $(BUILD)/clocks/stage.log
 
 # continuous integration: the flow through global placement and its checks
 ci-flow: gplace check-floorplan check-vt
@@ -124,4 +242,4 @@ query:
 	cat $(BUILD)/query/stage.log | sed -n '/^query$$/,$$p'
 
 clean:
-	rm -rf $(SYNTH) $(FLOORPLAN) $(GPLACE) $(PLACE) $(STAMPS) $(BUILD)/equiv $(UNITS) $(BUILD)/query
+	rm -rf $(SYNTH) $(FLOORPLAN) $(GPLACE) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(FINAL) $(VIEWS) $(STAMPS) $(BUMPS) $(BUILD)/clocks $(BUILD)/equiv $(UNITS) $(BUILD)/query

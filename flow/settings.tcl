@@ -34,10 +34,12 @@ set m6_width 0.288
 set m6_pitch 4.32
 set m6_offset 1.08
 set m7_width 0.544
-set m7_pitch 21.6
+# the lone SRAM at the east edge lies 28 um from the nearest VDD bump and drops 3.0% at a pitch of 21.6
+set m7_pitch 10.8
 set m7_offset 5.4
 set mesh_width 1.6
-set mesh_pitch 21.6
+# under 16 um less the strap width, so that every bump pad covers a strap of its own net
+set mesh_pitch 10.8
 set mesh_offset 5.4
 set sram_strap_width 0.12
 set sram_strap_pitch 2.16
@@ -54,3 +56,19 @@ set lockup_cell DLLx1_ASAP7_75t_L
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew_bound 25
+# clusters of at most 40 um keep the leaves near the SRAM groups off chained leaf buffers
+set clock_cluster_diameter 40
+set clock_trunk_layers {M4 M5 M6 M7}
+set clock_sram_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set hold_margin 5
+
+# route
+set slew_margin 10
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

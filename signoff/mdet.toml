@@ -6,6 +6,12 @@ synth = "build/synth/mdet.v"
 def = "build/final/mdet.def"
 gds = "build/final/mdet.gds"
 
+# bump sites of the specification's power grid, as points on the M9 straps
+# under each pad; made by scripts/bump_sources.tcl from the final layout
+[power]
+sources.VDD = [["M9", 23.760, 19.000], ["M9", 23.760, 23.000], ["M9", 23.760, 27.000], ["M9", 23.760, 31.000], ["M9", 23.760, 69.000], ["M9", 23.760, 73.000], ["M9", 23.760, 77.000], ["M9", 23.760, 81.000], ["M9", 23.760, 119.000], ["M9", 23.760, 123.000], ["M9", 23.760, 127.000], ["M9", 23.760, 131.000], ["M9", 77.760, 19.000], ["M9", 77.760, 23.000], ["M9", 77.760, 27.000], ["M9", 77.760, 31.000], ["M9", 77.760, 69.000], ["M9", 77.760, 73.000], ["M9", 77.760, 77.000], ["M9", 77.760, 81.000], ["M9", 77.760, 119.000], ["M9", 77.760, 123.000], ["M9", 77.760, 127.000], ["M9", 77.760, 131.000], ["M9", 131.760, 19.000], ["M9", 131.760, 23.000], ["M9", 131.760, 27.000], ["M9", 131.760, 31.000], ["M9", 120.960, 19.000], ["M9", 120.960, 23.000], ["M9", 120.960, 27.000], ["M9", 120.960, 31.000], ["M9", 131.760, 69.000], ["M9", 131.760, 73.000], ["M9", 131.760, 77.000], ["M9", 131.760, 81.000], ["M9", 120.960, 69.000], ["M9", 120.960, 73.000], ["M9", 120.960, 77.000], ["M9", 120.960, 81.000], ["M9", 131.760, 119.000], ["M9", 131.760, 123.000], ["M9", 131.760, 127.000], ["M9", 131.760, 131.000], ["M9", 120.960, 119.000], ["M9", 120.960, 123.000], ["M9", 120.960, 127.000], ["M9", 120.960, 131.000], ["M9", 174.960, 19.000], ["M9", 174.960, 23.000], ["M9", 174.960, 27.000], ["M9", 174.960, 31.000], ["M9", 174.960, 69.000], ["M9", 174.960, 73.000], ["M9", 174.960, 77.000], ["M9", 174.960, 81.000], ["M9", 174.960, 119.000], ["M9", 174.960, 123.000], ["M9", 174.960, 127.000], ["M9", 174.960, 131.000]]
+sources.VSS = [["M9", 50.760, 44.000], ["M9", 50.760, 48.000], ["M9", 50.760, 52.000], ["M9", 50.760, 56.000], ["M9", 50.760, 94.000], ["M9", 50.760, 98.000], ["M9", 50.760, 102.000], ["M9", 50.760, 106.000], ["M9", 104.760, 44.000], ["M9", 104.760, 48.000], ["M9", 104.760, 52.000], ["M9", 104.760, 56.000], ["M9", 93.960, 44.000], ["M9", 93.960, 48.000], ["M9", 93.960, 52.000], ["M9", 93.960, 56.000], ["M9", 104.760, 94.000], ["M9", 104.760, 98.000], ["M9", 104.760, 102.000], ["M9", 104.760, 106.000], ["M9", 93.960, 94.000], ["M9", 93.960, 98.000], ["M9", 93.960, 102.000], ["M9", 93.960, 106.000], ["M9", 147.960, 44.000], ["M9", 147.960, 48.000], ["M9", 147.960, 52.000], ["M9", 147.960, 56.000], ["M9", 147.960, 94.000], ["M9", 147.960, 98.000], ["M9", 147.960, 102.000], ["M9", 147.960, 106.000], ["M9", 201.960, 44.000], ["M9", 201.960, 48.000], ["M9", 201.960, 52.000], ["M9", 201.960, 56.000], ["M9", 201.960, 94.000], ["M9", 201.960, 98.000], ["M9", 201.960, 102.000], ["M9", 201.960, 106.000]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

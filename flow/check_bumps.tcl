@@ -1,0 +1,2 @@
+source flow/setup.tcl
+source scripts/bump_sources.tcl

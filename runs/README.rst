@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is a run that decided something. Timing of a sign-off run is the
+sign-off command's own (setup at SS in ``func``, hold the worst of every mode
+and corner). Timing of a flow run is the flow's estimate at the stage reached,
+on extracted wires once routed. Area is the flow's design area, standard
+cells and the eight SRAMs (6,320 um2) together. DRC counts the router's
+markers, since the DRC deck itself has passed on every GDS it was given.
+The last column names the record that follows, by its title's first words.
+
+======================= =============== ======== ======== ========= ======== === ========== ================
+Run                     Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (um2) Record
+======================= =============== ======== ======== ========= ======== === ========== ================
+Tree on shared leaves   clock tree      +17.8    0        +5.1                   13,250     SRAM clock pins
+Tree on own SRAM leaves clock tree      +17.7    0        +5.8                   13,229     SRAM clock pins
+First route             detailed route  +17.8    0        +7.3      0        2   13,393     Stacked SRAMs
+First sign-off timing   sign-off timing +21.2    0        -57.1     0        2   13,393     Hold in shift
+Whole run 1             sign-off        +22.8    0        +7.1      0        2   13,420     Static drop
+Whole run 2, M7 at 10.8 sign-off        +21.5    0        +7.3      0        2   13,419     Static drop
+Whole run 3, clusters   sign-off        +21.0    0        +5.3      0        2   13,374     Scan enable slew
+Whole run 4             sign-off        +21.4    0        +5.3      0        2   13,374     Scan enable slew
+Whole run 5             sign-off        +21.0    0        +6.9      0        2   13,416     Whole runs
+======================= =============== ======== ======== ========= ======== === ========== ================
+
+Whole run 1 also reported DRC and LVS as errors, because the GDS had been
+deleted by the final stage and not written again (a fault of the Makefile
+since mended). Both passed on the same layout in a separate run.

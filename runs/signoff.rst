@@ -1,0 +1,47 @@
+Whole sign-off runs
+===================
+
+``make signoff`` rebuilds the layout from the checkout up to the GDS, runs
+the sign-off command on it and then the project's checks of clock skew and
+of the drop analysis's feed points. Five whole runs were made. The fifth,
+on the layout of this checkout, took 9 min 31 s, of which the rebuild took
+none because every stage was current.
+
+::
+
+  PASS  clocks       16 of 16 items passed, 517 s
+  PASS  ir           2 of 2 items passed, 556 s
+  SIGNOFF OPEN mdet (not signed off): 27 passed; open: routing, record; not applicable: frozen, antenna, rebuilt, levels, faults
+  clock skew PASS
+  bump sites PASS
+
+The two router markers at the stacked SRAMs are described under Router
+markers at the stacked SRAMs, and ``record`` fails until a whole run is
+recorded. Both stand in ``signoff/pending``, so the verdict is open.
+
+======================================= ========== ========== ========== ========== ==========
+Figure                                  Run 1      Run 2      Run 3      Run 4      Run 5
+======================================= ========== ========== ========== ========== ==========
+Setup slack, func, SS (ps)              +22.8      +21.5      +21.0      +21.4      +21.0
+Hold slack, func, FF (ps)               +7.1       +7.3       +5.3       +5.3       +6.9
+Hold slack, shift, SS (ps)              +20.7      +20.9      +16.3      +16.3      +20.6
+Slew faults, SS                         0          0          9          0          0
+Clock skew (ps)                         36.4       33.6       27.8       27.6       30.9
+Port registers from mean (ps)           19.7       21.7       20.4       20.5       22.7
+Insertion delay, clk, SS (ps)           224        224        225        225        226
+Drop, worst rail (%)                    3.00       1.85       1.88       1.88       1.85
+Router markers                          2          2          2          2          2
+DRC deck, LVS                           not run    pass       pass       pass       pass
+Cell area (um2)                         7,015      7,014      6,969      6,969      7,011
+Utilization (%)                         not kept   48.9       48.7       48.7       48.9
+Power (mW)                              73.2       73.3       73.9       73.9       74.0
+======================================= ========== ========== ========== ========== ==========
+
+Run 1 had the M7 straps at 21.6 um, run 2 at 10.8 um. Run 3 added sink
+clusters of at most 40 um to the tree. Run 4 repaired the slews of the scan
+enable tree. Run 5 moved each SRAM's clock buffer beside its register leaf
+and chose its feed and size by trial (see SRAM clock pins on the register
+tree). The DRC deck checked 62 of the die's 308 windows and counted
+about 45,000 markers in the 13 rules that stock blocks break too, which it
+does not judge. Timing and the drop that depend on the SRAMs rest on their
+typical views and are estimates.
