@@ -30,6 +30,7 @@ export SYNTH_LIBS := $(SLOW_LIBS)
 export SYNTH_SDC := $(FLOW_SDC)
 
 include tools/tools.mk
+include tools/sim.mk
 
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
@@ -44,7 +45,7 @@ VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+.PHONY: all ci layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
 all: gds
 
@@ -184,7 +185,22 @@ views: $(VIEWS)/$(DESIGN_TOP).lef
 # the whole sign-off on a layout rebuilt from this checkout, then the checks of our own
 signoff: gds
 	status=0; signoff run signoff/$(DESIGN_TOP).toml || status=1; \
-	$(MAKE) --no-print-directory check-clocks check-bumps || status=1; exit $$status
+	$(MAKE) --no-print-directory check-clocks check-bumps || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN_TOP).v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	tclsh scripts/vt_share.tcl $(FINAL)/$(DESIGN_TOP).v || status=1; \
+	exit $$status
+
+# the test command of continuous integration: function checks of the sign-off
+# command, the flow through global placement with its checks, equivalence of
+# that netlist, the early sign-off run, scan shift on it and the four-state check
+ci:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(GPLACE)/$(DESIGN_TOP).v
+	$(MAKE) --no-print-directory xcheck
 
 # the feed points of the drop analysis, from the final grid, against those in the configuration
 BUMPS := $(BUILD)/bumps
@@ -229,9 +245,16 @@ cell-counts: $(SYNTH)/$(DESIGN_TOP).v
 	tclsh scripts/cell_counts.tcl $(UNITS)/$(DESIGN_TOP).v u_detector | tee $(UNITS)/unit_counts.txt
 	tclsh scripts/vt_share.tcl $(SYNTH)/$(DESIGN_TOP).v
 
-picture: $(PLACE)/$(DESIGN_TOP).odb
-	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(PLACE)/$(DESIGN_TOP).def STAGE_IMAGE=$(PLACE)/$(DESIGN_TOP).png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PLACE)/picture.log 2>&1
+# the layout picture of a stage, as in: make picture STAGE_PICTURE=final
+STAGE_PICTURE ?= place
+picture: $(BUILD)/$(STAGE_PICTURE)/$(DESIGN_TOP).odb
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(BUILD)/$(STAGE_PICTURE)/$(DESIGN_TOP).def STAGE_IMAGE=$(BUILD)/$(STAGE_PICTURE)/$(DESIGN_TOP).png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(STAGE_PICTURE)/picture.log 2>&1
+
+# the picture of the README, from the final layout
+layout-picture:
+	$(MAKE) --no-print-directory picture STAGE_PICTURE=final
+	convert $(FINAL)/$(DESIGN_TOP).png -resize 640x -colors 16 doc/layout.png
 
 # a script of one's own on a stage's database, as in: make query STAGE=place SCRIPT=paths.tcl
 STAGE ?= place

@@ -56,7 +56,10 @@ set west_right [expr {$column_3 + $symbol_width}]
 
 place_at $gain01 $column_1 $west_bottom MY
 place_at $gain23 $column_2 $west_bottom MY
-place_at $symbol_lo $column_3 [expr {$west_bottom + $narrow_height}] MY
+# a stacked macro keeps one grid step above the one below, because its lowest
+# pin lies 0.048 um above its edge and would break M4 spacing to the lower
+# macro's obstruction
+place_at $symbol_lo $column_3 [expr {$west_bottom + $narrow_height + $macro_pitch_y}] MY
 # the western narrow macro keeps its pins to the west, on the channel beside it
 place_at $noise $column_3 $west_bottom R0
 place_at $symbol_hi [expr {$column_3 + $narrow_width}] $west_bottom MY
@@ -68,10 +71,10 @@ set apriori2 [find_macro u_buf_apriori2*u_ram]
 lassign [macro_size $apriori0] bank_width bank_height
 set column_b [snap [expr {$core_right - $bank_width}] $macro_pitch_x]
 set column_a [snap [expr {$column_b - $channel - $bank_width}] $macro_pitch_x]
-set east_bottom [snap [expr {$core_bottom + ($core_top - $core_bottom - 2 * $bank_height) / 2}] $macro_pitch_y]
+set east_bottom [snap [expr {$core_bottom + ($core_top - $core_bottom - 2 * $bank_height - $macro_pitch_y) / 2}] $macro_pitch_y]
 set single_bottom [snap [expr {$core_bottom + ($core_top - $core_bottom - $bank_height) / 2}] $macro_pitch_y]
 
-place_at $apriori0 $column_a [expr {$east_bottom + $bank_height}] R0
+place_at $apriori0 $column_a [expr {$east_bottom + $bank_height + $macro_pitch_y}] R0
 place_at $apriori1 $column_a $east_bottom R0
 place_at $apriori2 $column_b $single_bottom R0
 

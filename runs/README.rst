@@ -21,6 +21,8 @@ Whole run 2, M7 at 10.8 sign-off        +21.5    0        +7.3      0        2  
 Whole run 3, clusters   sign-off        +21.0    0        +5.3      0        2   13,374     Scan enable slew
 Whole run 4             sign-off        +21.4    0        +5.3      0        2   13,374     Scan enable slew
 Whole run 5             sign-off        +21.0    0        +6.9      0        2   13,416     Whole runs
+Whole run 6, SRAM gap   sign-off        +23.9    0        +6.8      0        0   13,401     Whole runs
+Whole run 7             sign-off        +23.9    0        +6.8      0        0   13,401     Whole runs
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been

@@ -45,3 +45,46 @@ tree). The DRC deck checked 62 of the die's 308 windows and counted
 about 45,000 markers in the 13 rules that stock blocks break too, which it
 does not judge. Timing and the drop that depend on the SRAMs rest on their
 typical views and are estimates.
+
+Runs 6 and 7 followed the fix of the stacked SRAMs (one step of the macro
+grid between the macros of each stacked pair, see Router markers at the
+stacked SRAMs). Run 6 routed with no marker and was run with ``--record``,
+which wrote ``runs/signoff.csv``. It failed only ``record``, because the
+pending row for the missing record then covered nothing and had to go. Run 7
+is ``make signoff`` with an empty pending list, on the same layout:
+
+::
+
+  PASS  routing      6 of 6 items passed, 357 s
+  PASS  slack        45 of 45 items passed, 166 s
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed, 507 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS mdet: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  clock skew PASS
+  bump sites PASS
+  scan-shift: SCAN PASS: 32 passed, 0 failed
+  xcheck: 3 passed, 0 failed
+  threshold mix: LVT 14000, RVT 28409, SLVT 6767 of 49176 cells, SLVT 13.8 % (limit 35 %)
+
+The run took 10 min 30 s with nothing to rebuild.
+
+========================================= ==========
+Figure of run 7                           Value
+========================================= ==========
+Setup slack, func, SS (ps)                +23.9
+Hold slack, func and shift, FF (ps)       +6.8
+Hold slack, func and shift, SS (ps)       +19.5
+Clock skew, clk (ps)                      29.6
+Port registers from the mean (ps)         9.4
+Insertion delay, clk, SS (ps)             233
+Clock slew at the registers, TT (ps)      33.3
+Drop, worst rail (%)                      1.85
+Router markers, DRC markers judged        0, 0
+Placed cells                              49,176
+Cell area (um2)                           7,080
+Utilization (%)                           49.2
+Power (mW)                                73.6
+Lines and branches covered (%)            100, 100
+Mutants caught, all and control (%)       93.3, 100
+========================================= ==========

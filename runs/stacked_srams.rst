@@ -27,3 +27,9 @@ corner, on the flow's extraction); the stack of 86.16 um still fits the core
 height of 130.95 um. Until the floorplan changes, the two markers stay listed in
 ``signoff/pending``. DRC and LVS of the GDS pass (62 of 308 windows
 checked), and no other rule of the router is broken.
+
+The floorplan now leaves one step of the macro grid (2.16 um) between the
+macros of each stacked pair, and the east group is centred with the gap. The
+next route ended with no marker, setup +19.2 ps and hold +7.0 ps at the fast
+corner on the flow's extraction, and the sign-off routing check passed
+(whole run 6). The row left ``signoff/pending``.
