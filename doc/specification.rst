@@ -638,3 +638,11 @@ About 48,000 cells and eight SRAMs fit one flat run, and the paths that limit
 the design are wires across its width. A partition would add budgets to
 exactly those paths, so there is none. Timing across a hierarchy therefore does
 not apply, and the whole drop limit of 2.5% belongs to this one level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fd4d54f. The routed timing, the congestion of
+global routing, the whole sign-off run and coverage called for no further RTL
+change. After freeze an RTL change needs a reason from a report, a review
+finding or a failing test, and is made as an ECO.
