@@ -12,6 +12,9 @@ The last column names the record that follows, by its title's first words.
 ======================= =============== ======== ======== ========= ======== === ========== ================
 Run                     Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (um2) Record
 ======================= =============== ======== ======== ========= ======== === ========== ================
+First placement         placement       +14.4    0        -3.1                              Placed timing
+Reset bypass rebuilt    placement       +15.0    0        -3.4                   12,878     Placed timing
+Placement, SRAM gap     placement       +17.3    0        -2.2                   12,891     Placed timing
 Tree on shared leaves   clock tree      +17.8    0        +5.1                   13,250     SRAM clock pins
 Tree on own SRAM leaves clock tree      +17.7    0        +5.8                   13,229     SRAM clock pins
 First route             detailed route  +17.8    0        +7.3      0        2   13,393     Stacked SRAMs
