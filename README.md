@@ -63,6 +63,11 @@ Open and known weak points:
 - The limits file plans 96,000 cells, twice the requirements' figure of
   about 48,000. The size check passes against it. The synthesized design has
   40,417 cells.
+- The SRAM clock pins are joined to register leaves after the tree is
+  built. At the tree stage they lie within about 18 ps of the registers'
+  mean arrival, but on the routed layout of 624e911 the project's clock check
+  reads them up to 50 ps (SS) and 69 ps (FF) from it. Timing closes with
+  this, and the sign-off clock check, which counts registers only, passes.
 - The hand-off views have not been checked in a parent design.
 - Flat timing across a hierarchy does not apply, since the macro is one flat
   level.
@@ -93,7 +98,7 @@ The installed sign-off command `signoff` is needed; it is the project's
 sign-off, and its configuration is signoff/mdet.toml with the locked limits
 signoff/mdet.limits.toml. The synthesis, layout, equivalence and simulation
 tools, their versions and the steps each runs are listed in tools/README.rst.
-OpenROAD, KLayout, Verilator, ImageMagick, Python 3 with docutils and Tcl are
+OpenROAD, KLayout, Verilator, ImageMagick, Python 3 and Tcl are
 used as installed.
 
 ## Contents
