@@ -5,8 +5,7 @@ The plan of Silver-MDET was reviewed against its requirements before design
 work began, by reviewers who had no part in it. Every row below is a fault that
 the review showed with a concrete case, with its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
-Rows 15 and 16 were found later, in a second reading of the plan. A test or run
-marked planned does not exist yet.
+Rows 15 and 16 were found later, in a second reading of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +145,9 @@ marked planned does not exist yet.
      - minor
      - The drop is analysed from the floorplan on, with straps dense enough
        over that column. The bump sites stay fixed.
-     - Drop analysis at floorplan and the sign-off IR check, planned
+     - Sign-off ir check, 1.85% on the worst rail. The worst point proved
+       to be the lone a-priori bank at the east edge, not the west column
+       (runs record, section Static drop at the bump sites)
    * - 15
      - An AHB-Lite access issued in the first cycles after ``hresetn`` rises,
        while the synchronized fabric reset still holds the register file and

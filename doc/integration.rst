@@ -9,8 +9,11 @@ AHB-Lite on its south edge. The SoC carries four instances. The function, the
 pipeline and the physical plan are given in the Silver-MDET specification, and
 the ports, registers and protocol rules in the Silver-MDET interface document.
 
-The block is not yet signed off. Its figures for area, timing, power and drop
-will be added here as the runs complete.
+The macro measures 213.84 um by 135.27 um and holds 49,176 placed cells and
+eight SRAMs. At the slow corner it meets 1.125 GHz with 23.9 ps of setup
+slack, its static drop is 1.85% of the supply at 73.6 mW on the workload, and
+it passed the whole sign-off run of its own level (the runs record, section
+Whole sign-off runs).
 
 Views
 -----
@@ -40,9 +43,10 @@ The two are asynchronous, and the block needs no relation between them in
 ``rst_n`` resets the core and ``hresetn`` the register file. Both are active
 low, asserted asynchronously and released through synchronizers in the block.
 Every register that has a reset takes it synchronously from the synchronized
-reset, so each clock must run while its reset is low. The minimum length of each reset follows from
-the depth of the core's reset pipeline and is not yet fixed in the
-specification.
+reset, so each clock must run while its reset is low. ``rst_n`` must stay low
+for at least 3 ``clk`` cycles and ``hresetn`` for at least 3 ``hclk`` cycles
+(Silver-MDET interface, section Resets). No AHB-Lite transfer may be issued
+while ``hresetn`` is low.
 
 ``rst_n`` must be the same reset as the stream logic of the pre-processor and
 the decoder, or be asserted with it and released after it. After a core reset
