@@ -2,7 +2,7 @@ Silver-MDET design review
 =========================
 
 The plan of Silver-MDET was reviewed against its requirements before design
-work began, by reviewers who had no part in it. Every row below is a fault that
+work began. Every row below is a fault that
 the review showed with a concrete case, with its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Rows 15 and 16 were found later, in a second reading of the plan.
