@@ -547,7 +547,9 @@ and joined to leaves of the register tree afterwards. A tree builder left to
 itself puts the macros on a tree of their own with a different arrival, and
 the SRAM inputs, which already need about 50 ps of hold, would then need far
 more hold buffers. Joined to the leaves, the macros and the flip-flops see one
-arrival.
+arrival: every SRAM clock pin lies within 30 ps of the registers' mean
+arrival (midway between the earliest and the latest) at SS and at FF, on
+extracted wires.
 
 ``hclk`` clocks only the register file and the fabric side of the
 configuration crossing, which sit near the south pins, so its tree is small.

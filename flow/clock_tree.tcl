@@ -57,32 +57,54 @@ proc input_net {inst} {
   return "NULL"
 }
 
-proc slow_latency {pin clock} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+proc latency {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
 }
 
-# the mean arrival at the registers, which the SRAMs are to meet
-estimate_parasitics -placement
-set times {}
-foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
-  set ref [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match ICG* $ref] || [string match fakeram* $ref]} continue
-  set time [slow_latency $pin clk]
-  if {$time ne ""} {
-    lappend times $time
-  }
+# The estimate prices an SRAM clock net as a signal wire, at the platform's
+# 32 ohm/um, but the router lays its long run on M7 and M6 at 12 ohm/um, so the
+# 109 um wire to a west SRAM read 52 ps too late. While the SRAMs are joined and
+# their skew is reported, every signal wire is priced as M7, which moves the
+# register leaves by under 2 ps. The repairs get the platform's values back.
+proc price_sram_wires {} {
+  lassign $::clock_sram_wire_rc resistance capacitance
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  estimate_parasitics -placement
 }
-set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-puts [format "clock tree: registers of clk at %.1f ps on average at the slow corner" $register_mean]
+
+proc price_platform_wires {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# the mean arrival at the registers, which the SRAMs are to meet at both corners
+price_sram_wires
+set corners {slow fast}
+foreach corner $corners {
+  set times {}
+  foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $ref] || [string match fakeram* $ref]} continue
+    set time [latency $pin $corner clk]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  dict set register_mean $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+puts [format "clock tree: registers of clk at %.1f ps (slow) and %.1f ps (fast) on average" \
+  [dict get $register_mean slow] [dict get $register_mean fast]]
 
 # each SRAM gets a leaf of its own, a buffer beside the nearest register leaf's
 # buffer. Its long wire to the macro would make that leaf late, so the buffer
 # is fed from the leaf's parent or a net above it, in the size that brings the
-# macro closest to the registers' mean arrival
+# macro closest to the registers' mean arrival. The wire takes a larger share
+# of the arrival at the fast corner, so the worse of the two corners decides.
 set joined 0
 foreach entry $macro_clocks {
   lassign $entry inst root_name
@@ -147,22 +169,32 @@ foreach entry $macro_clocks {
       $buffer swapMaster [[ord::get_db] findMaster $master]
       $buffer_input connect $feed
       estimate_parasitics -placement
-      set time [slow_latency $sram_pin $root_name]
-      if {$time eq ""} continue
-      set gap [expr {abs($time - $register_mean)}]
+      set gap 0.0
+      set arrivals {}
+      foreach corner $corners {
+        set time [latency $sram_pin $corner $root_name]
+        if {$time eq ""} break
+        lappend arrivals $time
+        set gap [expr {max($gap, abs($time - [dict get $register_mean $corner]))}]
+      }
+      if {[llength $arrivals] != [llength $corners]} continue
       if {$choice eq "" || $gap < [lindex $choice 0]} {
-        set choice [list $gap $feed $master $time]
+        set choice [list $gap $feed $master $arrivals]
       }
     }
   }
-  lassign $choice gap feed master time
+  if {$choice eq ""} {
+    flow_fail "clock tree: no arrival at [$inst getName] for any feed"
+  }
+  lassign $choice gap feed master arrivals
   $buffer swapMaster [[ord::get_db] findMaster $master]
   $buffer_input connect $feed
-  puts [format "clock tree: %s on its own %s beside %s, %.1f um away, fed from %s, %.1f ps" \
-    [$inst getName] $master [$leaf_buffer getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [$feed getName] $time]
+  puts [format "clock tree: %s on its own %s beside %s, %.1f um away, fed from %s, %.1f ps (slow) %.1f ps (fast)" \
+    [$inst getName] $master [$leaf_buffer getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [$feed getName] {*}$arrivals]
   incr joined
 }
 puts "clock tree: $joined SRAM clock pins joined to register leaves"
+price_platform_wires
 global_connect
 
 # the trunk, every tree net that drives no register, takes double width and spacing
@@ -200,7 +232,9 @@ estimate_parasitics -placement
 puts "tree timing before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+price_sram_wires
 source scripts/clock_skew.tcl
+price_platform_wires
 
 # the repair leaves the tree as built, so that the skew stays within its bound
 repair_timing -setup -skip_pin_swap -skip_last_gasp
@@ -211,5 +245,7 @@ check_placement
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 
+price_sram_wires
 source scripts/clock_skew.tcl
+price_platform_wires
 source flow/report_placed.tcl

@@ -65,6 +65,9 @@ set clock_skew_bound 25
 set clock_cluster_diameter 40
 set clock_trunk_layers {M4 M5 M6 M7}
 set clock_sram_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# resistance (kohm/um) and capacitance (fF/um) of M7, which carries four fifths
+# of the routed SRAM clock wires and M6 nearly all the rest
+set clock_sram_wire_rc {0.0125311 0.147030}
 set hold_margin 5
 
 # route

@@ -26,6 +26,7 @@ Whole run 4             sign-off        +21.4    0        +5.3      0        2  
 Whole run 5             sign-off        +21.0    0        +6.9      0        2   13,416     Whole runs
 Whole run 6, SRAM gap   sign-off        +23.9    0        +6.8      0        0   13,401     Whole runs
 Whole run 7             sign-off        +23.9    0        +6.8      0        0   13,401     Whole runs
+Whole run 8, SRAM join  sign-off        +22.2    0        +6.7      0        0   13,419     SRAM clock arrival
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been

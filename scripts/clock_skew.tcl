@@ -1,6 +1,7 @@
 # latency of every register clock pin at every corner, midway between early and late
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 30.0}]
 set port_limit [expr {[info exists ::env(PORT_SKEW_LIMIT)] ? $::env(PORT_SKEW_LIMIT) : 30.0}]
+set macro_limit [expr {[info exists ::env(MACRO_SKEW_LIMIT)] ? $::env(MACRO_SKEW_LIMIT) : 30.0}]
 
 proc pin_latency {pin corner clock} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -78,6 +79,10 @@ foreach clock {clk hclk} {
     }
     if {$gap > $port_limit} {
       puts "FAIL: a port register of $clock lies $gap ps from the mean at $corner, over $port_limit ps"
+      set failed 1
+    }
+    if {$macro_gap > $macro_limit} {
+      puts [format "FAIL: an SRAM of %s lies %.1f ps from the mean at %s, over %s ps" $clock $macro_gap $corner $macro_limit]
       set failed 1
     }
   }
