@@ -9,8 +9,8 @@ AHB-Lite on its south edge. The SoC carries four instances. The function, the
 pipeline and the physical plan are given in the Silver-MDET specification, and
 the ports, registers and protocol rules in the Silver-MDET interface document.
 
-The macro measures 213.84 um by 135.27 um and holds 49,176 placed cells and
-eight SRAMs. At the slow corner it meets 1.125 GHz with 23.9 ps of setup
+The macro measures 213.84 um by 135.27 um and holds 49,389 placed cells and
+eight SRAMs. At the slow corner it meets 1.125 GHz with 22.2 ps of setup
 slack, its static drop is 1.85% of the supply at 73.6 mW on the workload, and
 it passed the whole sign-off run of its own level (the runs record, section
 Whole sign-off runs).

@@ -88,3 +88,24 @@ Power (mW)                                73.6
 Lines and branches covered (%)            100, 100
 Mutants caught, all and control (%)       93.3, 100
 ========================================= ==========
+
+Run 8 repeated ``make signoff`` after the SRAM clock join was priced on the
+routed wires (record SRAM clock arrival on the routed layout), on commit
+26b196d. It ended the same way, in 8 min 15 s:
+
+::
+
+  PASS  slack        45 of 45 items passed, 132 s
+  PASS  clocks       16 of 16 items passed, 442 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS mdet: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  clk    slow     7730     229.1     234.4     254.8     25.7       7.2       8.4
+  clk    fast     7730     133.8     140.5     154.5     20.6       7.2      16.9
+  clock skew PASS
+  scan-shift: SCAN PASS: 32 passed, 0 failed
+  xcheck: 3 passed, 0 failed
+  threshold mix: LVT 13909, RVT 28707, SLVT 6773 of 49389 cells, SLVT 13.7 % (limit 35 %)
+
+Its figures lie within 2% of the recorded ones, so the record was not
+written again: setup +22.2 ps, hold +6.7 ps at FF, clock skew 27.2 ps, port
+registers 11.0 ps from the mean, drop 1.86%, 49,389 placed cells, 73.6 mW.

@@ -16,23 +16,25 @@ The picture is made by `make layout-picture` from the final layout.
 ## Targets and results
 
 Figures come from the whole sign-off run of `make signoff` on commit
-624e911 (record in runs/, section Whole sign-off runs), unless the
+26b196d (whole run 8; records in runs/, sections Whole sign-off runs and
+SRAM clock arrival on the routed layout), unless the
 row says otherwise. Timing that depends on the SRAMs rests on their typical
 views, and is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.8888 ns, slack at least 0 | +23.9 ps | sign-off, slack |
-| Hold at SS and FF, 8 ps uncertainty, both modes | slack at least 0 | +6.8 ps (FF), +19.5 ps (SS) | sign-off, slack |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.8888 ns, slack at least 0 | +22.2 ps | sign-off, slack |
+| Hold at SS and FF, 8 ps uncertainty, both modes | slack at least 0 | +6.7 ps (FF), +19.4 ps (SS) | sign-off, slack |
 | Fabric clock | 2.0 ns | met (in the slack check) | sign-off, slack |
 | Scan shift mode | 100 MHz, 32 chains | met; 32 chains of 244 to 245 flops | sign-off, slack; `make scan-shift` |
 | Port budgets (356, 356, 444 ps, AHB-Lite 1.1 ns) | as stated | met | sign-off, sdc and slack |
-| Registers on port paths | within 30 ps of the mean arrival | 9.4 ps; clock skew 29.6 ps | sign-off, clocks |
+| Registers on port paths | within 30 ps of the mean arrival | 11.0 ps; clock skew 27.2 ps | sign-off, clocks |
+| SRAM clock pins against the registers' mean | within 30 ps at SS and FF | 8.4 ps (SS), 16.9 ps (FF) | `make signoff`, clock check |
 | Throughput, `re_per_kcycle` | at least 495 | 500 | bench, run test=workload |
 | Latency, `latency_cycles` | at most 24 | 20 (asserted for every RE) | bench, run test=workload |
 | Batch of 256 REs, 3 passes, `batch_cycles` | 1,831 for two carriers of data REs | 1,798 at a decoder turnaround of 100 cycles | bench, run test=workload |
 | Static drop per rail, SRAMs at 2.5 mW | at most 2.5% | 1.85% | sign-off, ir |
-| SLVT share | at most 35% of cells | 13.8% of 49,176 placed cells | `make signoff`, threshold check |
+| SLVT share | at most 35% of cells | 13.7% of 49,389 placed cells | `make signoff`, threshold check |
 | Starting utilization, outline | 46%, 1.6 : 1 | 46.5% after global placement; core 209.52 x 130.95 um (aspect 1.600) | `make ci-flow` |
 | Global routing | no overflow | 0 | flow, global route |
 | Routing layers | signals M1 to M7, M8 and M9 power | met | sign-off, routing |
@@ -43,7 +45,12 @@ views, and is an estimate.
 ## Status
 
 The block is signed off when `make signoff` ends with SIGNOFF PASS and the
-project's own checks pass. The whole run of `make signoff` on commit 624e911 ends with SIGNOFF PASS (29 checks passed, 5 not applicable), and the project's own checks pass: clock skew and insertion delay, the bump sites of the drop analysis, the scan shift through all 32 chains on the final netlist, the four-state reset check and the SLVT share. The block is signed off at that commit.
+project's own checks pass. The whole run of `make signoff` on commit
+26b196d ends with SIGNOFF PASS (29 checks passed, 5 not applicable), and the
+project's own checks pass: clock skew, insertion delay and SRAM clock
+arrival, the bump sites of the drop analysis, the scan shift through all 32
+chains on the final netlist, the four-state reset check and the SLVT share.
+The block is signed off at that commit.
 
 RTL freeze is declared at commit fd4d54f. The RTL has not changed since,
 and a change after freeze needs a reason from a report, a review finding or
@@ -63,11 +70,6 @@ Open and known weak points:
 - The limits file plans 96,000 cells, twice the requirements' figure of
   about 48,000. The size check passes against it. The synthesized design has
   40,417 cells.
-- The SRAM clock pins are joined to register leaves after the tree is
-  built. At the tree stage they lie within about 18 ps of the registers'
-  mean arrival, but on the routed layout of 624e911 the project's clock check
-  reads them up to 50 ps (SS) and 69 ps (FF) from it. Timing closes with
-  this, and the sign-off clock check, which counts registers only, passes.
 - The hand-off views have not been checked in a parent design.
 - Flat timing across a hierarchy does not apply, since the macro is one flat
   level.
