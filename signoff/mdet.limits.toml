@@ -72,3 +72,8 @@ min = 495
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"
+min = 28400
+max = 29000
