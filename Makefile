@@ -91,7 +91,7 @@ $(PLACE)/$(DESIGN_TOP).odb: $(STAMPS)/place
 	grep -A4 '^placed timing' $(PLACE)/stage.log
 
 CTS_INPUTS := $(PLACE)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/clock_tree.tcl flow/report_placed.tcl \
-  flow/shift_hold.tcl flow/slack.tcl constraints/shift.sdc scripts/clock_skew.tcl $(ROUTER_HOOKS)/clock_tree.tcl
+  flow/sram_wires.tcl flow/shift_hold.tcl flow/slack.tcl constraints/shift.sdc scripts/clock_skew.tcl $(ROUTER_HOOKS)/clock_tree.tcl
 $(STAMPS)/cts: $(PLACE)/$(DESIGN_TOP).odb FORCE
 	@$(call digest,$(CTS_INPUTS))
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/sram_wires.tcl
 set block [ord::get_db_block]
 
 # the SRAM clock pins stay off the tree, so that the builder does not give
@@ -65,20 +66,11 @@ proc latency {pin corner clock} {
   return ""
 }
 
-# The estimate prices an SRAM clock net as a signal wire, at the platform's
-# 32 ohm/um, but the router lays its long run on M7 and M6 at 12 ohm/um, so the
-# 109 um wire to a west SRAM read 52 ps too late. While the SRAMs are joined and
-# their skew is reported, every signal wire is priced as M7, which moves the
-# register leaves by under 2 ps. The repairs get the platform's values back.
+# while the SRAMs are joined, every signal wire is priced as M7, which moves
+# the register leaves by under 2 ps
 proc price_sram_wires {} {
   lassign $::clock_sram_wire_rc resistance capacitance
   set_wire_rc -signal -resistance $resistance -capacitance $capacitance
-  estimate_parasitics -placement
-}
-
-proc price_platform_wires {} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
@@ -194,7 +186,6 @@ foreach entry $macro_clocks {
   incr joined
 }
 puts "clock tree: $joined SRAM clock pins joined to register leaves"
-price_platform_wires
 global_connect
 
 # the trunk, every tree net that drives no register, takes double width and spacing
@@ -227,14 +218,12 @@ puts "clock tree: $trunk trunk nets at double width and spacing"
 # port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-estimate_parasitics -placement
+price_wires
 
 puts "tree timing before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-price_sram_wires
 source scripts/clock_skew.tcl
-price_platform_wires
 
 # the repair leaves the tree as built, so that the skew stays within its bound
 repair_timing -setup -skip_pin_swap -skip_last_gasp
@@ -245,7 +234,9 @@ check_placement
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 
-price_sram_wires
+price_wires
 source scripts/clock_skew.tcl
-price_platform_wires
+if {$failed} {
+  flow_fail "clock skew over its limits after the tree's repairs"
+}
 source flow/report_placed.tcl

@@ -20,4 +20,5 @@ write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog -remove_cells $tap_cell $stage_dir/$design.v
 
+estimate_parasitics -placement
 source flow/report_placed.tcl

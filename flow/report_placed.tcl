@@ -1,5 +1,3 @@
-estimate_parasitics -placement
-
 # setup at the slow corner, hold at both
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $stage_dir/setup_paths.txt
 report_checks -corner slow -path_delay max -group_path_count 200 -format end -digits 1 > $stage_dir/setup_ends.txt

@@ -16,5 +16,3 @@ report_tns -max -digits 1
 puts "hold slack at slow [worst_at slow min]"
 puts "hold slack at fast [worst_at fast min]"
 report_design_area
-
-source scripts/clock_skew.tcl

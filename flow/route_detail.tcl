@@ -12,3 +12,9 @@ write_def $stage_dir/$design.def
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
 source flow/report_routed.tcl
+
+# the tree on extracted wires, as the final check reads it
+source scripts/clock_skew.tcl
+if {$failed} {
+  flow_fail "clock skew over its limits on extracted wires"
+}

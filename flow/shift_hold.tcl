@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/tree_constraints.tcl
-estimate_parasitics -placement
+source flow/sram_wires.tcl
+price_wires
 source flow/slack.tcl
 
 # in shift both clocks run in phase, so paths between them and from the
