@@ -47,6 +47,9 @@ top_cells = [cell.name for cell in layout.top_cells()]
 if top_cells != [top.name]:
     fail("more than one top cell: " + " ".join(top_cells))
 
-layout.write(os.environ["STAGE_GDS"])
+# no date in the library header, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.environ["STAGE_GDS"], save_options)
 print("macros without a layout (black boxes): " + " ".join(sorted(empty)))
 print("wrote %s, top cell %s, %d cells" % (os.environ["STAGE_GDS"], top.name, layout.cells()))
