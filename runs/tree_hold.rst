@@ -78,9 +78,10 @@ estimate times each tree net on the layers of its global route, at the
 platform's values, and put every register of run 8 between 7.4 and 18.3 ps
 later than the extraction of the routed layout did, the leaves behind some
 clock gates 16 ps and those behind others 7 ps. Skew there read 34.8 ps where
-the routed wires gave 25.7 ps. The tree stage's own estimate came within
-1 ps of the routed figures at SS (mean 236.0 against 230.8 ps, skew 26.3
-against 26.7 ps on run 9), since no repair after it changes the tree.
+the routed wires gave 25.7 ps. The tree stage's own estimate gave the
+routed skew within 1 ps at SS (26.3 against 26.7 ps on run 9) and the mean
+arrival 5 ps late (236.0 against 230.8 ps), since no repair after it changes
+the tree.
 
 The skew is therefore judged where the tree is built and where the wires are
 real. The global-route stage no longer reports it. The tree stage, the
