@@ -251,10 +251,45 @@ picture: $(BUILD)/$(STAGE_PICTURE)/$(DESIGN_TOP).odb
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(BUILD)/$(STAGE_PICTURE)/$(DESIGN_TOP).def STAGE_IMAGE=$(BUILD)/$(STAGE_PICTURE)/$(DESIGN_TOP).png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(STAGE_PICTURE)/picture.log 2>&1
 
-# the picture of the README, from the final layout
-layout-picture:
-	$(MAKE) --no-print-directory picture STAGE_PICTURE=final
-	convert $(FINAL)/$(DESIGN_TOP).png -resize 640x -colors 16 doc/layout.png
+# the picture of the README, from the final layout, with the top mesh blended in
+PICTURES := $(BUILD)/pictures
+layout-picture: $(FINAL)/$(DESIGN_TOP).odb
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(FINAL)/$(DESIGN_TOP).def STAGE_IMAGE=$(PICTURES)/layout.png \
+	  GRID_IMAGE=$(PICTURES)/layout_grid.png openroad -no_init -no_splash -exit flow/picture.tcl > $(PICTURES)/layout.log 2>&1
+	convert $(PICTURES)/layout.png $(PICTURES)/layout_grid.png -compose blend -define compose:args=30 -composite \
+	  -resize 640x +dither -colors 48 -set comment 'made by make layout-picture from the final layout' doc/layout.png
+
+# worst routed path of each group of the data flow at SS, and the global route's usage
+.PHONY: report-groups unit-picture
+GROUPS := $(BUILD)/groups
+report-groups: $(FINAL)/$(DESIGN_TOP).odb $(GROUTE)/$(DESIGN_TOP).odb
+	rm -rf $(GROUPS) && mkdir -p $(GROUPS)/timing $(GROUPS)/congestion
+	STAGE_DIR=$(GROUPS)/timing STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb $(call layout,flow/report_groups.tcl,$(GROUPS)/timing)
+	sed -n '/^group timing$$/,$$p' $(GROUPS)/timing/stage.log
+	STAGE_DIR=$(GROUPS)/congestion STAGE_DB=$(GROUTE)/$(DESIGN_TOP).odb $(call layout,flow/report_congestion.tcl,$(GROUPS)/congestion)
+	sed -n '/^congestion$$/,$$p' $(GROUPS)/congestion/stage.log
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(GROUTE)/$(DESIGN_TOP).def STAGE_IMAGE=$(GROUPS)/macros.png PICTURE_WIDTH=1280 \
+	  timeout 600 openroad -gui -no_init -no_splash flow/picture_macros.tcl > $(GROUPS)/macros.log 2>&1
+	convert -size 1x64 gradient:'#000000'-'#1e3c8c' gradient:'#1e3c8c'-'#1e9650' gradient:'#1e9650'-'#f0d200' \
+	  gradient:'#f0d200'-'#ff0000' -append +repage $(GROUPS)/colours.png
+	convert $(GROUPS)/congestion/congestion.pgm -blur 0x3 -sample "$$(identify -format %wx%h! $(GROUPS)/macros.png)" \
+	  $(GROUPS)/colours.png -clut $(GROUPS)/macros.png -compose lighten -composite -resize 640x $(GROUPS)/heat.png
+	convert $(GROUPS)/colours.png -rotate -90 -resize 256x12! +repage -background black -fill white -font DejaVu-Sans \
+	  -pointsize 13 label:'  0 to 100% of the tracks in use, M2 to M7' -gravity center +append +repage \
+	  -gravity west -extent 640x24 $(GROUPS)/scale.png
+	convert $(GROUPS)/heat.png $(GROUPS)/scale.png -append +dither -colors 48 -set comment 'made by make report-groups from the global route' doc/congestion.png
+
+# the final placement, cells coloured by unit
+UNIT_LEGEND := '\#00ff00' 'lane 0' '\#ffff00' 'lane 1' '\#00ffff' 'layer exchange' '\#ff00ff' 'soft-symbol mappers' \
+  '\#ff0000' 'bank-to-layer reorder' '\#008000' 'layer-to-decoder reorder' '\#800080' 'ports' '\#0000ff' 'register file'
+unit-picture: $(FINAL)/$(DESIGN_TOP).odb
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(FINAL)/$(DESIGN_TOP).def STAGE_IMAGE=$(PICTURES)/units.png PICTURE_WIDTH=1280 \
+	  timeout 600 openroad -gui -no_init -no_splash flow/picture_units.tcl > $(PICTURES)/units.log 2>&1
+	grep '^unit ' $(PICTURES)/units.log
+	tclsh scripts/legend.tcl $(PICTURES)/legend.png 640 $(UNIT_LEGEND)
+	convert $(PICTURES)/units.png -resize 640x $(PICTURES)/legend.png -append +dither -colors 48 -set comment 'made by make unit-picture from the final layout' doc/placement_units.png
 
 # a script of one's own on a stage's database, as in: make query STAGE=place SCRIPT=paths.tcl
 STAGE ?= place

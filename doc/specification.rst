@@ -481,6 +481,22 @@ sit at the south edge, west of the middle, next to the AHB-Lite pins. The
 other bands take logic and the routes that join the SRAM pins, the ports and
 the lanes.
 
+The placer keeps the units in the order of the data flow, but not the lanes
+in their halves. Each lane forms several clusters, interleaved from north to
+south across the centre, and the mappers and the bank-to-layer reorder lie
+south-east of the centre, in front of the a-priori banks. The paths between
+the clusters stay short, and the timing and routing usage that result are
+given by group in the run record Critical paths and congestion on the routed
+layout.
+
+.. figure:: placement_units.png
+
+   Final placement of whole run 9, made by ``make unit-picture``. A register
+   takes its unit from its name. A logic cell takes the unit of the registers
+   that it drives where these belong to one unit, and otherwise that of the
+   registers that drive it. Grey cells belong to the SRAM wrappers, pass
+   control, the detector's output registers, the crossing or to no one unit.
+
 Signals use the layers up to M7. M8 and M9 carry only power, fed from the top.
 The stream pins lie on M6 on the west and east edges, and their wires cross
 the SRAM columns on M6, which the macros leave free. The south pins lie on M5.
