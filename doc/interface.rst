@@ -110,6 +110,64 @@ later batch. The block holds one batch, and a later batch cannot start until
 the last pass of the current one has read its last RE, so a decoder that
 waits for the next batch deadlocks.
 
+Back-pressure
+-------------
+
+Only ``llr_ready`` holds the block back, and its effect at every port is
+fixed to the cycle. The east port holds up to three beats: the beat on
+``llr_data`` and two behind it. H(n) is the number of beats held in cycle n,
+that is, beats that have entered the port and have not been transferred.
+H(n + 1) is H(n), plus one if a beat enters in cycle n, less one if a beat is
+transferred in cycle n. Beats leave in the order in which they entered.
+
+Cycle n is stalled when H(n - 1) is 2 or more. Cycle 0 of an RE (its second
+input beat or its buffer read) is never stalled. Counting the unstalled
+cycles from cycle 1 of the RE on, beat b of the RE (0 or 1) enters the port in
+the (18 + b)-th of them. With ``llr_ready`` held high, H never exceeds 1, no
+cycle is stalled, and the beats are transferred in cycles 19 and 20 as the
+specification states.
+
+=============== ================================================================
+Port            Cycle n
+=============== ================================================================
+``llr_valid``   high when H(n) is 1 or more
+``in_ready``    low when cycle n is stalled, otherwise as the section Input
+                stream states
+``apr_ready``   as the section A-priori stream states, counting the reads that
+                the stall has delayed
+=============== ================================================================
+
+A buffer read is issued in the cycle that the section Batches and passes of
+the Silver-MDET specification gives, where a stalled cycle is one defined
+here. The read of an RE therefore waits for an unstalled cycle after the read
+before it and is not issued in a stalled cycle. ``apr_ready`` sees
+``llr_ready`` only through these reads, because a row may be taken once the
+row that it replaces has been read.
+
+After a stalled cycle the next unstalled cycle is always followed by another,
+because no beat enters in a stalled cycle. The port never holds more than
+three beats, so no beat is lost for any pattern of ``llr_ready``.
+
+The example below has a full pipeline, in which one beat is ready to enter
+in every unstalled cycle, and ``llr_ready`` low in cycles 1 to 4. The stream
+resumes after one cycle without ``llr_valid``, in which the first beat held
+back by the stall enters the port.
+
+===== ============= = ======= =========== ============= ============
+Cycle ``llr_ready`` H Stalled Beat enters ``llr_valid`` ``in_ready``
+===== ============= = ======= =========== ============= ============
+0     1             1 no      yes         1             1
+1     0             1 no      yes         1             1
+2     0             2 no      yes         1             1
+3     0             3 yes     no          1             0
+4     0             3 yes     no          1             0
+5     1             3 yes     no          1             0
+6     1             2 yes     no          1             0
+7     1             1 yes     no          1             0
+8     1             0 no      yes         0             1
+9     1             1 no      yes         1             1
+===== ============= = ======= =========== ============= ============
+
 Registers
 ---------
 

@@ -114,7 +114,7 @@ module mdet_tb;
   string test_name;
   real period_ns;
   int seed;
-  bit exact_timing;
+  bit back_pressure;
   int llr_ready_percent;
   int input_gap_percent;
   int apriori_gap_percent;
@@ -221,6 +221,16 @@ module mdet_tb;
   int rows_ahead;
   int stalled_cycles;
 
+  // east port and stall
+  int port_beats;
+  int port_beats_before;
+  bit stalled;
+  int advance;
+  int last_unstalled;
+  int entry_due [$];
+  bit apr_ready_expected;
+  int pipeline_stalls;
+
   // figures
   longint total_elements;
   longint total_window;
@@ -326,6 +336,10 @@ module mdet_tb;
     row_cycle.delete();
     row_deferred.delete();
     decoder_rows.delete();
+    entry_due.delete();
+    port_beats = 0;
+    port_beats_before = 0;
+    apr_ready_expected = 0;
     plans.delete();
     source_element = 0;
     source_beat = 0;
@@ -406,7 +420,7 @@ module mdet_tb;
     end
     if (started - check_batch >= RING - 1) fail("bench: too many batches outstanding");
     if (apriori_active) fail($sformatf("batch %0d started before batch %0d took all its a-priori rows", started, apriori_batch));
-    if (reading_active && exact_timing) fail($sformatf("batch %0d started before batch %0d issued its last read", started, reading_batch));
+    if (reading_active) fail($sformatf("batch %0d started before batch %0d issued its last read", started, reading_batch));
     if (batch_passes[slot] > 1) begin
       apriori_active = 1;
       apriori_batch = started;
@@ -472,12 +486,15 @@ module mdet_tb;
     if (known && !core_config.enable && in_ready) begin
       fail("in_ready is high while ENABLE is clear in the core");
     end
-    if (exact_timing && known && core_config.enable && in_ready == input_closed) begin
-      if (input_closed) fail("in_ready is high while the batch in the buffers has reads left to issue");
+    if (known && core_config.enable && in_ready != (!input_closed && !stalled)) begin
+      if (stalled) fail($sformatf("in_ready is high in a stalled cycle (%0d LLR beats were held in the cycle before)", port_beats_before));
+      else if (input_closed) fail("in_ready is high while the batch in the buffers has reads left to issue");
       else fail("in_ready is low although a batch may start or continue");
     end
-    if (!apriori_active && apr_ready) begin
-      fail("apr_ready is high while no pass of a batch in the buffers takes a-priori rows");
+    if (apr_ready !== apr_ready_expected) begin
+      if (!apriori_active) fail("apr_ready is high while no pass of a batch in the buffers takes a-priori rows");
+      else fail($sformatf("apr_ready is %b, expected %b (row %0d of pass %0d, %0d reads issued in that pass)", apr_ready, apr_ready_expected,
+                          apriori_element, apriori_pass + 1, (reading_active && read_pass == apriori_pass) ? read_element : 0));
     end
   endfunction
 
@@ -504,6 +521,7 @@ module mdet_tb;
     end
     element_second[slot][input_element] = in_data;
     zero_cycle[slot][0][input_element] = cycle;
+    schedule_entry();
     if (batch_passes[slot] > 1 && peak_variance(element_first[slot][input_element], in_data, int'(batch_config[slot][0].layers)) >= 64'd16777216) begin
       fail("bench: stimulus takes s4 beyond 24 bits");
     end
@@ -541,7 +559,7 @@ module mdet_tb;
     apriori_rows[slot][apriori_pass][apriori_element] = {apr_data, apriori_half};
     apriori_taken[slot][apriori_pass][apriori_element] = 1;
     if (apriori_pass > 1 && apriori_batch == check_batch && check_pass < apriori_pass) rows_ahead++;
-    if (exact_timing && apriori_pass > 1) begin
+    if (apriori_pass > 1) begin
       if (zero_cycle[slot][apriori_pass - 1][apriori_element] < 0) begin
         fail($sformatf("row %0d of pass %0d was accepted before pass %0d read RE %0d", apriori_element, apriori_pass + 1, apriori_pass, apriori_element));
       end
@@ -560,6 +578,42 @@ module mdet_tb;
     end
   endfunction
 
+  // both beats of an RE enter the east port after a fixed count of unstalled cycles
+  function automatic void schedule_entry();
+    entry_due.push_back(advance + LATENCY - 2);
+    entry_due.push_back(advance + LATENCY - 1);
+  endfunction
+
+  function automatic void update_port();
+    bit entered;
+    int rows;
+    int reads;
+    int slot;
+    if (!rst_n) begin
+      entry_due.delete();
+      port_beats = 0;
+      port_beats_before = 0;
+      apr_ready_expected = 0;
+      last_unstalled = cycle;
+      return;
+    end
+    entered = !stalled && entry_due.size() > 0 && entry_due[0] == advance;
+    if (entered) void'(entry_due.pop_front());
+    port_beats_before = port_beats;
+    port_beats = port_beats + int'(entered) - int'(llr_valid && llr_ready);
+    if (stalled) pipeline_stalls++;
+    else last_unstalled = cycle;
+
+    // apr_ready of the next cycle
+    apr_ready_expected = 0;
+    slot = slot_of(apriori_batch);
+    if (apriori_active && batch_start_cycle[slot] < cycle) begin
+      rows = (apriori_pass - 1) * batch_length[slot] + apriori_element;
+      reads = (reading_active && reading_batch == apriori_batch) ? (read_pass - 1) * batch_length[slot] + read_element : 0;
+      apr_ready_expected = apriori_beat == 1 || rows - reads < batch_length[slot];
+    end
+  endfunction
+
   // read issue and bank writes
   function automatic void predict_reads();
     int slot;
@@ -568,9 +622,10 @@ module mdet_tb;
     read_now = 0;
     if (reading_active) begin
       slot = slot_of(reading_batch);
-      if (write_cycle[slot][read_pass][read_element] >= 0 && write_cycle[slot][read_pass][read_element] < cycle && cycle >= last_read + 2) begin
+      if (write_cycle[slot][read_pass][read_element] >= 0 && write_cycle[slot][read_pass][read_element] < cycle && !stalled && last_unstalled > last_read) begin
         read_now = 1;
         zero_cycle[slot][read_pass][read_element] = cycle;
+        schedule_entry();
         last_read = cycle;
         read_element++;
         if (read_element == batch_length[slot]) begin
@@ -642,14 +697,17 @@ module mdet_tb;
       fail("llr_valid fell or llr_data changed before the beat was transferred");
     end
     llr_waiting = 0;
+    if (llr_valid !== (port_beats > 0)) begin
+      fail($sformatf("llr_valid is %b with %0d LLR beats in the port", llr_valid, port_beats));
+    end
     if (check_batch == started) begin
       if (llr_valid) fail("llr_valid is high with no RE in flight");
       return;
     end
     slot = slot_of(check_batch);
-    due = exact_timing ? expected_llr_cycle() : -1;
+    due = back_pressure ? -1 : expected_llr_cycle();
     if (!llr_valid) begin
-      if (exact_timing && due >= 0 && due <= cycle) begin
+      if (due >= 0 && due <= cycle) begin
         fail($sformatf("no LLR beat for %s, due in cycle %0d (cycle 0 is %0d)", position_text(check_batch, check_pass, check_element, check_beat), due, zero_cycle[slot][check_pass][check_element]));
       end
       return;
@@ -670,7 +728,7 @@ module mdet_tb;
     if (llr_last !== last_expected) begin
       fail($sformatf("llr_last is %0d at %s", llr_last, position_text(check_batch, check_pass, check_element, check_beat)));
     end
-    if (exact_timing) begin
+    if (!back_pressure) begin
       if (due < 0 || due != cycle) begin
         fail($sformatf("LLR beat for %s in cycle %0d, expected in cycle %0d (cycle 0 is %0d)", position_text(check_batch, check_pass, check_element, check_beat),
                        cycle, due, zero_cycle[slot][check_pass][check_element]));
@@ -693,7 +751,7 @@ module mdet_tb;
       check_beat = 1;
       return;
     end
-    if (exact_timing && cycle - zero_cycle[slot][check_pass][check_element] > latency_max) begin
+    if (cycle - zero_cycle[slot][check_pass][check_element] > latency_max) begin
       latency_max = cycle - zero_cycle[slot][check_pass][check_element];
     end
     if (check_pass + 1 < batch_passes[slot]) decode_row(slot, {llr_data, decoder_half});
@@ -855,14 +913,14 @@ module mdet_tb;
   endtask
 
   task automatic drive_ready();
-    if (exact_timing) begin
+    if (!back_pressure) begin
       llr_ready <= 1'b1;
     end else if (cycle % 256 < 24 && (cycle / 256) % 3 == 1) begin
       llr_ready <= 1'b0;
     end else begin
       llr_ready <= random_range(random_ready, 0, 99) < llr_ready_percent;
     end
-    if (!exact_timing && cycle % 128 == 0) begin
+    if (back_pressure && cycle % 128 == 0) begin
       llr_ready_percent = random_range(random_ready, 10, 100);
     end
   endtask
@@ -882,11 +940,14 @@ module mdet_tb;
     if (ready_watch) check_ready_edge();
     core_window = !rst_n && core_reset_count <= CORE_RESET_CYCLES;
     core_held = !rst_n && core_reset_count > CORE_RESET_CYCLES;
+    stalled = port_beats_before >= 2;
+    if (!stalled) advance++;
     check_rules();
-    if (exact_timing) predict_reads();
+    predict_reads();
     monitor_input();
     monitor_apriori();
     check_llr();
+    update_port();
     drive_input();
     drive_apriori();
     drive_ready();
@@ -1089,7 +1150,7 @@ module mdet_tb;
     error_first = 0;
     noise = next_random(random_bus);
     if (address_busy) begin
-      hwdata <= address_item.write ? address_item.data : noise[31:0];
+      hwdata <= address_item.write ? address_item.data : address_item.data | noise[31:0];
       if (!address_item.select && address_item.trans[1]) begin
         other_left = address_item.other_waits;
         other_ready <= (other_left == 0);
@@ -1320,7 +1381,6 @@ module mdet_tb;
   task automatic test_workload();
     config_t setting;
     config_t settings [$];
-    exact_timing = 1;
     decoder_mode = DECODER_AFTER_PASS;
     turnaround = 100;
     watchdog_cycles = 9000;
@@ -1340,7 +1400,6 @@ module mdet_tb;
     config_t settings [$];
     config_t choice;
     int index;
-    exact_timing = 1;
     decoder_mode = DECODER_AFTER_PASS;
     turnaround = 6;
     check_rates = 1;
@@ -1386,7 +1445,7 @@ module mdet_tb;
   task automatic test_backpressure(input int mode);
     config_t settings [$];
     int lengths [$] = '{1, 2, 3, 7, 16, 40, 96};
-    exact_timing = 0;
+    back_pressure = 1;
     decoder_mode = mode;
     turnaround = 30;
     if (!$value$plusargs("input_gap=%d", input_gap_percent)) input_gap_percent = 20;
@@ -1401,8 +1460,8 @@ module mdet_tb;
     end
     settings.push_back(make_config(4, 2, 3, 256));
     run_sequence(settings);
-    $display("cycles with an LLR beat held by llr_ready: %0d, a-priori rows taken while the pass before was in flight: %0d", stalled_cycles, rows_ahead);
-    if (stalled_cycles < 200) fail("too little back-pressure");
+    $display("cycles with an LLR beat held by llr_ready: %0d, pipeline stalls: %0d, a-priori rows taken while the pass before was in flight: %0d", stalled_cycles, pipeline_stalls, rows_ahead);
+    if (stalled_cycles < 200 || pipeline_stalls < 100) fail("too little back-pressure");
     if (mode == DECODER_EAGER && rows_ahead < 20) fail("too few a-priori rows returned ahead of the running pass");
   endtask
 
@@ -1410,7 +1469,6 @@ module mdet_tb;
   // overwrite rule is checked cycle by cycle with the a-priori backlog at its largest
   task automatic test_apriori_ahead();
     config_t settings [$];
-    exact_timing = 1;
     decoder_mode = DECODER_EAGER;
     input_gap_percent = 20;
     watchdog_cycles = 30000;
@@ -1430,7 +1488,6 @@ module mdet_tb;
     config_t first;
     config_t second;
     config_t settings [$];
-    exact_timing = 1;
     decoder_mode = DECODER_AFTER_PASS;
     turnaround = 40;
     watchdog_cycles = 20000;
@@ -1440,6 +1497,10 @@ module mdet_tb;
     read_register(ADDRESS_CTRL, value);
     read_register(ADDRESS_CONFIG, value);
     read_register(ADDRESS_COMMIT, value);
+    read_register(ADDRESS_STATUS, value, 32'hF, 32'h0);
+
+    // a read of COMMIT starts no commit, whatever hwdata holds
+    wait_transfer(queue_transfer(ADDRESS_COMMIT, 0, 32'hFFFF_FFFF));
     read_register(ADDRESS_STATUS, value, 32'hF, 32'h0);
 
     // unlisted bits
@@ -1539,7 +1600,6 @@ module mdet_tb;
     config_t settings [$];
     logic [31:0] value;
     int tag;
-    exact_timing = 1;
     decoder_mode = DECODER_PER_ELEMENT;
     turnaround = 12;
     watchdog_cycles = 20000;
@@ -1629,7 +1689,6 @@ module mdet_tb;
     logic [31:0] value;
     int tag;
     int batch;
-    exact_timing = 1;
     decoder_mode = DECODER_AFTER_PASS;
     turnaround = 20;
     watchdog_cycles = 20000;
@@ -1706,7 +1765,6 @@ module mdet_tb;
     config_t setting;
     int tags [$];
     real offsets [3] = '{0.3, 1.1, 1.7};
-    exact_timing = 1;
     decoder_mode = DECODER_AFTER_PASS;
     turnaround = 10;
     watchdog_cycles = 8000;
@@ -1754,7 +1812,6 @@ module mdet_tb;
     config_t settings [$];
     apriori_beat_t junk;
     int first;
-    exact_timing = 1;
     decoder_mode = DECODER_AFTER_PASS;
     turnaround = 8;
     watchdog_cycles = 12000;
@@ -1805,7 +1862,7 @@ module mdet_tb;
   initial begin
     cycle = 0;
     fabric_cycle = 0;
-    exact_timing = 0;
+    back_pressure = 0;
     llr_ready_percent = 100;
     input_gap_percent = 0;
     apriori_gap_percent = 0;
@@ -1866,6 +1923,13 @@ module mdet_tb;
     changes_in_flight = 0;
     rows_ahead = 0;
     stalled_cycles = 0;
+    port_beats = 0;
+    port_beats_before = 0;
+    stalled = 0;
+    advance = 0;
+    last_unstalled = 0;
+    apr_ready_expected = 0;
+    pipeline_stalls = 0;
     total_elements = 0;
     total_window = 0;
     latency_max = 0;
