@@ -45,7 +45,7 @@ VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all ci layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+.PHONY: all ci release layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
 all: gds
 
@@ -153,24 +153,51 @@ $(FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/gds
 	  klayout -zz -r scripts/stream_gds.py > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
 	tail -2 $(FINAL)/gds.log
 
-VIEWS_INPUTS := $(FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl
+VIEWS_INPUTS := $(FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl flow/extract.tcl
 $(STAMPS)/views: $(FINAL)/$(DESIGN_TOP).gds FORCE
 	@$(call digest,$(VIEWS_INPUTS))
 
+# the views committed under views/ must equal rebuilt ones, so the comments
+# that the router writes (its version among them) give way to a fixed first line
+view_header = made by make views (flow/views.tcl) from the final layout
+
 $(VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/views
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/slow $(VIEWS)/fast
 	cp $(FINAL)/$(DESIGN_TOP).gds $(VIEWS)/
 	sed '/set_driving_cell/d' $(FLOW_SDC) > $(VIEWS)/views.sdc
+	grep set_driving_cell $(FLOW_SDC) > $(VIEWS)/drivers.sdc
+	STAGE_DEF=$(FINAL)/$(DESIGN_TOP).def STAGE_SPEF=$(VIEWS)/extracted.spef \
+	  openroad -no_init -no_splash -exit flow/extract.tcl > $(VIEWS)/extract.log 2>&1 || { tail -20 $(VIEWS)/extract.log; exit 1; }
+	sed 's/^\*DATE .*/*DATE ""/' $(VIEWS)/extracted.spef > $(VIEWS)/$(DESIGN_TOP)_slow.spef && rm $(VIEWS)/extracted.spef
+	cp $(VIEWS)/$(DESIGN_TOP)_slow.spef $(VIEWS)/$(DESIGN_TOP)_fast.spef
+	STAGE_DIR=$(VIEWS)/slow STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/views.sdc \
+	  VIEW_DRIVERS=$(VIEWS)/drivers.sdc VIEW_SPEF=$(VIEWS)/$(DESIGN_TOP)_slow.spef $(call layout,flow/views.tcl,$(VIEWS)/slow)
+	STAGE_DIR=$(VIEWS)/fast STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb VIEW_CORNER=fast VIEW_SDC=$(VIEWS)/views.sdc \
+	  VIEW_DRIVERS=$(VIEWS)/drivers.sdc VIEW_SPEF=$(VIEWS)/$(DESIGN_TOP)_fast.spef $(call layout,flow/views.tcl,$(VIEWS)/fast)
+	mv $(VIEWS)/slow/$(DESIGN_TOP).v $(VIEWS)/
+	{ echo '# $(view_header)'; grep -v '^#' $(VIEWS)/slow/$(DESIGN_TOP).lef; } > $(VIEWS)/$(DESIGN_TOP).lef
 	for corner in slow fast; do \
-	  mkdir -p $(VIEWS)/$$corner && \
-	  STAGE_DIR=$(VIEWS)/$$corner STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/views.sdc \
-	    $(call layout,flow/views.tcl,$(VIEWS)/$$corner) || exit 1; \
-	  mv $(VIEWS)/$$corner/$(DESIGN_TOP)_* $(VIEWS)/; \
+	  { echo '/* $(view_header), the groups with an sdf_cond hold the early delays */'; \
+	    grep -v '^ */\*.*\*/ *$$' $(VIEWS)/$$corner/$(DESIGN_TOP)_$$corner.lib; } > $(VIEWS)/$(DESIGN_TOP)_$$corner.lib; \
+	  { echo '# $(view_header)'; cat $(VIEWS)/$$corner/$(DESIGN_TOP)_budget_$$corner.sdc; } > $(VIEWS)/$(DESIGN_TOP)_budget_$$corner.sdc; \
+	  grep '^budget reference' $(VIEWS)/$$corner/stage.log; \
 	done
-	mv $(VIEWS)/slow/$(DESIGN_TOP).lef $(VIEWS)/slow/$(DESIGN_TOP).v $(VIEWS)/
-	cp constraints/func.sdc $(VIEWS)/$(DESIGN_TOP)_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc
-	ls $(VIEWS)
+	for mode in func shift; do \
+	  { echo '# $(view_header), a copy of constraints/'$$mode'.sdc'; cat constraints/$$mode.sdc; } > $(VIEWS)/$(DESIGN_TOP)_$$mode.sdc; \
+	done
+	cd $(VIEWS) && sha256sum $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP)_slow.spef $(DESIGN_TOP)_fast.spef | tee SHA256SUMS
+
+# the built views in a parent of one instance, against the port slacks of the sign-off run
+.PHONY: check-views
+SIGNOFF_TIMING ?= $(BUILD)/signoff/$(DESIGN_TOP)/timing
+CHECK_VIEWS := $(BUILD)/check_views
+check-views: $(VIEWS)/$(DESIGN_TOP).lef
+	rm -rf $(CHECK_VIEWS) && mkdir -p $(CHECK_VIEWS)/slow $(CHECK_VIEWS)/fast
+	status=0; for corner in slow fast; do \
+	  ( STAGE_DIR=$(CHECK_VIEWS)/$$corner VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+	    $(call layout,scripts/check_views.tcl,$(CHECK_VIEWS)/$$corner) ) || status=1; \
+	  grep -h '^views' $(CHECK_VIEWS)/$$corner/stage.log; \
+	done; exit $$status
 
 synth: $(SYNTH)/$(DESIGN_TOP).v
 floorplan: $(FLOORPLAN)/$(DESIGN_TOP).odb
@@ -183,13 +210,19 @@ gds: $(FINAL)/$(DESIGN_TOP).gds
 views: $(VIEWS)/$(DESIGN_TOP).lef
 
 # the whole sign-off on a layout rebuilt from this checkout, then the checks of our own
-signoff: gds
+signoff: gds views
 	status=0; signoff run signoff/$(DESIGN_TOP).toml || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-clocks check-bumps || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	tclsh scripts/vt_share.tcl $(FINAL)/$(DESIGN_TOP).v || status=1; \
 	exit $$status
+
+# release: the whole sign-off with the views and their check, then the sign-off's release bars
+release:
+	$(MAKE) --no-print-directory signoff
+	signoff run signoff/$(DESIGN_TOP).toml --release --out $(BUILD)/signoff_release
 
 # the test command of continuous integration: function checks of the sign-off
 # command, the flow through global placement with its checks, equivalence of

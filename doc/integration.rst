@@ -9,29 +9,130 @@ AHB-Lite on its south edge. The SoC carries four instances. The function, the
 pipeline and the physical plan are given in the Silver-MDET specification, and
 the ports, registers and protocol rules in the Silver-MDET interface document.
 
-The macro measures 213.84 um by 135.27 um and holds 49,389 placed cells and
-eight SRAMs. At the slow corner it meets 1.125 GHz with 22.2 ps of setup
-slack, its static drop is 1.85% of the supply at 73.6 mW on the workload, and
-it passed the whole sign-off run of its own level (the runs record, section
-Whole sign-off runs).
+The macro measures 213.84 um by 135.27 um and holds 47,763 placed cells and
+eight SRAMs. At the slow corner it meets 1.125 GHz with 16.2 ps of setup
+slack, its static drop is 1.85% of the supply at 73.5 mW on the workload, and
+it passed the whole sign-off run of its own level (whole run 9 in the runs
+table). Figures that rest on the SRAMs' typical views are estimates.
 
 Views
 -----
 
-=================== ================================================================
-View                Content
-=================== ================================================================
-GDS                 layout of the macro, SRAMs merged
-LEF                 abstract with pins and obstructions
-Liberty             timing of the macro at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-Netlist             final netlist after routing, scan chains stitched
-SPEF                parasitics extracted at the slow and the fast corner
-SDC                 constraints for the modes ``func`` and ``shift``
-=================== ================================================================
+``make views`` builds every view below into ``build/views`` from the final
+layout, and ``make check-views`` reads them as a parent would. The LEF, both Liberty
+files, both SDC files of the block and both budget SDC files are also
+committed under ``views/``, and the sign-off run fails when a rebuilt one
+differs from its committed copy. The GDS, the netlist and the SPEF files are
+only built, and ``make views`` lists their SHA-256 in ``SHA256SUMS`` beside
+them.
 
-Every view is built by the project's Makefile from a clean checkout. The SRAMs
-have a typical timing model only, so timing that depends on them is an
-estimate at both corners.
+=================== ============================ ==========================================
+View                File                         Content
+=================== ============================ ==========================================
+GDS                 ``mdet.gds``                 layout of the macro, the SRAMs as
+                                                 empty cells of their own names
+LEF                 ``mdet.lef``                 abstract with pins, obstructions and
+                                                 supply pins
+Liberty             ``mdet_slow.lib``,           timing model at SS (0.63 V, 100 C) and
+                    ``mdet_fast.lib``            FF (0.77 V, 0 C)
+Netlist             ``mdet.v``                   final netlist after routing, scan chains
+                                                 stitched, without taps and fillers
+SPEF                ``mdet_slow.spef``,          parasitics of the final layout
+                    ``mdet_fast.spef``
+SDC                 ``mdet_func.sdc``,           constraints of the modes ``func`` and
+                    ``mdet_shift.sdc``           ``shift``
+Budget SDC          ``mdet_budget_slow.sdc``,    constraints of a parent that holds one
+                    ``mdet_budget_fast.sdc``     ``mdet``, at SS and FF
+=================== ============================ ==========================================
+
+The LEF obstructs M1 to M9 over the macro and has the supply pins ``VDD`` and
+``VSS`` on M9. The signal pins lie on the edges given in section Pins.
+
+The kit provides the three SRAM macros as LEF abstracts and typical Liberty
+only, with no layout. The GDS therefore holds each SRAM as an empty cell under
+the macro's name, placed where the LEF places it, and the chip's GDS merge
+must supply their layouts. The sign-off's DRC and LVS took them as black boxes
+with their LEF pins.
+
+The kit has one set of extraction rules. The layout is therefore extracted
+once, and the two SPEF files hold the same parasitics byte for byte. They
+differ only in the corner that reads them: ``mdet_slow.spef`` goes with the
+SS libraries and ``mdet_fast.spef`` with the FF libraries. They are extracted
+by OpenROAD with the platform's rules, as the sign-off extracts, because the
+router's own extraction put about 15% more capacitance on a net.
+
+Each Liberty file is written in a session of its own corner, from the
+extracted wires and the constraints of ``func`` without their driving cell, so
+that the parent's own drivers are counted once. Every arc is given twice, and
+the group that carries ``sdf_cond`` holds the early delays. The setup and hold
+arcs contain the block's derates. The clock-to-output arcs are nominal, so a
+parent must derate the instance's cell delays by 5% early and late, as the
+budget SDC files do. Every port is registered, so no port arc passes through
+an SRAM, and the SRAMs' typical views do not enter the port arcs at any port.
+They do enter the minimum period of ``clk``, which the model takes from the
+internal paths, SRAM reads and writes among them, so that figure is an
+estimate.
+
+Port budgets and insertion delay
+--------------------------------
+
+The block's constraints count every port budget from one reference register
+of each clock, the register whose clock arrival lies nearest the mean arrival
+of all registers of that clock (Silver-MDET specification, section Timing
+constraints). The sign-off's flat analysis counts setup from the reference's
+latest arrival and hold from its earliest, at inputs and at outputs, and
+removes no common clock path between the reference and a port register.
+
+A parent sees one arrival at each clock pin of the instance and none of the
+block's derates. The budget SDC files therefore count every port delay from
+the instance's clock pin, moved by the reference's arrival against the pin's
+own arrival in the flat analysis:
+
+=================== ===============================================
+Port delay          Value in the budget SDC
+=================== ===============================================
+Input, maximum      budget + reference latest - pin earliest
+Input, minimum      budget + reference earliest - pin latest
+Output, maximum     budget - reference latest + pin latest
+Output, minimum     budget - reference earliest + pin earliest
+=================== ===============================================
+
+The pin terms carry the derated driver at the clock pin, which the flat
+analysis times late on one side of an input check and early on the other.
+The reference register is chosen again in every build, in the same way as
+the block's constraints choose it with ``BUFx4_ASAP7_75t_R`` at every input,
+and ``make views`` prints the arrivals. On the final layout of whole run 9
+they were as follows, in ps from the clock edge:
+
+====== ====== ================= =================== ============ ==============
+Clock  Corner Reference latest  Reference earliest  Pin latest   Pin earliest
+====== ====== ================= =================== ============ ==============
+clk    SS     251.4             212.5               20.1         17.4
+hclk   SS     106.0             91.1                6.0          4.4
+clk    FF     150.7             128.6               7.5          6.7
+hclk   FF     62.9              54.6                2.9          2.2
+====== ====== ================= =================== ============ ==============
+
+For example, the input stream's 356 ps becomes a maximum input delay of
+590.0 ps at SS, counted from the arrival at the clock pin.
+
+A budget SDC is read by a parent that brings the block's ports out under their
+own names, once the variable ``mdet`` holds the instance's name (as in
+``set mdet u_mdet``). It creates ``clk`` and ``hclk`` on the parent's ports,
+applies the block's clock uncertainty, case analysis, driver and load, derates
+the instance's cell delays, and sets the moved budgets with the instance's
+clock pins as reference. A parent with a clock tree of its own keeps the port
+delays as they are, since they count from the pins, and replaces the clocks,
+drivers and loads.
+
+``make check-views`` builds such a parent from the LEF, the Liberty file and
+the budget SDC of each corner alone. It checks the abstract (size, the edge
+and layer of every pin, obstructions on M1 to M7, supply pins on M9), and
+compares the worst port slack of each stream and of AHB-Lite, for setup and
+hold at inputs and at outputs, with the flat timing of the sign-off run at SS
+and FF. It fails on a difference over 5 ps and on negative hold at any input
+at FF. The figures of each group are given in the run record Hand-off views in
+a parent.
 
 Clocks and resets
 -----------------
@@ -106,17 +207,36 @@ corner spacing are given in the specification, section Floorplan. The port
 delays, drive and load that the block's timing assumes are given in its
 section Timing constraints, and the neighbours must meet them.
 
-Power
------
+Placing the macro
+-----------------
 
-The block uses M1 to M7 for signals, and M8 and M9 for its power mesh. The chip
-feeds VDD and VSS from above on M9 and routes no signal over the block, since
-the block uses every layer. The block's drop figure assumes feeds at bump sites
-on a 50 um pitch, fixed to the origin of its die as the specification describes
-in section Power grid. The macro must be placed so that the chip's bumps fall
-on those sites, or the chip's own analysis must take the block's grid with the
-real bump map. The limit of 2.5% per rail is the block's own, and the chip's
-grid above it needs its own share.
+The SoC carries four instances, each fed by its own pre-processor on the
+west and serving its own decoder on the east. Every instance is placed
+unmirrored (``R0``), so that data flows from west to east, the stream pins
+face their neighbours and the south pins face the fabric. The LEF obstructs
+M1 to M9 over the whole die, and the block leaves no routing track for the
+chip: the chip routes no signal over an instance and reaches each pin on its
+own layer from outside the die (M6 on the west and east edges, M5 on the
+south edge). Other macros and the chip's cells must stay clear of the pin
+edges by enough to let those wires leave on their layer. The north edge carries no pin.
+
+The block's drop analysis fed each rail at bump sites fixed to the origin of
+the die (section Power grid of the specification): VDD at x = 25 + 50i and
+y = 25 + 50j um, VSS at x = 50i and y = 50j um. An instance placed ``R0``
+with its origin on a multiple of 50 um of the chip's bump grid, VSS bumps at
+the grid's points and VDD bumps offset by half a pitch, sees exactly the
+sites that were analysed. Mirroring moves the sites. In ``MY`` a site at x
+from the origin lands at 213.84 - x, which lies on no point of the same
+grid, because the die's width is not a multiple of 50 um. The same holds for
+``MX`` and the die's height of 135.27 um, and for ``R180``. A mirrored or
+shifted instance therefore needs the drop analysed again with the chip's real
+bump map.
+
+The static drop inside the block, from the bumps to the cells, is 1.85% of
+the supply on the worst rail (whole run 9, at the SRAMs' modelled 2.5 mW
+each). It counts against the block's own limit of 2.5%, and the chip's
+package, bumps and its own grid above M9 need a share of their own on top of
+it.
 
 Scan
 ----
@@ -127,3 +247,17 @@ and both clocks run at 100 MHz. ``test_mode`` takes the reset synchronizers out
 of the path, so the reset inputs act directly in test. A chain that passes from
 one clock to the other does so through a lockup latch. In ``func``,
 ``scan_en`` and ``test_mode`` must be held low.
+
+Not checked
+-----------
+
+The views have been read only by the project's own parent of one instance
+(``make check-views``), not in the SoC's floorplan, with its clock tree, its
+bump map or its neighbours. On whole run 9 that parent met the flat sign-off's
+port slacks within 2.5 ps in 31 of 32 comparisons. The worst setup of the
+a-priori inputs at SS reads 8.2 ps pessimistic (94.8 against 102.9 ps),
+because the router, which writes the Liberty files, times one AO332x1 cell on
+that path 5.6 ps slower than the sign-off's timer. Timing through the SRAMs,
+the drop and the power rest on the SRAMs' typical views. The GDS has not been
+merged with SRAM layouts, and no view of the SRAMs other than the kit's has
+been used.

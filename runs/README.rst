@@ -27,6 +27,8 @@ Whole run 5             sign-off        +21.0    0        +6.9      0        2  
 Whole run 6, SRAM gap   sign-off        +23.9    0        +6.8      0        0   13,401     Whole runs
 Whole run 7             sign-off        +23.9    0        +6.8      0        0   13,401     Whole runs
 Whole run 8, SRAM join  sign-off        +22.2    0        +6.7      0        0   13,419     SRAM clock arrival
+Two builds, empty folder GDS             +10.5    0        +6.9      0        0   13,365     Repeatability
+Whole run 9, SRAM wires sign-off        +16.2    0        +6.5      0        0   13,280     Hold padding
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been

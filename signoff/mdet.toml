@@ -103,3 +103,32 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets with the clocks"
+
+# hand-off views committed under views/, each equal to the one that make views builds
+[[rebuilt]]
+committed = "views/mdet.lef"
+built = "build/views/mdet.lef"
+
+[[rebuilt]]
+committed = "views/mdet_slow.lib"
+built = "build/views/mdet_slow.lib"
+
+[[rebuilt]]
+committed = "views/mdet_fast.lib"
+built = "build/views/mdet_fast.lib"
+
+[[rebuilt]]
+committed = "views/mdet_func.sdc"
+built = "build/views/mdet_func.sdc"
+
+[[rebuilt]]
+committed = "views/mdet_shift.sdc"
+built = "build/views/mdet_shift.sdc"
+
+[[rebuilt]]
+committed = "views/mdet_budget_slow.sdc"
+built = "build/views/mdet_budget_slow.sdc"
+
+[[rebuilt]]
+committed = "views/mdet_budget_fast.sdc"
+built = "build/views/mdet_budget_fast.sdc"
