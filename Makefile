@@ -221,8 +221,9 @@ signoff: gds views
 
 # release: the whole sign-off with the views and their check, then the sign-off's release bars
 release:
-	$(MAKE) --no-print-directory signoff
-	signoff run signoff/$(DESIGN_TOP).toml --release --out $(BUILD)/signoff_release
+	status=0; $(MAKE) --no-print-directory signoff || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml --release --out $(BUILD)/signoff_release || status=1; \
+	exit $$status
 
 # the test command of continuous integration: function checks of the sign-off
 # command, the flow through global placement with its checks, equivalence of
