@@ -146,8 +146,10 @@ low, asserted asynchronously and released through synchronizers in the block.
 Every register that has a reset takes it synchronously from the synchronized
 reset, so each clock must run while its reset is low. ``rst_n`` must stay low
 for at least 3 ``clk`` cycles and ``hresetn`` for at least 3 ``hclk`` cycles
-(Silver-MDET interface, section Resets). No AHB-Lite transfer may be issued
-while ``hresetn`` is low.
+(Silver-MDET interface, section Resets). A transfer that a fabric reset cuts
+has the outcome given in the interface, section Transfers cut by a fabric
+reset, and software writes CTRL and CONFIG again and commits them after a
+fabric reset.
 
 ``rst_n`` must be the same reset as the stream logic of the pre-processor and
 the decoder, or be asserted with it and released after it. After a core reset

@@ -227,7 +227,9 @@ Resets
 at least 3 ``hclk`` cycles, with both clocks running. Each reset is asserted
 at once through its synchronizer and reaches every register of its domain
 through a two-stage pipeline, so every register is cleared at the third rising
-edge. The domain leaves reset four edges after its reset input rises.
+edge. Only the synchronizers that bring the core's status into the fabric
+domain are cleared earlier, at the first edge of a fabric reset. The domain
+leaves reset four edges after its reset input rises.
 
 A core reset (``rst_n`` low) clears the core: the batch in the buffers and
 every RE in flight are dropped, ``in_ready``, ``apr_ready`` and ``llr_valid``
@@ -246,18 +248,64 @@ commits again if it is clear.
 
 A fabric reset (``hresetn`` low) sets the registers to their reset values and
 clears PENDING. The core keeps its configuration and any batch in progress.
-The commit register keeps its value, so a core that is copying it while the
-fabric is reset copies a whole configuration, the old or the new.
+The commit register has no reset, so the core always copies a whole
+configuration from it.
 
-No AHB-Lite transfer may be issued while ``hresetn`` is low. A transfer whose
-address phase falls while the fabric's synchronized reset is still active,
-after ``hresetn`` has risen, is captured. The block holds ``hreadyout`` low in
-its data phase until the reset has ended, and then performs it. A transfer
-whose address phase is sampled at the k-th rising edge of ``hclk`` after
-``hresetn`` rises gets max(1, 5 - k) wait states, and one more if its response
-is ERROR.
+A transfer whose address phase falls while the fabric's synchronized reset is
+still active, after ``hresetn`` has risen, is captured. The block holds
+``hreadyout`` low in its data phase until the reset has ended, and then
+performs it. A transfer whose address phase is sampled at the k-th rising edge
+of ``hclk`` after ``hresetn`` rises gets max(1, 5 - k) wait states, and one
+more if its response is ERROR.
 
 With a commit pending from before ``rst_n`` rises and ENABLE set in it,
 ``in_ready`` is first high at the ninth rising edge of ``clk`` after
 ``rst_n`` rises: four edges of reset, two of the request synchronizer, then
 the copy, its application and the ``in_ready`` register.
+
+Transfers cut by a fabric reset
+-------------------------------
+
+As usual for AMBA, a master that is reset with the block abandons the
+transfer it has in progress when ``hresetn`` falls. The block cannot see
+this until ``hready`` is high again. A master may also sample the reset some
+edges late, or stay out of reset when ``hresetn`` is driven for the block
+alone. What happens to a transfer therefore depends only on the rising edge
+of ``hclk`` at which its address phase is sampled. Edge 1 is the first rising
+edge after ``hresetn`` falls, and the register file is cleared at edge 3. An
+address phase sampled after ``hresetn`` has risen follows the rule in the
+section Resets.
+
+=============== =================================================================
+Address phase   Outcome
+=============== =================================================================
+before edge 1   The data phase is in progress when ``hresetn`` falls. The
+                transfer is performed at the next edge and gets the usual
+                response.
+edge 1          Performed at edge 2 with the value that ``hwdata`` has at that
+                edge. A read of STATUS returns CONFIGURED, BUSY and CORE_RESET
+                as 0, and PENDING as 1 only while the request of a commit is
+                still raised. An ERROR response is cut after its first cycle
+                and completes as OKAY after two wait states.
+edge 2 or later Not performed while the register file is in reset, and
+                ``hreadyout`` stays low. If ``hready`` is high at an edge in
+                that time, because the master has abandoned the transfer, the
+                transfer is dropped and ``hreadyout`` rises after that edge.
+                Otherwise the transfer is performed when the register file
+                leaves reset, and it completes at the sixth rising edge after
+                ``hresetn`` rises, or the seventh with an ERROR response.
+=============== =================================================================
+
+A write performed by edge 2 lasts only until edge 3, so CTRL and CONFIG read
+their reset values after the reset. A write of 1 to COMMIT performed by edge
+2 loads the commit register with CTRL and CONFIG as they stood before the
+reset, and its request stays raised until edge 3. That is at least one
+``hclk`` period, which the core always samples, so the core copies that
+configuration and sets CONFIGURED. If the core is itself in reset at that
+time, the commit may be lost. PENDING reads clear after the fabric reset in
+either case. A dropped transfer has no effect. A transfer held through the
+reset is performed on the reset values, so a commit held in this way commits
+the reset configuration, with ENABLE clear.
+
+Software therefore writes CTRL and CONFIG again after a fabric reset and
+commits them.

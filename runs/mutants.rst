@@ -165,14 +165,8 @@ transport in the first unstalled cycle after a stalled one. That cycle is
 always followed by an unstalled cycle, as the section Back-pressure of the
 interface document states, so the RE leaves transport before any stall.
 
-Seed 3, 90. The fabric reset is then asserted at the first rising edge of
-``hclk`` after ``hresetn`` falls instead of at once, so the fabric registers
-clear at the fourth edge instead of the third. Release is unchanged. The only
-outputs that can differ belong to a transfer whose data phase is cut by the
-fall of ``hresetn``: the mutant still performs a write in its wait state (a
-commit among them), and the design drops it. The interface document does not
-state the outcome of such a transfer, and the fabric reset runs do not drive
-it, so this survivor stays listed.
+Seed 3, 90 was left without a test here. It is caught since the change in
+the section Transfers cut by a fabric reset below.
 
 Other checks and what was not run
 ---------------------------------
@@ -189,3 +183,116 @@ the RTL::
 
 The whole sign-off was not run on this testbench, and the survivor of seed 3
 (mutant 90) has no test.
+
+Transfers cut by a fabric reset
+-------------------------------
+
+Mutant 90 of the seed 3 draw leaves the second stage of the fabric reset
+synchronizer without its asynchronous clear. The synchronized fabric reset
+then rises at the first rising edge of ``hclk`` after ``hresetn`` falls
+instead of at once, the status synchronizers clear at edge 2 instead of edge
+1, and the register file is cleared at edge 4 instead of edge 3 (edge 1 is the
+first rising edge after the fall). A transfer whose address phase is sampled
+at edge 2 is therefore performed at edge 3. The design holds that transfer
+with ``hreadyout`` low, drops it once the master abandons it, and performs it
+after the reset if the master is not reset. The interface document only said
+that no transfer may be issued while ``hresetn`` is low, and every fabric
+reset run reset the bench's master at edge 1, so no run had an address phase
+after the fall.
+
+A transfer whose data phase is already in progress when ``hresetn`` falls is
+performed at edge 1 by the design and the mutant alike, so such a transfer
+alone cannot catch this mutant.
+
+Rule and bench
+~~~~~~~~~~~~~~
+
+The section Transfers cut by a fabric reset of the interface document now
+gives the outcome by the edge at which the address phase is sampled, as the
+RTL of the register file, the reset synchronizer and the configuration
+crossing gives it:
+
+- Before edge 1 the transfer is performed at the next edge with the usual
+  response.
+- At edge 1 it is performed at edge 2. CONFIGURED, BUSY and CORE_RESET then
+  read as 0, and an ERROR response completes as OKAY after two wait states.
+- At edge 2 or later it is held with ``hreadyout`` low. It is dropped at the
+  first edge with ``hready`` high while the register file is in reset, and
+  otherwise performed after the reset on the reset values.
+
+Writes to CTRL and CONFIG performed by edge 2 are overwritten at edge 3. A
+commit performed by edge 2 loads the commit register with the values from
+before the reset, and the core copies it unless the core is itself in reset.
+
+The bench's master can now be reset at a chosen edge of the fabric reset, or
+not at all, and its register model clears the registers at edge 3 instead of
+edge 1. The ``fabric_reset`` run ends with 52 cut transfers. These are a
+write of 1 to COMMIT to a core that has just been reset, a write to CONFIG, a
+read of STATUS with CONFIGURED set, and a write to CONFIG that is refused,
+each with its address phase at one of the edges -1 to 3. The master is reset
+at edge 1 or never for the first two positions, and for the others at the
+edge of the address phase, at the edge after it, or never. After each one
+the run reads STATUS or CONFIG, and a commit that the rule lets through must
+then carry a batch with its configuration. The run list of design.json is
+unchanged.
+
+The check fails on the mutant, by the ``.cmd`` file of its run in the draw
+after the change::
+
+  seed 3, 90: BENCH FAIL fabric_reset: in_ready is high before a commit completed after the core reset (cycle 5655, hclk cycle 2510)
+
+That is the write to COMMIT at edge 2 with the master reset at edge 3, which
+the mutant performs. A copy of the bench that kept only the CONFIG writes (a
+plusarg added outside the repository) failed on the same mutant with::
+
+  BENCH FAIL fabric_reset: write at 0x008, address phase at hclk edge 2 after hresetn fell, completed 0 edges after hresetn rose, expected 6 (cycle 4812, hclk cycle 2137)
+
+On the design every run passes in all four draws.
+
+Counts
+~~~~~~
+
+Each draw was run again with its own output folder::
+
+  signoff run signoff/mdet.toml --only design,bench,coverage,mutants -j 4 [--seed N] --out DIR
+
+The RTL is unchanged, so the draws hold the same mutants as before. The
+before columns are the after columns of the table above.
+
+========= ============== ================== ============= =================
+Draw      All, before    Control, before    All, after    Control, after
+========= ============== ================== ============= =================
+default   28 of 30       20 of 20           28 of 30      20 of 20
+seed 2    29 of 30       17 of 20           29 of 30      17 of 20
+seed 3    29 of 30       18 of 20           29 of 30      19 of 20
+seed 4    30 of 30       18 of 20           30 of 30      18 of 20
+========= ============== ================== ============= =================
+
+Coverage stays at 736 of 736 lines and 348 of 348 branches. The 12 runs take
+0.41 s to 0.46 s together in Verilator (sum of the runs' wall times in the
+four draws), and the ``fabric_reset`` run 0.040 s to 0.073 s for 7 us of
+simulated time, against 0.023 s to 0.067 s for 4 us before. The bench check,
+which includes the build, took 61 s to 65 s. The workload figures are
+unchanged: ``re_per_kcycle`` 500, ``latency_cycles`` 20 and ``batch_cycles``
+1,798.
+
+The survivors are those listed in the section Survivors left, without seed 3,
+90, for the reasons given there.
+
+Checks and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state reset check passed on the RTL with the new bench::
+
+  make xcheck SIM_BUILD=DIR
+  xcheck: 3 passed, 0 failed
+
+The gate-level check passed with the new bench on the synthesized and final
+netlists of whole run 8 (commit 26b196d)::
+
+  signoff run signoff/mdet.toml --only gatesim -j 4
+  PASS  gatesim      24 of 24 items passed, 152 s
+
+The whole sign-off was not run on this bench. No run cuts a commit while the
+core is also in reset, where the rule leaves the outcome open, and no run
+reads STATUS at edge 1 while the request of a commit is raised.

@@ -24,6 +24,11 @@ module mdet_tb;
   localparam int RESPONSE_ANY = 2;
   localparam int RESPONSE_ABORTED = 3;
 
+  localparam int CUT_COMMIT = 0;
+  localparam int CUT_CONFIG = 1;
+  localparam int CUT_STATUS = 2;
+  localparam int CUT_REFUSED = 3;
+
   typedef struct {
     config_t setting;
     bit force_start;
@@ -48,6 +53,7 @@ module mdet_tb;
     int other_waits;
     int tag;
     int phase_edge;
+    int reset_edge;
   } bus_item_t;
 
   logic clk;
@@ -271,6 +277,8 @@ module mdet_tb;
   int wait_count;
   bit error_first;
   int next_tag;
+  int master_lag;
+  int stray_edge;
   int bus_response [int];
   logic [31:0] bus_read [int];
 
@@ -957,12 +965,15 @@ module mdet_tb;
   function automatic void bus_complete(input bus_item_t item, input int response, input logic [31:0] data, input int waits);
     int expected;
     int expected_waits;
+    int finish_edge;
+    string access;
     bit pending_sure;
     logic [31:0] mask;
     logic [31:0] value;
     bus_response[item.tag] = response;
     bus_read[item.tag] = data;
     if (response == RESPONSE_ABORTED) return;
+    access = item.write ? "write" : "read";
     if (!item.select || item.trans == 2'b00 || item.trans == 2'b01) begin
       if (item.select && (response != RESPONSE_OKAY || waits != 0)) begin
         fail($sformatf("an IDLE or BUSY transfer at 0x%03h got %s after %0d wait states", item.address, response ? "ERROR" : "OKAY", waits));
@@ -1007,21 +1018,42 @@ module mdet_tb;
             mask[STATUS_PENDING] = 1'b1;
             value[STATUS_PENDING] = commit_in_flight;
           end
+          if (item.reset_edge == 1) begin
+            mask[STATUS_CORE_RESET:STATUS_CONFIGURED] = '1;
+            value[STATUS_CORE_RESET:STATUS_CONFIGURED] = '0;
+          end
         end
         default: expected = RESPONSE_ERROR;
       endcase
     end
-    if (expected != RESPONSE_ANY && response != expected) begin
+
+    // the register file enters reset in the second cycle of an ERROR response and ends it as OKAY
+    if (item.reset_edge == 1) begin
+      if (response != RESPONSE_OKAY || waits < 1 || waits > 2 || (expected != RESPONSE_ANY && (waits == 2) != (expected == RESPONSE_ERROR))) begin
+        fail($sformatf("%s of 0x%08h at 0x%03h, address phase at the first hclk edge after hresetn fell, got %s after %0d wait states, expected %s",
+                       access, item.data, item.address, response ? "ERROR" : "OKAY", waits,
+                       (expected == RESPONSE_ERROR) ? "OKAY after 2" : (expected == RESPONSE_OKAY) ? "OKAY after 1" : "OKAY after 1 or 2"));
+      end
+      if (waits == 2) return;
+    end else if (expected != RESPONSE_ANY && response != expected) begin
       fail($sformatf("%s of 0x%08h at 0x%03h (size %0d) got %s, expected %s", item.write ? "write" : "read", item.data, item.address, item.size,
                      response ? "ERROR" : "OKAY", expected ? "ERROR" : "OKAY"));
     end
 
-    // an address phase taken before the fabric leaves reset waits for it
-    expected_waits = (item.phase_edge > RELEASE_EDGES) ? 1 : RELEASE_EDGES + 1 - item.phase_edge;
-    if (response == RESPONSE_ERROR) expected_waits++;
-    if (waits != expected_waits) begin
-      fail($sformatf("%s at 0x%03h, address phase %0d hclk edges after hresetn rose, got %0d wait states, expected %0d", item.write ? "write" : "read",
-                     item.address, item.phase_edge, waits, expected_waits));
+    // an address phase taken while the register file is in reset waits until it leaves reset
+    if (item.reset_edge >= 2) begin
+      finish_edge = RELEASE_EDGES + 2 + ((response == RESPONSE_ERROR) ? 1 : 0);
+      if (fabric_since_release != finish_edge) begin
+        fail($sformatf("%s at 0x%03h, address phase at hclk edge %0d after hresetn fell, completed %0d edges after hresetn rose, expected %0d",
+                       access, item.address, item.reset_edge, fabric_since_release, finish_edge));
+      end
+    end else if (item.reset_edge == 0) begin
+      expected_waits = (item.phase_edge > RELEASE_EDGES) ? 1 : RELEASE_EDGES + 1 - item.phase_edge;
+      if (response == RESPONSE_ERROR) expected_waits++;
+      if (waits != expected_waits) begin
+        fail($sformatf("%s at 0x%03h, address phase %0d hclk edges after hresetn rose, got %0d wait states, expected %0d", item.write ? "write" : "read",
+                       item.address, item.phase_edge, waits, expected_waits));
+      end
     end
     if (response != RESPONSE_OKAY) return;
     if (!item.write && (data & mask) != (value & mask)) begin
@@ -1047,11 +1079,15 @@ module mdet_tb;
     end
   endfunction
 
-  task automatic fabric_reset();
-    if (data_busy && data_ours && data_item.write && data_item.address == ADDRESS_COMMIT && data_item.data[0] && !commit_in_flight) begin
+  // the master abandons its transfers. The block still performs one whose address phase came before
+  // the second edge of the reset, and a write there takes hwdata as the reset master leaves it (zero).
+  task automatic master_reset();
+    if (data_busy && data_ours && data_item.reset_edge <= 1 && data_item.write && data_item.address == ADDRESS_COMMIT && data_item.data[0] && !commit_in_flight) begin
       commit_value = decode_config(shadow_control, shadow_config);
       commit_in_flight = 1;
     end
+    if (data_busy && data_ours && data_item.reset_edge >= 2) stray_edge = fabric_cycle + 1;
+    if (address_busy && address_item.select && address_item.trans[1] && hready && fabric_reset_count >= 2) stray_edge = fabric_cycle + 1;
     if (data_busy) bus_complete(data_item, RESPONSE_ABORTED, '0, 0);
     if (address_busy) bus_complete(address_item, RESPONSE_ABORTED, '0, 0);
     data_busy = 0;
@@ -1060,6 +1096,12 @@ module mdet_tb;
     other_ready <= 1'b1;
     hsel <= 1'b0;
     htrans <= 2'b00;
+    hwdata <= '0;
+    idle_run = 0;
+  endtask
+
+  // the register file is cleared at the third edge, and a commit started before it may still reach the core
+  function automatic void clear_registers();
     shadow_control = '0;
     shadow_config = CONFIG_RESET;
     if (commit_in_flight) begin
@@ -1068,8 +1110,7 @@ module mdet_tb;
       else core_uncertain = 1;
       commit_in_flight = 0;
     end
-    idle_run = 0;
-  endtask
+  endfunction
 
   // the address settles only in the second half of the cycle, which AHB allows
   task automatic drive_address(input bus_item_t item);
@@ -1094,30 +1135,34 @@ module mdet_tb;
   end
 
   task automatic bus_step();
-    int response;
-    bus_item_t idle;
-    logic [63:0] noise;
     if (!hresetn) begin
       fabric_reset_count++;
       fabric_since_release = 0;
-      if (fabric_reset_count == 1) fabric_reset();
+      if (fabric_reset_count == master_lag) master_reset();
     end else begin
       fabric_reset_count = 0;
       if (fabric_since_release < 1000) fabric_since_release++;
     end
     fabric_window = !hresetn && fabric_reset_count <= FABRIC_RESET_CYCLES;
-    if (!hresetn && !armed) return;
+    if (hresetn || armed || master_lag == 0 || fabric_reset_count < master_lag) bus_cycle();
+    if (!hresetn && fabric_reset_count == FABRIC_RESET_CYCLES) clear_registers();
+  endtask
+
+  task automatic bus_cycle();
+    int response;
+    bus_item_t idle;
+    logic [63:0] noise;
 
     // response rules
+    if (data_busy && data_ours && !hreadyout) wait_count++;
     if (!fabric_window) begin
       if ($isunknown(hreadyout) || $isunknown(hresp)) fail("hreadyout or hresp is unknown");
       if (!(data_busy && data_ours)) begin
-        if (!hreadyout || hresp) fail($sformatf("hreadyout %0d and hresp %0d outside a data phase of the block", hreadyout, hresp));
+        if ((!hreadyout && fabric_cycle != stray_edge) || hresp) fail($sformatf("hreadyout %0d and hresp %0d outside a data phase of the block", hreadyout, hresp));
       end else if (!hreadyout) begin
         if (error_first && hresp) fail("the first cycle of an ERROR response lasted more than one cycle");
         if (error_first && !hresp) fail("an ERROR response was not completed in the cycle after its first");
         error_first = hresp;
-        wait_count++;
         if (wait_count > WAIT_LIMIT) fail($sformatf("transfer at 0x%03h held for more than %0d wait states", data_item.address, WAIT_LIMIT));
       end else begin
         if (hresp && !error_first) fail("an ERROR response without its first cycle");
@@ -1145,6 +1190,7 @@ module mdet_tb;
     data_busy = address_busy;
     data_item = address_item;
     data_item.phase_edge = fabric_since_release;
+    data_item.reset_edge = hresetn ? 0 : fabric_reset_count;
     data_ours <= address_busy && address_item.select;
     wait_count = 0;
     error_first = 0;
@@ -1157,7 +1203,7 @@ module mdet_tb;
       end
     end
     address_busy = 0;
-    if (bus_queue.size() > 0 && bus_queue[0].gap <= idle_run && (hresetn || armed)) begin
+    if (bus_queue.size() > 0 && bus_queue[0].gap <= idle_run) begin
       address_item = bus_queue.pop_front();
       address_busy = 1;
       idle_run = 0;
@@ -1689,6 +1735,8 @@ module mdet_tb;
     logic [31:0] value;
     int tag;
     int batch;
+    int lags [$];
+    int length;
     decoder_mode = DECODER_AFTER_PASS;
     turnaround = 20;
     watchdog_cycles = 20000;
@@ -1759,6 +1807,92 @@ module mdet_tb;
     commit_config(setting);
     plan_batch(setting);
     wait_idle();
+
+    // transfers cut by the fabric reset
+    for (int position = 3; position >= -1; position--) begin
+      lags = '{position, position + 1, 0};
+      if (position <= 0) lags = '{1, 0};
+      foreach (lags[index]) begin
+        length = (lags[index] > FABRIC_RESET_CYCLES) ? lags[index] : FABRIC_RESET_CYCLES;
+        for (int kind = CUT_COMMIT; kind <= CUT_REFUSED; kind++) begin
+          cut_transfer(kind, position, lags[index], length + (position + kind + 2) % 2);
+        end
+      end
+    end
+  endtask
+
+  // the address phase is sampled at hclk edge `position` of the reset (edge 1 is the first with hresetn low),
+  // and the master is reset at edge `lag`, or never for 0
+  task automatic cut_transfer(input int kind, input int position, input int lag, input int length);
+    config_t setting;
+    logic [31:0] value;
+    logic [31:0] expected;
+    int tag;
+    bit taken;
+    bit held;
+    setting = make_config((position + lag + 4) % 4 + 1, (kind + lag) % 3, 1, 2 + (position + 1) % 3);
+    taken = position <= 0 || (position == 1 && lag != 1);
+    held = position >= 2 && lag == 0;
+
+    // starting state
+    if (kind == CUT_COMMIT) begin
+      core_reset(CORE_RESET_CYCLES);
+      clocks(8);
+      program_config(setting);
+    end else if (kind == CUT_STATUS) begin
+      commit_config(setting);
+    end
+    while (bus_queue.size() > 0 || address_busy || data_busy) @(negedge hclk);
+    @(negedge hclk);
+
+    master_lag = lag;
+    fork
+      begin
+        repeat (4) @(posedge hclk);
+        #0.5;
+        hresetn = 1'b0;
+        repeat (length) @(posedge hclk);
+        #0.9;
+        hresetn = 1'b1;
+      end
+      begin
+        repeat (2 + position) @(negedge hclk);
+        case (kind)
+          CUT_COMMIT: tag = queue_transfer(ADDRESS_COMMIT, 1, 32'h1);
+          CUT_CONFIG: tag = queue_transfer(ADDRESS_CONFIG, 1, config_word(setting));
+          CUT_STATUS: tag = queue_transfer(ADDRESS_STATUS, 0, '0);
+          default: tag = queue_transfer(ADDRESS_CONFIG, 1, config_word(setting) & ~32'h300);
+        endcase
+      end
+    join
+    wait_transfer(tag);
+    fabric_clocks(RELEASE_EDGES + 4);
+    master_lag = 1;
+
+    // outcome
+    case (kind)
+      CUT_COMMIT: begin
+        if (held) wait_commit();
+        expected = (taken || held) ? 32'h2 : 32'h0;
+        read_register(ADDRESS_STATUS, value, 32'h3, expected);
+        if (taken) begin
+          core_config = setting;
+          core_configured = 1;
+          core_uncertain = 0;
+          plan_batch(setting);
+          wait_idle();
+        end
+      end
+      CUT_CONFIG, CUT_REFUSED: begin
+        read_register(ADDRESS_CONFIG, value);
+        expected = (held && kind == CUT_CONFIG) ? config_word(setting) : CONFIG_RESET;
+        if (value != expected) begin
+          fail($sformatf("CONFIG reads 0x%08h after a write cut at hclk edge %0d of the fabric reset (master reset at edge %0d), expected 0x%08h",
+                         value, position, lag, expected));
+        end
+      end
+      default: ;
+    endcase
   endtask
 
   task automatic test_reset_access();
@@ -1957,6 +2091,8 @@ module mdet_tb;
     wait_count = 0;
     error_first = 0;
     next_tag = 0;
+    master_lag = 1;
+    stray_edge = -1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_input = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
