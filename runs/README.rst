@@ -29,6 +29,7 @@ Whole run 7             sign-off        +23.9    0        +6.8      0        0  
 Whole run 8, SRAM join  sign-off        +22.2    0        +6.7      0        0   13,419     SRAM clock arrival
 Two builds, empty folder GDS             +10.5    0        +6.9      0        0   13,365     Repeatability
 Whole run 9, SRAM wires sign-off        +16.2    0        +6.5      0        0   13,280     Hold padding
+Release run             sign-off        +16.2    0        +6.5      0        0   13,280     Release run
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been
