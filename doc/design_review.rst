@@ -145,8 +145,10 @@ Rows 15 and 16 were found later, in a second reading of the plan.
      - minor
      - The drop is analysed from the floorplan on, with straps dense enough
        over that column. The bump sites stay fixed.
-     - Sign-off ir check, 1.85% on the worst rail. The worst point proved
-       to be the lone a-priori bank at the east edge, not the west column
+     - Sign-off ir check, 1.85% on the worst rail in the release run of
+       commit d0813df (runs record, section Release run). The worst point
+       proved to be the lone a-priori bank at the east edge, not the west
+       column
        (runs record, section Static drop at the bump sites)
    * - 15
      - An AHB-Lite access issued in the first cycles after ``hresetn`` rises,

@@ -109,3 +109,10 @@ routed wires (record SRAM clock arrival on the routed layout), on commit
 Its figures lie within 2% of the recorded ones, so the record was not
 written again: setup +22.2 ps, hold +6.7 ps at FF, clock skew 27.2 ps, port
 registers 11.0 ps from the mean, drop 1.86%, 49,389 placed cells, 73.6 mW.
+
+Whole run 9 (a clean clone of commit 278a6e1, record Hold padding at the
+clock tree) and the release run (commit d0813df, record Release run) gave
+the same layout and the same figures: setup +16.2 ps, hold +6.5 ps at FF,
+clock skew 28.2 ps, port registers 8.7 ps from the mean, drop 1.85%, 47,763
+placed cells, 73.46 mW. The record check passed on both, so the record was
+not written again.
