@@ -45,7 +45,7 @@ VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all ci release layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+.PHONY: all ci release r11-src r11-synth layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
 all: gds
 
@@ -235,6 +235,32 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(GPLACE)/$(DESIGN_TOP).v
 	$(MAKE) --no-print-directory xcheck
+
+# release 1.1: the patches of eco/ applied to a copy of the design
+R11 := $(BUILD)/r11
+R11_SRC := $(R11)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+R11_RTL_FILES := $(addprefix $(R11_SRC)/,$(RTL_FILES))
+R11_SOURCES := $(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+$(STAMPS)/r11-src: FORCE
+	@$(call digest,$(R11_SOURCES))
+
+$(R11_SRC)/design.json: $(STAMPS)/r11-src
+	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC)
+	cp -r rtl model tb sim design.json $(R11_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(R11_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R11_SRC)/\1/#' $(R11_SRC)/design.json
+
+R11_SYNTH := $(R11)/synth
+$(STAMPS)/r11-synth: $(R11_SRC)/design.json FORCE
+	@$(call digest,$(R11_RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk)
+
+$(R11_SYNTH)/$(DESIGN_TOP).v: $(STAMPS)/r11-synth
+	rm -rf $(R11_SYNTH) && mkdir -p $(R11_SYNTH)
+	DESIGN_FILES='$(R11_RTL_FILES)' $(call synthesize,$(R11_SYNTH))
+
+r11-src: $(R11_SRC)/design.json
+r11-synth: $(R11_SYNTH)/$(DESIGN_TOP).v
 
 # the feed points of the drop analysis, from the final grid, against those in the configuration
 BUMPS := $(BUILD)/bumps

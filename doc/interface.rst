@@ -188,11 +188,17 @@ Address Name      Access Reset        Fields
 0x004   CTRL      RW     0x00000000   bit 0 ENABLE
 0x008   CONFIG    RW     0x00FF0323   bits 1-0 LAYERS (count less one), bits 5-4 MOD (0 QPSK,
                                       1 16-QAM, 2 64-QAM), bits 9-8 PASSES (1 to 3),
+                                      bit 12 SIGN (from release 1.1),
                                       bits 23-16 LENGTH (batch length less one)
 0x00C   COMMIT    WO     0            bit 0 COMMIT: writing 1 starts a commit; reads as 0
 0x010   STATUS    RO     see below    bit 0 PENDING, bit 1 CONFIGURED, bit 2 BUSY,
                                       bit 3 CORE_RESET
+0x014   REVISION  RO     0x00000101   constant (from release 1.1)
 ======= ========= ====== ============ =====================================================
+
+In release 1.0, CONFIG has no SIGN bit (bit 12 reads as zero and ignores
+writes) and an access to 0x014 gets an ERROR response, so software tells the
+releases apart by reading REVISION.
 
 Unlisted bits of CTRL and CONFIG read as zero and ignore writes. A write to
 CONFIG with MOD = 3 or PASSES = 0 gets an ERROR response and leaves CONFIG
@@ -309,3 +315,22 @@ the reset configuration, with ENABLE clear.
 
 Software therefore writes CTRL and CONFIG again after a fabric reset and
 commits them.
+
+LLR sign convention
+-------------------
+
+From release 1.1, CONFIG bit 12 (SIGN) selects the sign convention of the LLRs
+at both decoder ports. With SIGN clear, an LLR is ln(P(b = 0) / P(b = 1)),
+exactly as in release 1.0. With SIGN set, it is ln(P(b = 1) / P(b = 0)):
+
+- every extrinsic LLR on ``llr_data`` is the negative of the value that the
+  block sends with SIGN clear, and a zero at an unused position stays zero;
+- every a-priori LLR taken from ``apr_data`` is negated before use. A value of
+  -128 is first taken as -127, as with SIGN clear, so it is used as +127.
+
+SIGN is committed with the rest of CONFIG and copied into a batch at its first
+input beat, like the other fields, so every LLR of a batch, on every pass,
+follows the convention that the batch copied. A commit that changes SIGN
+during a batch takes effect from the next batch. Latency, throughput and the
+timing of ``in_ready``, ``llr_valid`` and ``apr_ready`` are the same under
+both conventions.

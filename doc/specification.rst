@@ -257,10 +257,11 @@ Batches and passes
 
 A batch starts with its first input beat while the core holds a configuration
 with ENABLE set and no batch is in the buffers. The core copies its
-configuration (layer count, modulation order, passes, batch length) into the
-batch at that beat. The layer count, modulation order, pass number and a
-last-RE flag then travel with each RE as side-band, so that REs of different
-batches and passes follow each other with no gap.
+configuration (layer count, modulation order, passes, batch length, and from
+release 1.1 the LLR sign) into the batch at that beat. The layer count,
+modulation order, pass number and a last-RE flag, and from release 1.1 the LLR
+sign, then travel with each RE as side-band, so that REs of different batches
+and passes follow each other with no gap.
 
 In pass 1 each RE is written into the gain, noise and symbol buffers in the
 cycle after its second beat and goes to the lanes. Its address is its index in
@@ -280,6 +281,30 @@ in which all of these hold:
 
 The next batch may start in the cycle after the last read of its predecessor's
 last pass (for a one-pass batch, the cycle after the last RE's second beat).
+
+LLR sign (from release 1.1)
+---------------------------
+
+The lanes work in the convention of release 1.0, a positive LLR favouring
+bit 0, whatever the SIGN bit of the batch. Both negations for SIGN = 1 sit at
+the east edge, outside the lanes:
+
+- A-priori LLRs are negated between the a-priori port's row register and the
+  write data of the a-priori banks, with -128 taken as -127 first, so the
+  banks always hold the release 1.0 convention. The port's row register and
+  the banks' contents keep their release 1.0 meaning.
+- Extrinsic LLRs are negated between the LLR port's select (the head of the
+  skid buffer or the beat from the reorder) and the output register. The sign
+  reaches the port as side-band of the RE, and the skid buffer keeps it with
+  each beat it holds.
+
+The places were chosen from the routed paths of release 1.0: the path from
+the a-priori port's row register to the banks kept +347 ps, the paths into
+the LLR port's output register +385 ps and from it to the pins +281 ps, while
+the paths from the a-priori pins into the port kept +95 ps and the centre of
+the lanes +16 to +27 ps. The conditional negation of an 8-bit LLR is eight
+XOR gates behind a prefix OR of the lower bits, about five gate delays, so
+neither place adds a cycle or changes the latency.
 
 Back-pressure
 -------------
