@@ -17,11 +17,12 @@ synthesize = SYNTH_OUT=$(1) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_E
 layout = $(ROUTER_TOOL) -threads $(TOOL_THREADS) -no_init -no_splash -exit -log $(2)/stage.log $(1) > /dev/null \
   || { grep -E 'FLOW FAIL|ERROR|Error' $(2)/stage.log | tail -20; exit 1; }
 
-# equivalence of a layout netlist with the rtl: $(1) netlist, $(2) folder, $(3) synthesis folder
+# equivalence of a layout netlist with the rtl: $(1) netlist, $(2) folder, $(3) synthesis folder,
+# $(4) the rtl files when they are not the design's own
 EQUIV_BUDGET := 3000
 equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
   $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-    --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 && \
+    --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(or $(4),$(RTL_FILES)) > $(2)/ref.log 2>&1 && \
   tclsh tools/drop_ports.tcl $(1) $(2)/in/net.v scan_out && \
   cp -r $(3)/stages $(2)/in/stages && \
   sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))|' \
