@@ -45,7 +45,7 @@ VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all ci release r11-src r11-synth layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+.PHONY: all ci release r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
 all: gds
 
@@ -259,6 +259,38 @@ $(R11_SYNTH)/$(DESIGN_TOP).v: $(STAMPS)/r11-synth
 	rm -rf $(R11_SYNTH) && mkdir -p $(R11_SYNTH)
 	DESIGN_FILES='$(R11_RTL_FILES)' $(call synthesize,$(R11_SYNTH))
 
+# the functional ECO on release 1.0's final database: new cells in free sites,
+# only the touched nets routed again, then fill
+R11_ECO := $(R11)/eco
+R11_ECO_INPUTS := $(FINAL)/$(DESIGN_TOP).odb $(ECO)/$(DESIGN_TOP).spef $(FLOW_COMMON) flow/sign_eco.tcl flow/eco_edit.tcl flow/report_routed.tcl \
+  scripts/clock_skew.tcl
+$(STAMPS)/r11-eco: $(FINAL)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(R11_ECO_INPUTS))
+
+$(R11_ECO)/$(DESIGN_TOP).odb: $(STAMPS)/r11-eco
+	rm -rf $(R11_ECO) $(STAMPS)/r11-gds && mkdir -p $(R11_ECO)
+	STAGE_DIR=$(R11_ECO) STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb STAGE_SPEF=$(ECO)/$(DESIGN_TOP).spef \
+	  $(call layout,flow/sign_eco.tcl,$(R11_ECO))
+	grep '^eco' $(R11_ECO)/stage.log | grep -v '^eco scan' 
+	grep -A6 '^routed timing' $(R11_ECO)/stage.log
+
+R11_FINAL := $(R11)/final
+$(STAMPS)/r11-gds: $(R11_ECO)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(R11_ECO)/$(DESIGN_TOP).odb scripts/stream_gds.py)
+
+$(R11_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r11-gds
+	rm -rf $(R11_FINAL) && mkdir -p $(R11_FINAL)
+	cp $(R11_ECO)/$(DESIGN_TOP).odb $(R11_ECO)/$(DESIGN_TOP).def $(R11_ECO)/$(DESIGN_TOP).v $(R11_ECO)/chains.txt $(R11_FINAL)/
+	STAGE_DEF=$(R11_FINAL)/$(DESIGN_TOP).def STAGE_GDS=$@ GDS_FILES='$(CELL_GDS)' \
+	  klayout -zz -r scripts/stream_gds.py > $(R11_FINAL)/gds.log 2>&1 || { tail -20 $(R11_FINAL)/gds.log; exit 1; }
+	tail -2 $(R11_FINAL)/gds.log
+
+# the ECO's final netlist against the patched rtl
+r11-equiv: $(R11_FINAL)/$(DESIGN_TOP).gds
+	$(call equivalence,$(R11_FINAL)/$(DESIGN_TOP).v,$(R11)/equiv,$(SYNTH),$(R11_RTL_FILES))
+
+r11-eco: $(R11_ECO)/$(DESIGN_TOP).odb
+r11-gds: $(R11_FINAL)/$(DESIGN_TOP).gds
 r11-src: $(R11_SRC)/design.json
 r11-synth: $(R11_SYNTH)/$(DESIGN_TOP).v
 

@@ -286,25 +286,30 @@ LLR sign (from release 1.1)
 ---------------------------
 
 The lanes work in the convention of release 1.0, a positive LLR favouring
-bit 0, whatever the SIGN bit of the batch. Both negations for SIGN = 1 sit at
-the east edge, outside the lanes:
+bit 0, whatever the SIGN bit of the batch. Both negations for SIGN = 1 sit
+outside the lanes, near the east edge:
 
-- A-priori LLRs are negated between the a-priori port's row register and the
-  write data of the a-priori banks, with -128 taken as -127 first, so the
-  banks always hold the release 1.0 convention. The port's row register and
-  the banks' contents keep their release 1.0 meaning.
+- A-priori LLRs are negated between the read registers of the a-priori banks
+  and the reorder to layer order, with -128 taken as -127 first. The banks
+  hold the rows as the decoder sent them. The sign is the RE's side-band at
+  the transport stage, the stage in which the reorder takes the read data.
 - Extrinsic LLRs are negated between the LLR port's select (the head of the
   skid buffer or the beat from the reorder) and the output register. The sign
   reaches the port as side-band of the RE, and the skid buffer keeps it with
   each beat it holds.
 
-The places were chosen from the routed paths of release 1.0: the path from
-the a-priori port's row register to the banks kept +347 ps, the paths into
-the LLR port's output register +385 ps and from it to the pins +281 ps, while
-the paths from the a-priori pins into the port kept +95 ps and the centre of
-the lanes +16 to +27 ps. The conditional negation of an 8-bit LLR is eight
-XOR gates behind a prefix OR of the lower bits, about five gate delays, so
-neither place adds a cycle or changes the latency.
+The places were chosen from the routed paths of release 1.0 (record Critical
+paths and congestion): the paths from the a-priori read registers to the
+reorder kept +501 ps and those into the LLR port's output register +385 ps,
+while the paths from the a-priori pins into the port kept +95 ps and the
+centre of the lanes +16 to +27 ps. The path from the a-priori port's row
+register to the banks kept +347 ps at the banks, but hold buffers for the
+SRAM inputs at FF sit on it, and its copy into the bank's read register (the
+write-through input of the read register's select) had less, so a negation
+there came out 250 ps short at SS. The conditional negation of an 8-bit LLR is
+an XOR behind a two-level prefix OR of the lower bits, with the -128 case
+folded into the same level, about four gate delays, so neither place adds a
+cycle or changes the latency.
 
 Back-pressure
 -------------

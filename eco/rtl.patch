@@ -1,6 +1,6 @@
 diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
 --- a/rtl/mdet.sv	2026-12-23 15:18:18.142977067 +0000
-+++ b/rtl/mdet.sv	2026-12-23 15:18:38.532078187 +0000
++++ b/rtl/mdet.sv	2026-12-23 15:53:18.586840433 +0000
 @@ -48,6 +48,7 @@
    logic [1:0]   config_modulation;
    logic [1:0]   config_passes;
@@ -17,15 +17,22 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
  
    logic         first_beat;
    logic         second_beat;
-@@ -66,6 +68,7 @@
-   logic         busy;
-   logic [1:0]   batch_passes;
-   logic [7:0]   batch_length;
-+  logic         batch_sign;
-   logic         read_next;
-   logic         read_issue_west;
-   logic         read_issue_east;
-@@ -99,6 +102,7 @@
+@@ -75,6 +77,7 @@
+   logic [1:0]   transport_layers;
+   logic [1:0]   transport_modulation;
+   logic [1:0]   transport_pass;
++  logic         transport_sign;
+ 
+   logic         buffer_write;
+   logic [7:0]   buffer_address;
+@@ -93,12 +96,14 @@
+   logic [7:0]   apriori_address;
+   logic [191:0] apriori_write_data;
+   logic [191:0] apriori_read_data;
++  logic [191:0] apriori_signed_data;
+ 
+   logic         detector_in_valid;
+   logic [1:0]   detector_in_layers;
    logic [1:0]   detector_in_modulation;
    logic [1:0]   detector_in_pass;
    logic         detector_in_last;
@@ -33,7 +40,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
    logic [255:0] lane_gain;
    logic [31:0]  lane_noise;
    logic [95:0]  lane_symbol;
-@@ -108,9 +112,11 @@
+@@ -108,9 +113,11 @@
    logic [1:0]   detector_out_modulation;
    logic [1:0]   detector_out_pass;
    logic         detector_out_last;
@@ -45,7 +52,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
    logic [191:0] row;
  
    assign scan_out = 32'd0;
-@@ -172,7 +178,8 @@
+@@ -172,7 +179,8 @@
      .layers       (register_layers),
      .modulation   (register_modulation),
      .passes       (register_passes),
@@ -55,7 +62,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
    );
  
    mdet_config_sync u_config_sync (
-@@ -188,6 +195,7 @@
+@@ -188,6 +196,7 @@
      .commit_modulation (register_modulation),
      .commit_passes     (register_passes),
      .commit_length     (register_length),
@@ -63,7 +70,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
      .pending           (pending),
      .configured_status (configured_status),
      .busy_status       (busy_status),
-@@ -199,7 +207,8 @@
+@@ -199,7 +208,8 @@
      .layers            (config_layers),
      .modulation        (config_modulation),
      .passes            (config_passes),
@@ -73,7 +80,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
    );
  
    // sequencing
-@@ -214,6 +223,7 @@
+@@ -214,6 +224,7 @@
      .config_modulation    (config_modulation),
      .config_passes        (config_passes),
      .config_length        (config_length),
@@ -81,15 +88,12 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
      .first_beat           (first_beat),
      .second_beat          (second_beat),
      .apriori_write        (apriori_write_notice),
-@@ -222,6 +232,7 @@
-     .busy                 (busy),
-     .batch_passes         (batch_passes),
-     .batch_length         (batch_length),
-+    .batch_sign           (batch_sign),
-     .read_next            (read_next),
-     .read_issue_west      (read_issue_west),
-     .read_issue_east      (read_issue_east),
-@@ -235,7 +246,8 @@
+@@ -231,11 +242,13 @@
+     .transport_layers     (transport_layers),
+     .transport_modulation (transport_modulation),
+     .transport_pass       (transport_pass),
++    .transport_sign       (transport_sign),
+     .detector_valid       (detector_in_valid),
      .detector_layers      (detector_in_layers),
      .detector_modulation  (detector_in_modulation),
      .detector_pass        (detector_in_pass),
@@ -99,22 +103,31 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
    );
  
    // west side
-@@ -340,12 +352,13 @@
-     .busy          (busy),
-     .batch_passes  (batch_passes),
-     .batch_length  (batch_length),
-+    .batch_sign    (batch_sign),
-     .read_issue    (read_issue_east),
-     .read_next     (read_next),
-     .write         (apriori_write),
-     .write_notice  (apriori_write_notice),
-     .write_address (apriori_address),
--    .write_data    (apriori_write_data)
-+    .bank_data     (apriori_write_data)
+@@ -390,6 +403,14 @@
+     .read_data     (apriori_read_data[191:128])
    );
  
-   mdet_buffer_256x64 #(
-@@ -415,6 +428,7 @@
++  // sign convention of the RE's batch, applied between the read registers and
++  // the reorder, so that the lanes always see the release 1.0 convention
++  for (genvar position = 0; position < 24; position++) begin : g_apriori_sign
++    logic [7:0] value;
++    assign value = apriori_read_data[8 * position +: 8];
++    assign apriori_signed_data[8 * position +: 8] = !transport_sign ? value : ((value == 8'h80) ? 8'h7F : -value);
++  end
++
+   mdet_reorder_in u_reorder_in (
+     .clk        (clk),
+     .scan_en    (scan_en),
+@@ -398,7 +419,7 @@
+     .layers     (transport_layers),
+     .modulation (transport_modulation),
+     .pass       (transport_pass),
+-    .bank_data  (apriori_read_data),
++    .bank_data  (apriori_signed_data),
+     .apriori    (lane_apriori)
+   );
+ 
+@@ -415,6 +436,7 @@
      .in_mod      (detector_in_modulation),
      .in_pass     (detector_in_pass),
      .in_last     (detector_in_last),
@@ -122,7 +135,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
      .in_gain     (lane_gain),
      .in_noise    (lane_noise),
      .in_symbol   (lane_symbol),
-@@ -424,6 +438,7 @@
+@@ -424,6 +446,7 @@
      .out_mod     (detector_out_modulation),
      .out_pass    (detector_out_pass),
      .out_last    (detector_out_last),
@@ -130,7 +143,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
      .out_llr     (detector_out_llr)
    );
  
-@@ -436,9 +451,11 @@
+@@ -436,9 +459,11 @@
      .valid     (detector_out_valid),
      .layers    (detector_out_layers),
      .last      (detector_out_last),
@@ -142,7 +155,7 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
      .row       (row)
    );
  
-@@ -450,6 +467,7 @@
+@@ -450,6 +475,7 @@
      .scan_en     (scan_en),
      .row_valid   (row_valid),
      .row_last    (row_last),
@@ -150,46 +163,6 @@ diff -ruN a/rtl/mdet.sv b/rtl/mdet.sv
      .row         (row),
      .llr_valid   (llr_valid),
      .llr_ready   (llr_ready),
-diff -ruN a/rtl/mdet_apriori_port.sv b/rtl/mdet_apriori_port.sv
---- a/rtl/mdet_apriori_port.sv	2026-12-23 15:18:18.143307005 +0000
-+++ b/rtl/mdet_apriori_port.sv	2026-12-23 15:18:31.762273158 +0000
-@@ -8,18 +8,20 @@
-   input  logic         busy,
-   input  logic [1:0]   batch_passes,
-   input  logic [7:0]   batch_length,
-+  input  logic         batch_sign,
-   input  logic         read_issue,
-   input  logic         read_next,
-   output logic         write,
-   output logic         write_notice,
-   output logic [7:0]   write_address,
--  output logic [191:0] write_data
-+  output logic [191:0] bank_data
- );
- 
-   logic        expect_second;
-   logic        first_beat;
-   logic        second_beat;
-   logic [95:0] beat0_data;
-+  logic [191:0] write_data;
-   logic        beat0_clock;
-   logic        row_clock;
-   logic [7:0]  row_index;
-@@ -69,6 +71,14 @@
-     write_address <= row_index;
-   end
- 
-+  // sign convention of the batch, applied between the row register and the
-+  // banks, so that the banks hold the release 1.0 convention
-+  for (genvar position = 0; position < 24; position++) begin : g_sign
-+    logic [7:0] value;
-+    assign value = write_data[8 * position +: 8];
-+    assign bank_data[8 * position +: 8] = !batch_sign ? value : ((value == 8'h80) ? 8'h7F : -value);
-+  end
-+
-   // write slot
-   // a complete row waits one cycle when a read takes the slot after its
-   // second beat, and the next row cannot complete before it is written
 diff -ruN a/rtl/mdet_config_sync.sv b/rtl/mdet_config_sync.sv
 --- a/rtl/mdet_config_sync.sv	2026-12-23 15:18:18.144071619 +0000
 +++ b/rtl/mdet_config_sync.sv	2026-12-23 15:18:31.761369854 +0000
@@ -364,7 +337,7 @@ diff -ruN a/rtl/mdet_llr_port.sv b/rtl/mdet_llr_port.sv
    // stall
 diff -ruN a/rtl/mdet_pass_control.sv b/rtl/mdet_pass_control.sv
 --- a/rtl/mdet_pass_control.sv	2026-12-23 15:18:18.145057418 +0000
-+++ b/rtl/mdet_pass_control.sv	2026-12-23 15:18:31.761641263 +0000
++++ b/rtl/mdet_pass_control.sv	2026-12-23 15:53:18.587569490 +0000
 @@ -9,6 +9,7 @@
    input  logic [1:0] config_modulation,
    input  logic [1:0] config_passes,
@@ -373,15 +346,12 @@ diff -ruN a/rtl/mdet_pass_control.sv b/rtl/mdet_pass_control.sv
    input  logic       first_beat,
    input  logic       second_beat,
    input  logic       apriori_write,
-@@ -17,6 +18,7 @@
-   output logic       busy,
-   output logic [1:0] batch_passes,
-   output logic [7:0] batch_length,
-+  output logic       batch_sign,
-   output logic       read_next,
-   output logic       read_issue_west,
-   output logic       read_issue_east,
-@@ -30,7 +32,8 @@
+@@ -26,11 +27,13 @@
+   output logic [1:0] transport_layers,
+   output logic [1:0] transport_modulation,
+   output logic [1:0] transport_pass,
++  output logic       transport_sign,
+   output logic       detector_valid,
    output logic [1:0] detector_layers,
    output logic [1:0] detector_modulation,
    output logic [1:0] detector_pass,
@@ -396,7 +366,7 @@ diff -ruN a/rtl/mdet_pass_control.sv b/rtl/mdet_pass_control.sv
    logic [1:0] access_pass;
    logic       access_last;
 +  logic       access_sign;
-+  logic       transport_sign;
++  logic       batch_sign;
    logic       transport_last;
  
    assign last_index = index == batch_length;
