@@ -1,5 +1,6 @@
 source $::env(FLOW_SETTINGS)
 source flow/checks.tcl
+source flow/pin_access.tcl
 
 set design $::env(DESIGN_TOP)
 set stage_dir $::env(STAGE_DIR)
@@ -108,6 +109,127 @@ if {$corner eq "slow"} {
   }
   result supplies [expr {[llength $supply_faults] == 0}] \
     "[join [lmap {net layers} $supplies { string cat $net " on " [join $layers /] }] {, }][expr {[llength $supply_faults] ? ", no M9 pin for [join $supply_faults { }]" : ""}]"
+
+  # layers of the abstract
+  # read from the file, since the reader could drop a layer that it does not know
+  set tech [[ord::get_db] getTech]
+  set layer_shapes {}
+  if {[catch {open $view_dir/$design.lef} stream]} {
+    result layers 0 $stream
+  } else {
+    set layer ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        dict incr layer_shapes $layer 0
+      } elseif {[regexp {^\s*(RECT|POLYGON)\s} $line] && $layer ne ""} {
+        dict incr layer_shapes $layer
+      }
+    }
+    close $stream
+    set foreign {}
+    dict for {layer count} $layer_shapes {
+      set tech_layer [$tech findLayer $layer]
+      if {$tech_layer eq "NULL" || [$tech_layer getType] ni {ROUTING CUT}} {
+        lappend foreign "$layer ($count [expr {$count == 1 ? "shape" : "shapes"}])"
+      }
+    }
+    result layers [expr {[dict size $layer_shapes] > 0 && [llength $foreign] == 0}] \
+      [expr {[llength $foreign] ? "[llength $foreign] outside the routing and cut layers: [join $foreign {, }]" \
+        : "only routing and cut layers: [join [lsort -dictionary [dict keys $layer_shapes]] { }]"}]
+  }
+
+  # area of bounds that no rectangle covers, and the first open piece
+  proc open_area {bounds rects} {
+    lassign $bounds left bottom right top
+    set clipped {}
+    set xs [list $left $right]
+    foreach rect $rects {
+      lassign $rect rect_left rect_bottom rect_right rect_top
+      set rect [list [expr {max($left, $rect_left)}] [expr {max($bottom, $rect_bottom)}] \
+        [expr {min($right, $rect_right)}] [expr {min($top, $rect_top)}]]
+      lassign $rect rect_left rect_bottom rect_right rect_top
+      if {$rect_left < $rect_right && $rect_bottom < $rect_top} {
+        lappend clipped $rect
+        lappend xs $rect_left $rect_right
+      }
+    }
+    set order [lsort -integer -index 0 $clipped]
+    set next 0
+    set active {}
+    set area 0
+    set first {}
+    set xs [lsort -integer -unique $xs]
+    foreach slab_left [lrange $xs 0 end-1] slab_right [lrange $xs 1 end] {
+      while {$next < [llength $order] && [lindex $order $next 0] <= $slab_left} {
+        lappend active [lindex $order $next]
+        incr next
+      }
+      set active [lmap rect $active { expr {[lindex $rect 2] > $slab_left ? $rect : [continue]} }]
+      set y $bottom
+      set length 0
+      foreach rect [concat [lsort -integer -index 1 $active] [list [list $left $top $right $top]]] {
+        lassign $rect - rect_bottom - rect_top
+        if {$rect_bottom > $y} {
+          incr length [expr {$rect_bottom - $y}]
+          if {$first eq ""} {
+            set first [list $slab_left $y $slab_right $rect_bottom]
+          }
+        }
+        set y [expr {max($y, $rect_top)}]
+      }
+      incr area [expr {($slab_right - $slab_left) * $length}]
+    }
+    list $area $first
+  }
+
+  # cover of the signal layers
+  # every point of the die on M1 to M7 is obstructed or lies in the cut-out of
+  # a signal pin on its layer, and no obstruction reaches into a cut-out
+  set die [list 0 0 [$master getWidth] [$master getHeight]]
+  set cutouts {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {[catch {pin_cutout $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $die} cutout]} {
+          result "cover [$layer getName]" 0 "no cut-out for [$mterm getName]: $cutout"
+          continue
+        }
+        dict lappend cutouts [$layer getName] [list [$mterm getName] $cutout]
+      }
+    }
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set reached {}
+  set cutout_count 0
+  set square [expr {$units * $units}]
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    set rects [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    set allowed [expr {[dict exists $cutouts $layer] ? [lmap item [dict get $cutouts $layer] { lindex $item 1 }] : {}}]
+    lassign [open_area $die [concat $rects $allowed]] area first
+    result "cover $layer" [expr {$area == 0}] [expr {$area ? [format "%.3f um2 open, the first at %.3f %.3f %.3f %.3f" \
+      [expr {$area / $square}] {*}[lmap value $first { expr {$value / $units} }]] : "no gap, [llength $allowed] cut-outs"}]
+    if {[dict exists $cutouts $layer]} {
+      foreach item [dict get $cutouts $layer] {
+        lassign $item name cutout
+        incr cutout_count
+        lassign $cutout left bottom right top
+        foreach rect $rects {
+          lassign $rect rect_left rect_bottom rect_right rect_top
+          if {$rect_left < $right && $rect_right > $left && $rect_bottom < $top && $rect_top > $bottom} {
+            lappend reached $name
+            break
+          }
+        }
+      }
+    }
+  }
+  result access [expr {$cutout_count > 0 && [llength $reached] == 0}] \
+    "$cutout_count cut-outs, [llength $reached] reached by an obstruction[expr {[llength $reached] ? ": [join [lrange $reached 0 9] {, }]" : ""}]"
 }
 
 # parent of one instance
