@@ -153,7 +153,8 @@ $(FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/gds
 	  klayout -zz -r scripts/stream_gds.py > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
 	tail -2 $(FINAL)/gds.log
 
-VIEWS_INPUTS := $(FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl flow/extract.tcl
+VIEWS_INPUTS := $(FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl flow/extract.tcl \
+  flow/cover_lef.tcl flow/pin_access.tcl
 $(STAMPS)/views: $(FINAL)/$(DESIGN_TOP).gds FORCE
 	@$(call digest,$(VIEWS_INPUTS))
 
@@ -175,7 +176,10 @@ $(VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/views
 	STAGE_DIR=$(VIEWS)/fast STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb VIEW_CORNER=fast VIEW_SDC=$(VIEWS)/views.sdc \
 	  VIEW_DRIVERS=$(VIEWS)/drivers.sdc VIEW_SPEF=$(VIEWS)/$(DESIGN_TOP)_fast.spef $(call layout,flow/views.tcl,$(VIEWS)/fast)
 	mv $(VIEWS)/slow/$(DESIGN_TOP).v $(VIEWS)/
-	{ echo '# $(view_header)'; grep -v '^#' $(VIEWS)/slow/$(DESIGN_TOP).lef; } > $(VIEWS)/$(DESIGN_TOP).lef
+	mkdir -p $(VIEWS)/lef
+	STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb VIEW_LEF=$(VIEWS)/lef/$(DESIGN_TOP).lef $(call layout,flow/cover_lef.tcl,$(VIEWS)/lef)
+	grep -A3 '^cover abstract' $(VIEWS)/lef/stage.log
+	{ echo '# made by make views (flow/cover_lef.tcl) from the final layout'; cat $(VIEWS)/lef/$(DESIGN_TOP).lef; } > $(VIEWS)/$(DESIGN_TOP).lef
 	for corner in slow fast; do \
 	  { echo '/* $(view_header), the groups with an sdf_cond hold the early delays */'; \
 	    grep -v '^ */\*.*\*/ *$$' $(VIEWS)/$$corner/$(DESIGN_TOP)_$$corner.lib; } > $(VIEWS)/$(DESIGN_TOP)_$$corner.lib; \

@@ -32,7 +32,6 @@ read_constraints $::env(VIEW_SDC)
 write_timing_model -corner $corner -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef $stage_dir/$design.lef
   write_verilog -remove_cells [concat $tap_cell $filler_cells] $stage_dir/$design.v
 }
 
