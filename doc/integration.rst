@@ -31,8 +31,8 @@ View                File                         Content
 =================== ============================ ==========================================
 GDS                 ``mdet.gds``                 layout of the macro, the SRAMs as
                                                  empty cells of their own names
-LEF                 ``mdet.lef``                 abstract with pins, obstructions and
-                                                 supply pins
+LEF                 ``mdet.lef``                 cover abstract with signal pins, M1 to
+                                                 M7 obstructed, supply straps and pins
 Liberty             ``mdet_slow.lib``,           timing model at SS (0.63 V, 100 C) and
                     ``mdet_fast.lib``            FF (0.77 V, 0 C)
 Netlist             ``mdet.v``                   final netlist after routing, scan chains
@@ -45,8 +45,31 @@ Budget SDC          ``mdet_budget_slow.sdc``,    constraints of a parent that ho
                     ``mdet_budget_fast.sdc``     ``mdet``, at SS and FF
 =================== ============================ ==========================================
 
-The LEF obstructs M1 to M9 over the macro and has the supply pins ``VDD`` and
-``VSS`` on M9. The signal pins lie on the edges given in section Pins.
+The LEF is a cover abstract, written by ``flow/cover_lef.tcl`` from the final
+database. It obstructs M1 to M7 over the whole die except for a cut-out at each
+signal pin, holds the 24 supply straps of M8 as obstructions and the supply
+pins ``VDD`` and ``VSS`` on M9, and names no implant, well or device layer.
+The signal pins lie on the edges given in section Pins. A cut-out is the track
+of a minimum-width wire from the die edge to the inner end of the pin, widened
+on every side by the minimum spacing of the layer. Sizes are given as width by
+depth from the edge:
+
+===== ========== ==== ================ ================ ========================
+Layer Edges      Pins Pin (um)         Cut-out (um)     Width, spacing (um)
+===== ========== ==== ================ ================ ========================
+M5    south      156  0.024 by 0.084   0.072 by 0.108   0.024, 0.024
+M6    west, east 391  0.032 by 0.069   0.096 by 0.101   0.032, 0.032
+===== ========== ==== ================ ================ ========================
+
+The obstructions on M5 and M6 are declared at the minimum width of their layer
+(``DESIGNRULEWIDTH``), so that a parent router keeps the minimum spacing from
+them instead of the 0.072 um of a wide shape. The pins stand two or more
+tracks apart, and the block routes wires of its own on the track between two
+pins at the minimum spacing. Cut-outs widened by 0.072 um would join over those
+wires. ``make views`` fails when a wire, via, strap or cell of another net lies
+inside a cut-out. Between the straps, M8 and M9 are free for the chip's wires.
+Such wires couple to the block's own wires on M7, which the block's extraction
+does not include.
 
 The kit provides the three SRAM macros as LEF abstracts and typical Liberty
 only, with no layout. The GDS therefore holds each SRAM as an empty cell under
@@ -127,8 +150,9 @@ drivers and loads.
 
 ``make check-views`` builds such a parent from the LEF, the Liberty file and
 the budget SDC of each corner alone. It checks the abstract (size, the edge
-and layer of every pin, obstructions on M1 to M7, supply pins on M9), and
-compares the worst port slack of each stream and of AHB-Lite, for setup and
+and layer of every pin, supply pins on M9, no layer but routing and cut
+layers, no gap in M1 to M7 outside the cut-outs and no obstruction inside
+one), and compares the worst port slack of each stream and of AHB-Lite, for setup and
 hold at inputs and at outputs, with the flat timing of the sign-off run at SS
 and FF. It fails on a difference over 5 ps and on negative hold at any input
 at FF. The figures of each group are given in the run record Hand-off views in
@@ -216,10 +240,10 @@ The SoC carries four instances, each fed by its own pre-processor on the
 west and serving its own decoder on the east. Every instance is placed
 unmirrored (``R0``), so that data flows from west to east, the stream pins
 face their neighbours and the south pins face the fabric. The LEF obstructs
-M1 to M9 over the whole die, and the block leaves no routing track for the
-chip: the chip routes no signal over an instance and reaches each pin on its
-own layer from outside the die (M6 on the west and east edges, M5 on the
-south edge). Other macros and the chip's cells must stay clear of the pin
+M1 to M7 over the whole die, so the chip routes no signal through an instance
+below M8. It reaches each pin on the pin's own layer from outside the die,
+through the pin's cut-out (M6 on the west and east edges, M5 on the south
+edge). Other macros and the chip's cells must stay clear of the pin
 edges by enough to let those wires leave on their layer. The north edge carries no pin.
 
 The block's drop analysis fed each rail at bump sites fixed to the origin of

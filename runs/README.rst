@@ -30,6 +30,7 @@ Whole run 8, SRAM join  sign-off        +22.2    0        +6.7      0        0  
 Two builds, empty folder GDS             +10.5    0        +6.9      0        0   13,365     Repeatability
 Whole run 9, SRAM wires sign-off        +16.2    0        +6.5      0        0   13,280     Hold padding
 Release run             sign-off        +16.2    0        +6.5      0        0   13,280     Release run
+Cover abstract          views           +16.2    0        +6.5      0        0   13,280     Hand-off views
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been

@@ -206,6 +206,129 @@ their edges and layers, obstructions on M1 to M9, VDD and VSS on M9). The
 failing runs on bad inputs above were made on run 8's views and were not
 repeated on run 9's.
 
+Cover abstract
+--------------
+
+Release 1.0's LEF came from the router's abstract writer. It held 40,278
+rectangles on the six threshold-voltage implant layers and 13,290 obstructions
+copied shape by shape from the wiring on M1 to M7, which left the die's
+2.16 um margin and every free track between the wires open to a parent router.
+``flow/cover_lef.tcl`` now writes the LEF from the final database. It
+obstructs every routing layer up to the highest signal layer that the database
+names (M7) over the whole die, leaves a cut-out at each signal pin, and above
+M7 writes only the supply straps and supply pins as the database holds them.
+The cut-out rule is in ``flow/pin_access.tcl``, and the integration notes give
+its sizes.
+
+The first version widened each cut-out by the spacing of a wide shape
+(0.072 um on M5 and M6), since the cover is wider than any row of the spacing
+table. The script writes no LEF while a shape of another net lies in a
+cut-out, and it stopped on 18 shapes (10 wire segments, 8 via enclosures) of
+4 nets in the cut-outs of 8 pins on M6::
+
+  FLOW FAIL: a wire of apr_data[23] lies in the cut-out of pin apr_data[78] on M6
+
+Those pins stand two tracks apart, and the block routes its own wire on the
+track between them, 0.032 um from each pin. At 0.072 um the two cut-outs
+joined over that wire. The cut-outs are now widened by the minimum spacing
+(0.024 um on M5, 0.032 um on M6), the obstructions on those layers are
+declared at minimum width (``DESIGNRULEWIDTH``) so that a parent router keeps
+the same spacing, and no shape of another net lies in a cut-out.
+
+``check_views.tcl`` now also fails on a layer that is not a routing or cut
+layer of the technology, on any part of the die on M1 to M7 that is neither
+obstructed nor in a cut-out, and on an obstruction that reaches into a
+cut-out. It reads the layers from the file, since the reader could drop a
+layer that it does not know.
+
+The build folder was a copy of the release build. Its sign-off folder had been
+run on another layout (final DEF 87921d3f in its ``report.json`` against
+a5ec406a of the final database), and against its timing 15 of the 32 group
+checks of the unchanged views missed. The timing for the runs below therefore
+comes from a fresh timing run on the final layout, which gave the release
+run's figures (setup +16.2 ps, hold +6.5 ps). SCRATCH is a folder outside
+build/, and ``views_old`` holds release 1.0's LEF
+(``git show d0813df:views/mdet.lef``) beside the committed Liberty and SDC
+files::
+
+  signoff run signoff/mdet.toml --only slack -j 4 --out SCRATCH/slack
+  make views TOOL_THREADS=4
+  make check-views TOOL_THREADS=4 SIGNOFF_TIMING=SCRATCH/slack/timing CHECK_VIEWS=SCRATCH/check_new
+  make check-views TOOL_THREADS=4 SIGNOFF_TIMING=SCRATCH/slack/timing CHECK_VIEWS=SCRATCH/check_old \
+    VIEWS=SCRATCH/views_old -o SCRATCH/views_old/mdet.lef
+  signoff run signoff/mdet.toml --only rebuilt -j 4 --out SCRATCH/rebuilt
+
+``make views`` ran only the views stage, since every stamp of the layout kept
+its digest. It took 45 s, and both Liberty files, both SDC files, both budget
+SDC files and the netlist came out equal to the ones before (``cmp``). A second
+run of ``flow/cover_lef.tcl`` on the same database gave the same LEF, and the
+sign-off's ``rebuilt`` check passed 7 of 7.
+
+========================================= =============== ===============
+Figure                                    Release 1.0     Cover abstract
+========================================= =============== ===============
+Lines                                     58,089          5,190
+Size                                      2,302,060 bytes 117,168 bytes
+Rectangles                                54,215          1,321
+Layers                                    M1 to M9,       M1 to M9
+                                          LVTN, LVTP,
+                                          RVTN, RVTP,
+                                          SLVTN, SLVTP
+Implant rectangles                        40,278          0
+Obstructions on M1 to M7                  13,290          712
+Obstructions on M8, M9                    24, 38          24, 0
+Signal pins on M5, M6                     156, 391        156, 391
+Supply pin rectangles on M9               38              38
+Open area on M1 to M7, um2                3,302 to 18,670 0
+Cut-outs reached by an obstruction        528 of 547      0 of 547
+========================================= =============== ===============
+
+On release 1.0's LEF the new checks failed, with the timing groups as before::
+
+  views layers: FAIL, 6 outside the routing and cut layers: LVTN (8289 shapes), LVTP (8281 shapes), RVTN (7645 shapes), RVTP (7646 shapes), SLVTN (4208 shapes), SLVTP (4209 shapes)
+  views cover M1: FAIL, 3627.618 um2 open, the first at 0.000 0.000 2.160 135.270
+  views cover M2: FAIL, 3302.459 um2 open, the first at 0.000 0.000 0.103 135.270
+  views cover M3: FAIL, 9349.007 um2 open, the first at 0.000 0.000 0.108 135.270
+  views cover M4: FAIL, 10266.673 um2 open, the first at 0.000 0.000 0.037 135.270
+  views cover M5: FAIL, 11040.527 um2 open, the first at 0.000 0.000 0.048 135.270
+  views cover M6: FAIL, 12342.197 um2 open, the first at 0.000 0.000 0.053 10.336
+  views cover M7: FAIL, 18669.796 um2 open, the first at 0.000 0.000 0.064 135.270
+  views access: FAIL, 547 cut-outs, 528 reached by an obstruction: clk, haddr[0], haddr[10], haddr[11], haddr[1], haddr[2], haddr[3], haddr[4], haddr[5], haddr[6]
+
+On the new LEF they passed, and the timing groups kept their figures, with
+the one known miss at SS::
+
+  views layers: ok, only routing and cut layers: M1 M2 M3 M4 M5 M6 M7 M8 M9
+  views cover M5: ok, no gap, 156 cut-outs
+  views cover M6: ok, no gap, 391 cut-outs
+  views access: ok, 547 cut-outs, 0 reached by an obstruction
+  views slack slow apriori input setup: FAIL, 94.8 against 102.9, -8.2
+  views check FAIL
+  views hold fast inputs: ok, worst 8.7 ps
+  views check PASS
+
+A copy of the new LEF with one M6 obstruction removed and one rectangle
+added on LVTN failed both checks::
+
+  views layers: FAIL, 1 outside the routing and cut layers: LVTN (1 shape)
+  views cover M6: FAIL, 0.055 um2 open, the first at 0.000 12.480 0.101 13.024
+
+As an experiment outside the flow, each LEF was placed in a parent of one
+instance (a 260.064 um by 181.44 um die, the instance 23.04 um from its
+lower left corner, the parent's ports placed by the router's pin placer), and
+the router routed the 547 nets on M2 to M7. On the new LEF every net reached
+its pin on the pin's layer with no violation. On release 1.0's LEF 539 nets
+reached their pin, and two M5 spacing violations were left between the wires
+of ``hrdata[1]`` and ``test_mode`` and the instance's obstructions at its
+south edge. No parent wire ran
+more than 1 um inside the instance in either case, because no net had reason
+to cross it. This routing is not part of ``make check-views``.
+
+Not checked: the LEF carries no antenna figures (neither did release 1.0's),
+the check does not test that the obstructions on M5 and M6 carry their
+minimum width, and the coupling of chip wires over M8 and M9 to the block is
+not analysed.
+
 Not run
 -------
 
@@ -215,6 +338,5 @@ other reference registers than the sign-off, whose own were
 ``u_detector.g_lane[1].u_lane.apriori_8[8]`` at FF. In the router's timing at SS
 the two registers of ``clk`` are reached 1.5 ps apart late and 2.9 ps apart
 early, and the figures above contain that difference. The budget SDC has not been read by a parent with a
-clock tree of its own. The obstruction check asks for shapes on each of M1 to
-M7 and does not measure their coverage. The GDS, the netlist and the SPEF
+clock tree of its own. The GDS, the netlist and the SPEF
 files are not checked in the parent.
