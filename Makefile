@@ -45,7 +45,7 @@ VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all ci release r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+.PHONY: all ci release r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
 all: gds
 
@@ -160,36 +160,41 @@ $(STAMPS)/views: $(FINAL)/$(DESIGN_TOP).gds FORCE
 
 # the views committed under views/ must equal rebuilt ones, so the comments
 # that the router writes (its version among them) give way to a fixed first line
-view_header = made by make views (flow/views.tcl) from the final layout
+view_header = made by make $(3) (flow/views.tcl) from the final layout
 
-$(VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/views
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/slow $(VIEWS)/fast
-	cp $(FINAL)/$(DESIGN_TOP).gds $(VIEWS)/
-	sed '/set_driving_cell/d' $(FLOW_SDC) > $(VIEWS)/views.sdc
-	grep set_driving_cell $(FLOW_SDC) > $(VIEWS)/drivers.sdc
-	STAGE_DEF=$(FINAL)/$(DESIGN_TOP).def STAGE_SPEF=$(VIEWS)/extracted.spef \
-	  openroad -no_init -no_splash -exit flow/extract.tcl > $(VIEWS)/extract.log 2>&1 || { tail -20 $(VIEWS)/extract.log; exit 1; }
-	sed 's/^\*DATE .*/*DATE ""/' $(VIEWS)/extracted.spef > $(VIEWS)/$(DESIGN_TOP)_slow.spef && rm $(VIEWS)/extracted.spef
-	cp $(VIEWS)/$(DESIGN_TOP)_slow.spef $(VIEWS)/$(DESIGN_TOP)_fast.spef
-	STAGE_DIR=$(VIEWS)/slow STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/views.sdc \
-	  VIEW_DRIVERS=$(VIEWS)/drivers.sdc VIEW_SPEF=$(VIEWS)/$(DESIGN_TOP)_slow.spef $(call layout,flow/views.tcl,$(VIEWS)/slow)
-	STAGE_DIR=$(VIEWS)/fast STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb VIEW_CORNER=fast VIEW_SDC=$(VIEWS)/views.sdc \
-	  VIEW_DRIVERS=$(VIEWS)/drivers.sdc VIEW_SPEF=$(VIEWS)/$(DESIGN_TOP)_fast.spef $(call layout,flow/views.tcl,$(VIEWS)/fast)
-	mv $(VIEWS)/slow/$(DESIGN_TOP).v $(VIEWS)/
-	mkdir -p $(VIEWS)/lef
-	STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb VIEW_LEF=$(VIEWS)/lef/$(DESIGN_TOP).lef $(call layout,flow/cover_lef.tcl,$(VIEWS)/lef)
-	grep -A3 '^cover abstract' $(VIEWS)/lef/stage.log
-	{ echo '# made by make views (flow/cover_lef.tcl) from the final layout'; cat $(VIEWS)/lef/$(DESIGN_TOP).lef; } > $(VIEWS)/$(DESIGN_TOP).lef
+# the hand-off views of a final layout: $(1) its folder, $(2) the views folder, $(3) the make target
+define write_views
+	rm -rf $(2) && mkdir -p $(2)/slow $(2)/fast
+	cp $(1)/$(DESIGN_TOP).gds $(2)/
+	sed '/set_driving_cell/d' $(FLOW_SDC) > $(2)/views.sdc
+	grep set_driving_cell $(FLOW_SDC) > $(2)/drivers.sdc
+	STAGE_DEF=$(1)/$(DESIGN_TOP).def STAGE_SPEF=$(2)/extracted.spef \
+	  openroad -no_init -no_splash -exit flow/extract.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
+	sed 's/^\*DATE .*/*DATE ""/' $(2)/extracted.spef > $(2)/$(DESIGN_TOP)_slow.spef && rm $(2)/extracted.spef
+	cp $(2)/$(DESIGN_TOP)_slow.spef $(2)/$(DESIGN_TOP)_fast.spef
+	STAGE_DIR=$(2)/slow STAGE_DB=$(1)/$(DESIGN_TOP).odb VIEW_CORNER=slow VIEW_SDC=$(2)/views.sdc \
+	  VIEW_DRIVERS=$(2)/drivers.sdc VIEW_SPEF=$(2)/$(DESIGN_TOP)_slow.spef $(call layout,flow/views.tcl,$(2)/slow)
+	STAGE_DIR=$(2)/fast STAGE_DB=$(1)/$(DESIGN_TOP).odb VIEW_CORNER=fast VIEW_SDC=$(2)/views.sdc \
+	  VIEW_DRIVERS=$(2)/drivers.sdc VIEW_SPEF=$(2)/$(DESIGN_TOP)_fast.spef $(call layout,flow/views.tcl,$(2)/fast)
+	mv $(2)/slow/$(DESIGN_TOP).v $(2)/
+	mkdir -p $(2)/lef
+	STAGE_DB=$(1)/$(DESIGN_TOP).odb VIEW_LEF=$(2)/lef/$(DESIGN_TOP).lef $(call layout,flow/cover_lef.tcl,$(2)/lef)
+	grep -A3 '^cover abstract' $(2)/lef/stage.log
+	{ echo '# made by make $(3) (flow/cover_lef.tcl) from the final layout'; cat $(2)/lef/$(DESIGN_TOP).lef; } > $(2)/$(DESIGN_TOP).lef
 	for corner in slow fast; do \
 	  { echo '/* $(view_header), the groups with an sdf_cond hold the early delays */'; \
-	    grep -v '^ */\*.*\*/ *$$' $(VIEWS)/$$corner/$(DESIGN_TOP)_$$corner.lib; } > $(VIEWS)/$(DESIGN_TOP)_$$corner.lib; \
-	  { echo '# $(view_header)'; cat $(VIEWS)/$$corner/$(DESIGN_TOP)_budget_$$corner.sdc; } > $(VIEWS)/$(DESIGN_TOP)_budget_$$corner.sdc; \
-	  grep '^budget reference' $(VIEWS)/$$corner/stage.log; \
+	    grep -v '^ */\*.*\*/ *$$' $(2)/$$corner/$(DESIGN_TOP)_$$corner.lib; } > $(2)/$(DESIGN_TOP)_$$corner.lib; \
+	  { echo '# $(view_header)'; cat $(2)/$$corner/$(DESIGN_TOP)_budget_$$corner.sdc; } > $(2)/$(DESIGN_TOP)_budget_$$corner.sdc; \
+	  grep '^budget reference' $(2)/$$corner/stage.log; \
 	done
 	for mode in func shift; do \
-	  { echo '# $(view_header), a copy of constraints/'$$mode'.sdc'; cat constraints/$$mode.sdc; } > $(VIEWS)/$(DESIGN_TOP)_$$mode.sdc; \
+	  { echo '# $(view_header), a copy of constraints/'$$mode'.sdc'; cat constraints/$$mode.sdc; } > $(2)/$(DESIGN_TOP)_$$mode.sdc; \
 	done
-	cd $(VIEWS) && sha256sum $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP)_slow.spef $(DESIGN_TOP)_fast.spef | tee SHA256SUMS
+	cd $(2) && sha256sum $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP)_slow.spef $(DESIGN_TOP)_fast.spef | tee SHA256SUMS
+endef
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/views
+	$(call write_views,$(FINAL),$(VIEWS),views)
 
 # the built views in a parent of one instance, against the port slacks of the sign-off run
 .PHONY: check-views
@@ -293,6 +298,16 @@ $(R11_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r11-gds
 r11-equiv: $(R11_FINAL)/$(DESIGN_TOP).gds
 	$(call equivalence,$(R11_FINAL)/$(DESIGN_TOP).v,$(R11)/equiv,$(SYNTH),$(R11_RTL_FILES))
 
+R11_VIEWS := $(R11)/views
+R11_VIEWS_INPUTS := $(R11_FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl flow/extract.tcl \
+  flow/cover_lef.tcl flow/pin_access.tcl
+$(STAMPS)/r11-views: $(R11_FINAL)/$(DESIGN_TOP).gds FORCE
+	@$(call digest,$(R11_VIEWS_INPUTS))
+
+$(R11_VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/r11-views
+	$(call write_views,$(R11_FINAL),$(R11_VIEWS),r11-views)
+
+r11-views: $(R11_VIEWS)/$(DESIGN_TOP).lef
 r11-eco: $(R11_ECO)/$(DESIGN_TOP).odb
 r11-gds: $(R11_FINAL)/$(DESIGN_TOP).gds
 r11-src: $(R11_SRC)/design.json
