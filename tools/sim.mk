@@ -29,6 +29,9 @@ scan-shift:
 
 # four-state runs of the rtl from unknown registers
 XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_MODELS ?= $(RTL_CELL_MODELS)
+XCHECK_BENCH ?= $(BENCH_FILES)
+XCHECK_FLAGS ?=
 XCHECK_RUNS := core_reset fabric_reset registers
 XCHECK_DIR = $(SIM_BUILD)/xcheck
 
@@ -36,7 +39,7 @@ xcheck:
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
 	@passed=0; failed=0; \
 	for run in $(XCHECK_RUNS); do \
-	  $(SIM_TOOL) sim --top mdet_tb --threads $(SIM_THREADS) --seed 1 $(RTL_CELL_MODELS) $(SRAM_MODELS) $(XCHECK_RTL) $(BENCH_FILES) \
+	  $(SIM_TOOL) sim --top mdet_tb $(XCHECK_FLAGS) --threads $(SIM_THREADS) --seed 1 $(XCHECK_MODELS) $(SRAM_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) \
 	    +test=$$run +period_ns=0.8888 > $(XCHECK_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(XCHECK_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(XCHECK_DIR)/$$run.log; then \

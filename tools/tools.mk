@@ -30,6 +30,18 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
   cd "$$(realpath $(2))" && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
   status=$$?; tail -5 equiv.log; exit $$status
 
+# equivalence of two netlists of the same registers, register by register:
+# $(1) golden netlist, $(2) revised netlist, $(3) folder, $(4) the rtl files, for the macros' boxes
+netlist_equivalence = rm -rf $(3) && mkdir -p $(3)/in && \
+  $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+    --remove-port scan_out --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(4) > $(3)/ref.log 2>&1 && \
+  tclsh tools/drop_ports.tcl $(1) $(3)/in/golden.v scan_out && \
+  tclsh tools/drop_ports.tcl $(2) $(3)/in/net.v scan_out && \
+  sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))|' \
+    -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(TOOL_THREADS)|' tools/equiv_netlists.yaml > $(3)/job.yaml && \
+  cd "$$(realpath $(3))" && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+  status=$$?; tail -5 equiv.log; exit $$status
+
 space := $(empty) $(empty)
 comma := ,
 
