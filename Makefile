@@ -45,7 +45,7 @@ VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all ci release r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+.PHONY: all ci release r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
 all: gds
 
@@ -294,9 +294,12 @@ $(R11_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r11-gds
 	  klayout -zz -r scripts/stream_gds.py > $(R11_FINAL)/gds.log 2>&1 || { tail -20 $(R11_FINAL)/gds.log; exit 1; }
 	tail -2 $(R11_FINAL)/gds.log
 
-# the ECO's final netlist against the patched rtl
-r11-equiv: $(R11_FINAL)/$(DESIGN_TOP).gds
-	$(call equivalence,$(R11_FINAL)/$(DESIGN_TOP).v,$(R11)/equiv,$(SYNTH),$(R11_RTL_FILES))
+# the ECO's final netlist against the patched rtl, in two proofs: the rtl
+# against its synthesis, then that netlist against the ECO's, register by
+# register, since the ECO's logic did not come from that synthesis
+r11-equiv: $(R11_FINAL)/$(DESIGN_TOP).gds $(R11_SYNTH)/$(DESIGN_TOP).v
+	$(call equivalence,$(R11_SYNTH)/$(DESIGN_TOP).v,$(R11)/equiv_rtl,$(R11_SYNTH),$(R11_RTL_FILES))
+	$(call netlist_equivalence,$(R11_SYNTH)/$(DESIGN_TOP).v,$(R11_FINAL)/$(DESIGN_TOP).v,$(R11)/equiv_eco,$(R11_RTL_FILES))
 
 R11_VIEWS := $(R11)/views
 R11_VIEWS_INPUTS := $(R11_FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl flow/extract.tcl \
@@ -308,6 +311,19 @@ $(R11_VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/r11-views
 	$(call write_views,$(R11_FINAL),$(R11_VIEWS),r11-views)
 
 r11-views: $(R11_VIEWS)/$(DESIGN_TOP).lef
+# scan shift through every chain of the ECO netlist, and the four-state reset
+# runs of the patched testbench on that netlist with the kit's cell models
+r11-scan: $(R11_FINAL)/$(DESIGN_TOP).gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R11_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R11_FINAL)/chains.txt \
+	  SIM_BUILD=$(R11)/sim
+
+R11_BENCH_FILES = $(addprefix $(R11_SRC)/,$(BENCH_FILES))
+r11-xcheck: $(R11_FINAL)/$(DESIGN_TOP).gds $(R11_SRC)/design.json
+	mkdir -p $(R11)/sim
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R11_FINAL)/$(DESIGN_TOP).v > $(R11)/sim/xcheck_netlist.v
+	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R11)/sim XCHECK_RTL=$(R11)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
+	  XCHECK_MODELS='$(addprefix -v ,$(SCAN_CELL_MODELS))' XCHECK_BENCH='$(R11_BENCH_FILES)'
+
 r11-eco: $(R11_ECO)/$(DESIGN_TOP).odb
 r11-gds: $(R11_FINAL)/$(DESIGN_TOP).gds
 r11-src: $(R11_SRC)/design.json

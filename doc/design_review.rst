@@ -5,7 +5,11 @@ The plan of Silver-MDET was reviewed against its requirements before design
 work began. Every row below is a fault that
 the review showed with a concrete case, with its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
-Rows 15 and 16 were found later, in a second reading of the plan.
+Rows 15 and 16 were found later, in a second reading of the plan. Rows 17
+to 21 come from the review of the release 1.1 ECO (the document Release 1.1
+ECO and the specification's sign sections), which hunted failures at mode
+changes of the sign, at resets during a commit and at REVISION accesses after
+each reset.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +172,50 @@ Rows 15 and 16 were found later, in a second reading of the plan.
        ``in_ready`` and ``apr_ready`` stay low until a commit has completed
        after the reset.
      - ``test=core_reset``
+   * - 17
+     - With SIGN set, an a-priori -128 on the wire. The ECO description gave
+       the a-priori negation "the same structure" as the extrinsic one, which
+       leaves bit 0 alone, so -128 would become 0x7E (+126) and, in a 16-QAM
+       case worked through the demapper, one extrinsic LLR would leave one
+       step off the model.
+     - medium
+     - Bit 0 of an a-priori LLR also flips when the value is -128, so -128
+       gives +127. The ECO description now states it, and the netlist had the
+       gate.
+     - ``test=sign_commits`` (a-priori values -128 and +127 with SIGN set),
+       equivalence of the ECO netlist with the patched RTL
+   * - 18
+     - A REVISION read sampled at edge 1 of a fabric reset. If the ECO's
+       decode were gated by the fabric's synchronized reset rather than the
+       register file's own reset, the read would take the release 1.0 ERROR
+       path and software would see REVISION as 0.
+     - medium
+     - The decode is gated by the register file's reset, as every other
+       access is, and the interface's table of transfers cut by a fabric
+       reset now gives the REVISION outcome at edge 1.
+     - ``test=reset_access`` (REVISION in the first cycle after each reset)
+   * - 19
+     - The ECO description ended a REVISION read's wait state "unless a new
+       address phase is sampled", a rule that the interface did not state.
+     - low
+     - The priority of a new address phase is the state machine's own rule of
+       release 1.0 for every address. A master cannot start one while the
+       block holds ``hreadyout`` low, so it arises only where ``hready``
+       comes from another slave, and then the block starts the new transfer.
+       The description now says so.
+     - ``test=reset_access``, ``test=registers``
+   * - 20
+     - The ECO description said that the new side-band adds no path that
+       release 1.0 lacks, but the sign nets drive 84 and 192 gates and the
+       REVISION decode is new logic.
+     - low
+     - The claim is dropped. The run record of the ECO reports the touched
+       paths at SS and FF.
+     - Sign-off slack check of the ECO configuration, record Release 1.1 ECO
+   * - 21
+     - The scan counts (26 chains of 245 and 6 of 246) hold only if chain 31,
+       which takes both fabric flip-flops, had 244 members in release 1.0.
+     - low
+     - Chain 31 had 244, which the description now states.
+     - ``make r11-scan`` (scan shift through all 32 chains of the ECO
+       netlist)

@@ -291,8 +291,9 @@ before edge 1   The data phase is in progress when ``hresetn`` falls. The
 edge 1          Performed at edge 2 with the value that ``hwdata`` has at that
                 edge. A read of STATUS returns CONFIGURED, BUSY and CORE_RESET
                 as 0, and PENDING as 1 only while the request of a commit is
-                still raised. An ERROR response is cut after its first cycle
-                and completes as OKAY after two wait states.
+                still raised. From release 1.1 a read of REVISION returns
+                0x00000101 with OKAY. An ERROR response is cut after its first
+                cycle and completes as OKAY after two wait states.
 edge 2 or later Not performed while the register file is in reset, and
                 ``hreadyout`` stays low. If ``hready`` is high at an edge in
                 that time, because the master has abandoned the transfer, the
