@@ -45,7 +45,7 @@ VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all ci release r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+.PHONY: all ci release release-1.1 r11-signoff r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
 all: gds
 
@@ -200,10 +200,11 @@ $(VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/views
 .PHONY: check-views
 SIGNOFF_TIMING ?= $(BUILD)/signoff/$(DESIGN_TOP)/timing
 CHECK_VIEWS := $(BUILD)/check_views
-check-views: $(VIEWS)/$(DESIGN_TOP).lef
+CHECK_VIEW_DIR ?= $(VIEWS)
+check-views: $(CHECK_VIEW_DIR)/$(DESIGN_TOP).lef
 	rm -rf $(CHECK_VIEWS) && mkdir -p $(CHECK_VIEWS)/slow $(CHECK_VIEWS)/fast
 	status=0; for corner in slow fast; do \
-	  ( STAGE_DIR=$(CHECK_VIEWS)/$$corner VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+	  ( STAGE_DIR=$(CHECK_VIEWS)/$$corner VIEW_DIR=$(CHECK_VIEW_DIR) VIEW_CORNER=$$corner SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
 	    $(call layout,scripts/check_views.tcl,$(CHECK_VIEWS)/$$corner) ) || status=1; \
 	  grep -h '^views' $(CHECK_VIEWS)/$$corner/stage.log; \
 	done; exit $$status
@@ -324,6 +325,24 @@ r11-xcheck: $(R11_FINAL)/$(DESIGN_TOP).gds $(R11_SRC)/design.json
 	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R11)/sim XCHECK_RTL=$(R11)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
 	  XCHECK_MODELS='$(addprefix -v ,$(SCAN_CELL_MODELS))' XCHECK_BENCH='$(R11_BENCH_FILES)'
 
+# release 1.1: the ECO layout, its views and proofs, the sign-off of the ECO
+# configuration with the checks of our own, then its release bars
+R11_CHECKS := CHECK_LAYOUT=$(R11_FINAL) BUMPS=$(R11)/bumps CLOCKS=$(R11)/clocks
+r11-signoff: r11-views r11-equiv
+	status=0; signoff run signoff/$(DESIGN_TOP)_eco.toml || status=1; \
+	$(MAKE) --no-print-directory check-views CHECK_VIEW_DIR=$(R11_VIEWS) CHECK_VIEWS=$(R11)/check_views \
+	  SIGNOFF_TIMING=$(BUILD)/signoff/$(DESIGN_TOP)_eco/timing || status=1; \
+	$(MAKE) --no-print-directory check-clocks check-bumps $(R11_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory r11-scan || status=1; \
+	$(MAKE) --no-print-directory r11-xcheck || status=1; \
+	tclsh scripts/vt_share.tcl $(R11_FINAL)/$(DESIGN_TOP).v || status=1; \
+	exit $$status
+
+release-1.1:
+	status=0; $(MAKE) --no-print-directory r11-signoff || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --release --out $(BUILD)/signoff_eco_release || status=1; \
+	exit $$status
+
 r11-eco: $(R11_ECO)/$(DESIGN_TOP).odb
 r11-gds: $(R11_FINAL)/$(DESIGN_TOP).gds
 r11-src: $(R11_SRC)/design.json
@@ -331,9 +350,10 @@ r11-synth: $(R11_SYNTH)/$(DESIGN_TOP).v
 
 # the feed points of the drop analysis, from the final grid, against those in the configuration
 BUMPS := $(BUILD)/bumps
-check-bumps: $(FINAL)/$(DESIGN_TOP).odb
+CHECK_LAYOUT ?= $(FINAL)
+check-bumps: $(CHECK_LAYOUT)/$(DESIGN_TOP).odb
 	mkdir -p $(BUMPS)
-	STAGE_DIR=$(BUMPS) STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb $(call layout,flow/check_bumps.tcl,$(BUMPS))
+	STAGE_DIR=$(BUMPS) STAGE_DB=$(CHECK_LAYOUT)/$(DESIGN_TOP).odb $(call layout,flow/check_bumps.tcl,$(BUMPS))
 	grep '^bump sites' $(BUMPS)/stage.log
 	grep '^sources\.' $(BUMPS)/stage.log > $(BUMPS)/grid.txt
 	grep '^sources\.' signoff/$(DESIGN_TOP).toml > $(BUMPS)/configured.txt
@@ -341,11 +361,12 @@ check-bumps: $(FINAL)/$(DESIGN_TOP).odb
 	grep -q '^bump sites PASS' $(BUMPS)/stage.log
 
 # clock skew and insertion delay of the final layout, on extracted wires
-check-clocks: $(FINAL)/$(DESIGN_TOP).odb
-	mkdir -p $(BUILD)/clocks
-	STAGE_DIR=$(BUILD)/clocks STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb $(call layout,flow/check_clocks.tcl,$(BUILD)/clocks)
-	sed -n '/^clock skew$$/,/^clock skew [PF]/p' $(BUILD)/clocks/stage.log
-	grep -q '^clock skew PASS' $(BUILD)/clocks/stage.log
+CLOCKS := $(BUILD)/clocks
+check-clocks: $(CHECK_LAYOUT)/$(DESIGN_TOP).odb
+	mkdir -p $(CLOCKS)
+	STAGE_DIR=$(CLOCKS) STAGE_DB=$(CHECK_LAYOUT)/$(DESIGN_TOP).odb $(call layout,flow/check_clocks.tcl,$(CLOCKS))
+	sed -n '/^clock skew$$/,/^clock skew [PF]/p' $(CLOCKS)/stage.log
+	grep -q '^clock skew PASS' $(CLOCKS)/stage.log
 
 # continuous integration: the flow through global placement and its checks
 ci-flow: gplace check-floorplan check-vt
