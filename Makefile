@@ -45,7 +45,7 @@ VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all ci release release-1.1 r11-signoff r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+.PHONY: all ci release r11-picture r11-report release-1.1 r11-signoff r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
 all: gds
 
@@ -342,6 +342,27 @@ release-1.1:
 	status=0; $(MAKE) --no-print-directory r11-signoff || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --release --out $(BUILD)/signoff_eco_release || status=1; \
 	exit $$status
+
+# setup and hold of the groups that the ECO touches, before and after, at each corner
+r11-report: $(R11_FINAL)/$(DESIGN_TOP).gds
+	for release in 1.0 1.1; do for corner in slow fast; do \
+	  db=$$( [ $$release = 1.0 ] && echo $(FINAL) || echo $(R11_FINAL) ); \
+	  mkdir -p $(R11)/report/$$release-$$corner; \
+	  STAGE_DIR=$(R11)/report/$$release-$$corner STAGE_DB=$$db/$(DESIGN_TOP).odb REPORT_CORNER=$$corner \
+	    $(call layout,flow/report_eco.tcl,$(R11)/report/$$release-$$corner) || exit 1; \
+	  echo "release $$release"; grep '^eco group' $(R11)/report/$$release-$$corner/stage.log; \
+	done; done
+
+# the ECO layout with its new cells marked by part
+ECO_LEGEND := '\#00ff00' 'sign side-band' '\#ffff00' 'extrinsic negation' '\#00ffff' 'a-priori negation' \
+  '\#ff00ff' 'register file'
+r11-picture: $(R11_FINAL)/$(DESIGN_TOP).gds
+	mkdir -p $(R11)/pictures
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(R11_FINAL)/$(DESIGN_TOP).def STAGE_IMAGE=$(R11)/pictures/eco.png PICTURE_WIDTH=1280 \
+	  timeout 600 openroad -gui -no_init -no_splash flow/picture_eco.tcl > $(R11)/pictures/eco.log 2>&1
+	grep '^eco part' $(R11)/pictures/eco.log
+	tclsh scripts/legend.tcl $(R11)/pictures/legend.png 640 $(ECO_LEGEND)
+	convert $(R11)/pictures/eco.png -resize 640x $(R11)/pictures/legend.png -append +dither -colors 48 -set comment 'made by make r11-picture from the release 1.1 layout' doc/eco_1_1.png
 
 r11-eco: $(R11_ECO)/$(DESIGN_TOP).odb
 r11-gds: $(R11_FINAL)/$(DESIGN_TOP).gds

@@ -6,6 +6,7 @@ set eco_cells {}
 set eco_nets {}
 set touched [dict create]
 set eco_count 0
+set eco_section cell
 
 proc touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} {
@@ -76,7 +77,7 @@ proc new_cell {master_name name pins {near ""}} {
     flow_fail "eco: no master $master_name"
   }
   if {$name eq ""} {
-    set name eco_cell_[incr ::eco_count]
+    set name eco_${::eco_section}_[incr ::eco_count]
   }
   if {[$::block findInst $name] ne "NULL"} {
     flow_fail "eco: instance $name exists already"

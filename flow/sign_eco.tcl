@@ -24,6 +24,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -fil
 remove_fillers
 global_route -start_incremental
 
+set eco_section sideband
+
 # flip-flops of the sign, each beside a sibling of the same clock, reset and enable
 set flops {
   u_regfile.sign$_DFFE_PP_                 u_regfile.modulation\[0\]$_DFFE_PP_
@@ -117,6 +119,8 @@ sign_input u_llr_port.tail_sign\$_DFF_P_ u_llr_port.tail_data\\\[0\\\]\$_DFF_P_ 
 sign_input u_llr_port.head_sign\$_DFF_P_ u_llr_port.head_data\\\[0\\\]\$_DFF_P_ \
   [list [q u_llr_port.tail_data\\\[0\\\]\$_DFF_P_] [sign_of u_llr_port.tail_sign\$_DFF_P_] $row_low $row_sign $row_high $row_sign]
 
+set eco_section llr
+
 # the sign of the beat that the output register takes, as that register selects its data
 set head_sign [sign_of u_llr_port.head_sign\$_DFF_P_]
 set subst [dict create [[q u_llr_port.head_data\\\[0\\\]\$_DFF_P_] getName] $head_sign \
@@ -133,6 +137,8 @@ for {set position 0} {$position < 12} {incr position} {
   negate_llr $values 0 0 $output_sign R
 }
 
+set eco_section apriori
+
 # a-priori negation between the banks' read registers and the reorder; the
 # registers' outputs are inverted, and -128 gives +127
 set bank_sign [gate INVx2_ASAP7_75t_R [list A [q u_pass_control.transport_sign\$_DFFE_PP_]]]
@@ -145,6 +151,8 @@ foreach bank {0 1 2} {
     negate_llr $values 1 1 $bank_sign R
   }
 }
+
+set eco_section regfile
 
 # register file: REVISION reads, and SIGN in CONFIG
 # a literal holds when the register's QN is low, an inverted one when it is high
@@ -195,7 +203,9 @@ new_cell OR2x2_ASAP7_75t_R "" [list A $net B $sign_read Y $moved]
 
 # places near the cells each connects to, then buffers for the sign's readers
 place_new_cells 6
+set eco_section llr
 buffer_readers $output_sign BUFx4_ASAP7_75t_R 14
+set eco_section apriori
 buffer_readers $bank_sign BUFx4_ASAP7_75t_R 16
 
 # scan: every new flip-flop joins the nearest chain that has room
