@@ -305,8 +305,9 @@ while the paths from the a-priori pins into the port kept +95 ps and the
 centre of the lanes +16 to +27 ps. The path from the a-priori port's row
 register to the banks kept +347 ps at the banks, but hold buffers for the
 SRAM inputs at FF sit on it, and its copy into the bank's read register (the
-write-through input of the read register's select) had less, so a negation
-there came out 250 ps short at SS. The conditional negation of an 8-bit LLR is
+write-through input of the read register's select) had less, and a first
+ECO with the negation there came out 250 ps short at SS (run record Release
+1.1 ECO). The conditional negation of an 8-bit LLR is
 an XOR behind a two-level prefix OR of the lower bits, with the -128 case
 folded into the same level, about four gate delays, so neither place adds a
 cycle or changes the latency.

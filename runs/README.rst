@@ -27,10 +27,15 @@ Whole run 5             sign-off        +21.0    0        +6.9      0        2  
 Whole run 6, SRAM gap   sign-off        +23.9    0        +6.8      0        0   13,401     Whole runs
 Whole run 7             sign-off        +23.9    0        +6.8      0        0   13,401     Whole runs
 Whole run 8, SRAM join  sign-off        +22.2    0        +6.7      0        0   13,419     SRAM clock arrival
-Two builds, empty folder GDS             +10.5    0        +6.9      0        0   13,365     Repeatability
+Two clean builds        GDS             +10.5    0        +6.9      0        0   13,365     Repeatability
 Whole run 9, SRAM wires sign-off        +16.2    0        +6.5      0        0   13,280     Hold padding
 Release run             sign-off        +16.2    0        +6.5      0        0   13,280     Release run
 Cover abstract          views           +16.2    0        +6.5      0        0   13,280     Hand-off views
+ECO, first placement    ECO route       -1338.5           -40.7                                 Release 1.1 ECO
+ECO, SPEF read back     ECO route       -250.2            +6.9                                  Release 1.1 ECO
+ECO, fast negation      ECO route       -23.7             +6.9                                  Release 1.1 ECO
+ECO, stitch by slack    ECO route       +10.5    0        +6.9               0   13,506     Release 1.1 ECO
+ECO sign-off            sign-off        +16.2    0        +6.5      0        0   13,421     Release 1.1 ECO
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been
