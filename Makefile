@@ -236,10 +236,13 @@ release:
 	exit $$status
 
 # the test command of continuous integration: function checks of the sign-off
-# command, the flow through global placement with its checks, equivalence of
-# that netlist, the early sign-off run, scan shift on it and the four-state check
+# command for release 1.0 and for the patched copy of release 1.1, the flow
+# through global placement with its checks, equivalence of that netlist, the
+# early sign-off run, scan shift on it and the four-state check
 ci:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) --no-print-directory r11-src
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
