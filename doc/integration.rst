@@ -26,6 +26,12 @@ differs from its committed copy. The GDS, the netlist and the SPEF files are
 only built, and ``make views`` lists their SHA-256 in ``SHA256SUMS`` beside
 them.
 
+Release 1.1 has the same ports, pins and outline, and its LEF differs from
+release 1.0's only in its first line. ``make r11-views`` builds its views into
+``build/r11/views``, and the committed copies lie under ``views/1.1/``.
+Software tells the releases apart by REVISION (0x014), and with SIGN clear
+release 1.1 behaves exactly as release 1.0.
+
 =================== ============================ ==========================================
 View                File                         Content
 =================== ============================ ==========================================
