@@ -64,8 +64,16 @@ diff -ruN a/tb/mdet_model_check.sv b/tb/mdet_model_check.sv
      for (int magnitude = 0; magnitude < 128; magnitude++) begin
 diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
 --- a/tb/mdet_tb.sv	2026-12-23 15:36:53.464965875 +0000
-+++ b/tb/mdet_tb.sv	2026-12-23 15:51:53.815147018 +0000
-@@ -128,12 +128,14 @@
++++ b/tb/mdet_tb.sv	2026-12-23 19:32:08.876752822 +0000
+@@ -122,18 +122,22 @@
+   int seed;
+   bit back_pressure;
+   int llr_ready_percent;
++  bit ready_pattern;
++  int ready_low [$];
+   int input_gap_percent;
+   int apriori_gap_percent;
+   int apriori_burst_limit;
    int decoder_mode;
    int turnaround;
    int watchdog_cycles;
@@ -80,7 +88,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
  
    logic [63:0] random_input;
    logic [63:0] random_rows;
-@@ -246,6 +248,15 @@
+@@ -246,6 +250,15 @@
    longint rate_elements [5];
    longint rate_window [5];
  
@@ -96,7 +104,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
    // sources
    plan_t plans [$];
    int source_element;
-@@ -679,11 +690,26 @@
+@@ -679,11 +692,26 @@
      end
      for (int option = 0; option < 2; option++) begin
        expected_rows[option] = detect(element_first[slot][check_element], element_second[slot][check_element], apriori,
@@ -124,7 +132,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
    function automatic int expected_llr_cycle();
      int zero;
      zero = zero_cycle[slot_of(check_batch)][check_pass][check_element];
-@@ -762,6 +788,9 @@
+@@ -762,6 +790,9 @@
      if (cycle - zero_cycle[slot][check_pass][check_element] > latency_max) begin
        latency_max = cycle - zero_cycle[slot][check_pass][check_element];
      end
@@ -134,7 +142,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      if (check_pass + 1 < batch_passes[slot]) decode_row(slot, {llr_data, decoder_half});
      expected_ready = 0;
      check_beat = 0;
-@@ -777,6 +806,14 @@
+@@ -777,6 +808,14 @@
      window = cycle - pass_first_beat[slot][check_pass] + 1;
      total_elements += batch_length[slot];
      total_window += window;
@@ -149,7 +157,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      layers = int'(batch_config[slot][0].layers);
      if (check_rates && pass_gapless[slot][check_pass] && batch_length[slot] > 1) begin
        rate_elements[layers] += batch_length[slot];
-@@ -800,6 +837,9 @@
+@@ -800,6 +839,9 @@
      check_pass++;
      if (check_pass < batch_passes[slot]) return;
      if (check_batch == figure_batch) batch_cycles_figure = cycle - batch_start_cycle[slot] + 1;
@@ -159,7 +167,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      if (batch_resolves[slot]) begin
        $display("batch %0d ran with %s", check_batch, describe(batch_config[slot][batch_alive[slot][0] ? 0 : 1]));
      end
-@@ -822,6 +862,7 @@
+@@ -822,6 +864,7 @@
      pass_gapless[slot][check_pass + 1] = (decoder_mode == DECODER_AFTER_PASS) && apriori_gap_percent == 0 && apriori_burst_limit == 0;
      if (decoder_mode == DECODER_EAGER) return;
      row = derive_apriori(random_decoder, extrinsic, layers, used, quiet_percent);
@@ -167,7 +175,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      if (decoder_mode == DECODER_AFTER_PASS) begin
        decoder_rows.push_back(row);
      end else begin
-@@ -829,6 +870,19 @@
+@@ -829,6 +872,19 @@
      end
    endfunction
  
@@ -187,7 +195,25 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
    task automatic drive_input();
      bit allowed;
      if (!rst_n) begin
-@@ -935,7 +989,7 @@
+@@ -923,19 +979,24 @@
+   task automatic drive_ready();
+     if (!back_pressure) begin
+       llr_ready <= 1'b1;
++    end else if (ready_pattern) begin
++      llr_ready <= 1'b1;
++      foreach (ready_low[index]) begin
++        if (ready_low[index] == cycle) llr_ready <= 1'b0;
++      end
+     end else if (cycle % 256 < 24 && (cycle / 256) % 3 == 1) begin
+       llr_ready <= 1'b0;
+     end else begin
+       llr_ready <= random_range(random_ready, 0, 99) < llr_ready_percent;
+     end
+-    if (back_pressure && cycle % 128 == 0) begin
++    if (back_pressure && !ready_pattern && cycle % 128 == 0) begin
+       llr_ready_percent = random_range(random_ready, 10, 100);
+     end
+   endtask
  
    always @(posedge clk) begin
      cycle++;
@@ -196,7 +222,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      if (!rst_n) begin
        core_reset_count++;
        core_since_release = 0;
-@@ -1010,6 +1064,11 @@
+@@ -1010,6 +1071,11 @@
            mask = '1;
            value = '0;
          end
@@ -208,11 +234,11 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
          ADDRESS_STATUS: begin
            if (item.write) expected = RESPONSE_ERROR;
            mask = item.check_mask;
-@@ -1424,21 +1483,36 @@
+@@ -1424,21 +1490,36 @@
      wait_idle();
    endtask
  
-+  // three batches in each sign convention, back to back, with the second batch of each measured
++  // three batches with SIGN clear, then three with SIGN set, each convention measured on its own
    task automatic test_workload();
      config_t setting;
      config_t settings [$];
@@ -250,7 +276,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      if (1000 * total_elements > 500 * total_window) fail("re_per_kcycle exceeds 1000 LANES / 4");
    endtask
  
-@@ -1544,6 +1618,7 @@
+@@ -1544,6 +1625,7 @@
      read_register(ADDRESS_CONFIG, value);
      read_register(ADDRESS_COMMIT, value);
      read_register(ADDRESS_STATUS, value, 32'hF, 32'h0);
@@ -258,7 +284,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
  
      // a read of COMMIT starts no commit, whatever hwdata holds
      wait_transfer(queue_transfer(ADDRESS_COMMIT, 0, 32'hFFFF_FFFF));
-@@ -1596,6 +1671,44 @@
+@@ -1596,6 +1678,44 @@
      foreach (tags[index]) wait_transfer(tags[index]);
      tags.delete();
  
@@ -303,7 +329,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      // commit while pending
      first = make_config(2, 1, 1, 1);
      program_config(first);
-@@ -1897,11 +2010,12 @@
+@@ -1897,11 +2017,12 @@
  
    task automatic test_reset_access();
      config_t setting;
@@ -317,7 +343,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      for (int edge_index = 0; edge_index < 6; edge_index++) begin
        for (int phase = 0; phase < 3; phase++) begin
          setting = make_config(edge_index % 4 + 1, phase, phase + 1, 17 * edge_index + phase + 1);
-@@ -1939,6 +2053,147 @@
+@@ -1939,6 +2060,171 @@
      wait_commit();
      plan_batch(setting);
      wait_idle();
@@ -370,6 +396,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
 +    int tag;
 +    int outcome [3];
 +    int stalls;
++    int last;
 +    decoder_mode = DECODER_AFTER_PASS;
 +    turnaround = 8;
 +    corner_percent = 30;
@@ -439,6 +466,29 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
 +    $display("batches racing a SIGN commit: %0d with the old sign, %0d with the new, %0d undecided", outcome[0], outcome[1], outcome[2]);
 +    if (outcome[0] == 0 || outcome[1] == 0) fail("bench: the commit never lost or never won the race with the first beat");
 +
++    // two short drops of llr_ready around the last RE of each batch, in every placement, with the next batch
++    // of the other sign following at once. The input is gapless, so the last RE comes 18 cycles after RE 30.
++    back_pressure = 1;
++    ready_pattern = 1;
++    settings.delete();
++    for (int index = 0; index < 57; index++) begin
++      settings.push_back(make_config(2, 1, 1, 40, 1, index % 2));
++    end
++    batch = started;
++    fork
++      run_sequence(settings);
++      for (int index = 0; index < 56; index++) begin
++        wait_started(batch + index + 1);
++        while (zero_cycle[slot_of(batch + index)][0][30] < 0) @(negedge clk);
++        ready_low.delete();
++        last = zero_cycle[slot_of(batch + index)][0][30] + 18 + index % 7 - 3;
++        for (int drop = 0; drop < 1 + (index / 7) % 2; drop++) ready_low.push_back(last + drop);
++        last = last + (index / 7) % 2 + 1 + (index / 14) % 4;
++        for (int drop = 0; drop < 2; drop++) ready_low.push_back(last + drop);
++      end
++    join
++    ready_pattern = 0;
++
 +    // beats of both conventions held in the LLR port
 +    back_pressure = 1;
 +    llr_ready_percent = 50;
@@ -465,7 +515,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
    endtask
  
    task automatic test_unexpected_beats();
-@@ -1994,6 +2249,9 @@
+@@ -1994,22 +2280,28 @@
  
    // every state variable is set here, because gate-level runs start from random values.
    initial begin
@@ -475,7 +525,11 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      cycle = 0;
      fabric_cycle = 0;
      back_pressure = 0;
-@@ -2004,12 +2262,14 @@
+     llr_ready_percent = 100;
++    ready_pattern = 0;
+     input_gap_percent = 0;
+     apriori_gap_percent = 0;
+     apriori_burst_limit = 0;
      decoder_mode = DECODER_AFTER_PASS;
      turnaround = 1;
      watchdog_cycles = 50000;
@@ -490,7 +544,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      core_config = '0;
      core_configured = 0;
      core_alternative = '0;
-@@ -2073,6 +2333,15 @@
+@@ -2073,6 +2365,15 @@
        rate_elements[layers] = 0;
        rate_window[layers] = 0;
      end
@@ -506,7 +560,7 @@ diff -ruN a/tb/mdet_tb.sv b/tb/mdet_tb.sv
      source_element = 0;
      source_beat = 0;
      source_generated = 0;
-@@ -2102,20 +2371,31 @@
+@@ -2102,20 +2403,31 @@
      random_bus = 64'hD6E8_FEB8_6659_FD93 ^ 64'(seed);
      random_test = 64'hA076_1D64_78BD_642F ^ 64'(seed);
      start_up();
