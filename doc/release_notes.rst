@@ -36,7 +36,9 @@ checksums in ``SHA256SUMS``. Those of release 1.0 are::
   cbeab0aa5e5442d888a0c0965f63053801f86c70cd12e6142f961a53f46b6f74  mdet_slow.spef
   cbeab0aa5e5442d888a0c0965f63053801f86c70cd12e6142f961a53f46b6f74  mdet_fast.spef
 
-Two builds from an empty folder gave the same netlist, DEF and GDS byte for
+The LEF of release 1.0 was later rewritten as a cover abstract (release 1.1
+section), and the GDS, netlist and SPEF kept these checksums. Two builds from
+an empty folder gave the same netlist, DEF and GDS byte for
 byte (runs record Repeatability of the build). The
 integration notes describe each view, the parent budgets, placing the four
 instances and what was not checked.
@@ -102,3 +104,96 @@ Known limits
   mode by group in the path report, other thread counts for repeatability.
   Flat timing across a hierarchy does not apply, since the macro is one flat
   level.
+
+Silver-MDET release 1.1
+=======================
+
+Release 1.1 adds a selectable sign convention for the LLRs at both decoder
+ports, and the REVISION register, as a functional ECO on the routed database
+of release 1.0. The floorplan, the pins, the power grid and every cell of
+release 1.0 keep their places. The layout, the views and the figures below
+were made by one run of ``make release-1.1`` on a clean clone of commit
+328c3da, with an empty build folder, in 26.5 minutes (runs record Release
+1.1 run). A clean clone of commit b70a72f rebuilt release 1.0 with
+``make release`` and the checksums above.
+
+What changed
+------------
+
+- CONFIG bit 12 (SIGN) selects ln(P(b = 1) / P(b = 0)) at both decoder ports:
+  every extrinsic LLR is negated, and every a-priori LLR is negated before use,
+  -128 counting as -127. SIGN = 0 behaves as release 1.0. A batch keeps the
+  SIGN that it copied at its first beat. Latency, throughput and the timing of
+  every port are unchanged (interface document, section LLR sign convention).
+- REVISION at 0x014 reads 0x00000101. Release 1.0 answers that address with
+  ERROR.
+- The LEF of both releases is a cover abstract: M1 to M7 obstructed but for
+  the pins' access, no implant or device layer, and on M8 and M9 only the
+  block's straps and supply pins (5,190 lines against 58,089). Release 1.0's
+  GDS, netlist and SPEF are unchanged.
+
+The change is described in the document Release 1.1 ECO, and its run in the
+runs record Release 1.1 ECO. It added 1,151 cells and rerouted 1,637 nets, and
+moved and removed no cell of release 1.0.
+
+Delivered
+---------
+
+The views of release 1.1 are committed under ``views/1.1/`` (LEF, Liberty at SS
+and FF, SDC of both modes, parent budgets) and built by ``make r11-views`` in
+``build/r11/views``, with GDS, final netlist and SPEF. Their checksums::
+
+  ae20fda41ded9b000256081d17a6dc432e02ec1560a53a172174b2480b9042db  mdet.gds
+  a17b29da1aa7c8148fd9afa65750476ebd4d39159aaa941367bbbf1d5a886dc5  mdet.v
+  de727ee03914036b15ade89a516bf1011359fb18f1c2b10a2138314808dab94a  mdet_slow.spef
+  de727ee03914036b15ade89a516bf1011359fb18f1c2b10a2138314808dab94a  mdet_fast.spef
+
+Targets and measured figures
+----------------------------
+
+=============================================== ============================ ====================================
+Target                                          Limit                        Release 1.1 run
+=============================================== ============================ ====================================
+Core clock, setup at SS, 5% OCV, 27 ps          0.8888 ns, slack at least 0  +16.2 ps
+uncertainty
+Hold at SS and FF, both modes                   slack at least 0             +6.5 ps (FF), +13.0 ps (SS)
+Scan shift, 32 chains                           100 MHz, balanced            met, 26 chains of 245 and 6 of 246
+                                                                             passed on the final netlist
+Port registers from the mean arrival            at most 30 ps                8.4 ps
+SRAM clock pins from the mean arrival           at most 30 ps                9.1 ps (SS), 16.6 ps (FF)
+Throughput, ``re_per_kcycle``, both conventions at least 495                 500 and 500
+Latency, ``latency_cycles``, both conventions   at most 24                   20 and 20
+``batch_cycles``, both conventions              1,831                        1,798 and 1,798
+Static drop per rail                            at most 2.5%                 1.85%
+SLVT share                                      at most 35%                  13.7% of 48,914 placed cells
+Die area                                        28,400 to 29,000 um2         28,926 um2
+Cells moved or removed (ECO)                    0                            0
+Cells added, nets rerouted (ECO)                at most 1,400 and 1,800      1,151 and 1,637
+DRC and LVS                                     no class beyond a stock      pass
+                                                block's
+Coverage, lines and branches                    90%                          100% and 100%
+Mutants, all and control                        26 of 30, 14 of 20           30 of 30, 20 of 20
+Views in a parent against flat timing           within 5 ps                  31 of 32 groups within 2.5 ps, one
+                                                                             at 7.2 ps (open)
+=============================================== ============================ ====================================
+
+Power on the workload, which now runs both conventions, is 74.13 mW at TT.
+Timing on paths through the SRAMs, their power and the drop rest on
+typical-only views and are estimates.
+
+Known limits
+------------
+
+- Release 1.0 has no spare cells, so the change needed base layers: new cells
+  in free sites and new wiring on every routing layer, with a new set of
+  masks. A metal-only change would need spare cells placed in a later release.
+- The check of the views in a parent keeps release 1.0's one miss, at the
+  a-priori input setup at SS (94.6 ps against 101.7 ps flat), for the same
+  cause. It stands in ``signoff/pending``.
+- The LLR port's output register keeps +52.5 ps at SS after the extrinsic
+  negation, against +265.7 ps before (runs record Release 1.1 ECO).
+- Equivalence of the ECO netlist with the patched RTL rests on two proofs, the
+  RTL against its synthesis and that netlist against the ECO's, because one
+  proof of the RTL against the ECO netlist ran out of its budget.
+- The limits of release 1.0 otherwise apply: typical-only SRAM views, SRAMs
+  as empty cells in the GDS, views not read in the SoC floorplan.

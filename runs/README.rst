@@ -36,6 +36,7 @@ ECO, SPEF read back     ECO route       -250.2            +6.9                  
 ECO, fast negation      ECO route       -23.7             +6.9                                  Release 1.1 ECO
 ECO, stitch by slack    ECO route       +10.5    0        +6.9               0   13,506     Release 1.1 ECO
 ECO sign-off            sign-off        +16.2    0        +6.5      0        0   13,421     Release 1.1 ECO
+Release 1.1 run         sign-off        +16.2    0        +6.5      0        0   13,421     Release 1.1 run
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been

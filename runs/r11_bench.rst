@@ -8,6 +8,13 @@ testbench and the reference model were extended from the interface and the
 specification, as patches in eco/ that ``make r11-src`` applies with the RTL
 patch. The RTL was driven only at its ports.
 
+The runs of this record used an earlier form of the RTL patch, which negated
+the a-priori LLRs on the banks' write data. The final patch negates them
+after the banks' read registers (specification, section LLR sign), with the
+same behaviour at the ports. The bench, coverage and mutant figures of the
+final patch are those of the record Release 1.1 run and of the section
+Mutants on the final RTL patch below.
+
 Changes
 -------
 
@@ -60,9 +67,9 @@ Runs
   signoff run signoff/mdet.toml --only bench -j 4 --out build/signoff_bench10
 
 The ECO configuration was used as it stands for the ECO (design
-``build/r11/src/design.json``), from a copy in the build folder, because it
-is not yet committed. ``make r11-src`` applies the four patches cleanly from
-an empty ``build/r11``.
+``build/r11/src/design.json``), from a copy in the build folder.
+``make r11-src`` applies the four patches cleanly from an empty
+``build/r11``.
 
 ::
 
@@ -146,6 +153,25 @@ the record Mutant survivors and back-pressure timing:
 - seed 3, 6: the mask of unused bits in the last stage only clears bits that are already zero;
 - seed 3, 110: extra copies while the acknowledge is high load the held commit register, SIGN included, which does not change while pending (release 1.0: 109);
 - seed 4, 102: the exchange register then loads only the value it holds (release 1.0: 101).
+
+Mutants on the final RTL patch
+------------------------------
+
+The same four draws on the final RTL patch, with the final bench
+(``signoff run signoff/mdet_eco.toml --only mutants [--seed N]``):
+
+========= ============== =================
+Draw      All            Control
+========= ============== =================
+default   30 of 30       20 of 20
+seed 2    29 of 30       17 of 20
+seed 3    29 of 30       19 of 20
+seed 4    30 of 30       19 of 20
+========= ============== =================
+
+The survivors are the same numbers as above (seed 2: 12, 104, 107, 108;
+seed 3: 6, 110; seed 4: 102), and the default draw leaves none. The
+release 1.1 run gave the default draw's figures again.
 
 Seen to fail
 ------------

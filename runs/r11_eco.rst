@@ -6,7 +6,8 @@ The sign convention of release 1.1 was added by ``make r11-eco``
 which the frozen flow rebuilds byte for byte (final netlist 0c5573c2..., DEF
 a5ec406a..., as in the release notes). Figures are from the ECO stage's own
 report on extracted wires and from the sign-off run of the ECO configuration
-(``signoff run signoff/mdet_eco.toml``), both on the layout of commit 4cdc2bb.
+(``signoff run signoff/mdet_eco.toml``) in the release 1.1 run of commit
+328c3da, whose layout has the same checksums as the working tree's.
 Group slacks before and after come from ``make r11-report``, which extracts
 both layouts in the same way and times one corner a session.
 
@@ -95,15 +96,14 @@ Hold, FF (sign-off)      +6.5 ps       +6.5 ps
 Clock skew (sign-off)    28.2 ps       28.1 ps
 Port register skew       8.7 ps        8.4 ps
 SRAM clock, SS / FF      8.5 / 16.9 ps 9.1 / 16.6 ps
-Power                    73.46 mW      73.75 mW
+Power (see below)        73.46 mW      74.13 mW
 Static drop, worst rail  1.85%         1.85%
 Cell area                6,959.9 um2   7,100.8 um2
 Placed cells             47,763        48,914
 ======================== ============= =============
 
-The sign-off run of the ECO configuration passed every layout, timing, logic
-and deck check, frozen and equiv included, and failed only the checks of the
-testbench, whose release 1.1 runs were not yet patched in, and the record.
+The sign-off run of the ECO configuration passed every check, frozen and
+equiv included (SIGNOFF PASS, 31 passed).
 The ECO's netlist is proved equal to the patched RTL in two proofs
 (``make r11-equiv``): the RTL against its synthesis from reset, then that
 netlist against the ECO's, register by register with the scan enable low. A
@@ -113,6 +113,9 @@ Release 1.0's final netlist in place of the ECO's fails the second proof at
 ``hrdata[0]``. The scan shift simulation passes through all 32 chains of the
 ECO netlist (26 of 245, 6 of 246) and fails in 23 chains when given release
 1.0's chain lengths.
+
+The power of release 1.1 comes from a workload that runs both conventions
+(record Release 1.1 run).
 
 Not done: no repair ran on the ECO layout, since no touched path missed. The
 views check of release 1.1 keeps release 1.0's one miss (a-priori input setup

@@ -13,7 +13,15 @@ every two cycles, and every RE's extrinsic LLRs leave the east edge exactly
 
 The picture is made by `make layout-picture` from the final layout, with
 the M8 and M9 mesh drawn over the placed cells. The release notes of
-release 1.0 are in doc/release_notes.rst.
+releases 1.0 and 1.1 are in doc/release_notes.rst.
+
+Two releases are built from this repository. Release 1.0 (`make release`)
+is the layout of the frozen RTL and scripts. Release 1.1 (`make release-1.1`)
+adds a selectable LLR sign convention (CONFIG bit 12, SIGN) and the REVISION
+register as a functional ECO on release 1.0's routed database: the RTL,
+model and testbench changes are patches in eco/, applied to a copy under
+build/, and the netlist change is the scripted stage flow/sign_eco.tcl, which
+adds 1,151 cells in free sites and moves none (doc/eco_1_1.rst).
 
 ## Targets and results
 
@@ -48,44 +56,74 @@ estimates.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, mutants |
 | Views in a parent against the flat sign-off | within 5 ps per group | 31 of 32 within 2.5 ps; a-priori input setup at SS 8.2 ps (open) | `make check-views` |
 
+## Release 1.1
+
+Release 1.1 is built from commit 328c3da by one run of `make release-1.1` on
+a clean clone with an empty build folder (runs/, record Release 1.1 run). It
+gave SIGNOFF PASS in the ECO configuration signoff/mdet_eco.toml, frozen and
+equiv included, and in the run with the release bars. Rows that differ from
+release 1.0:
+
+| Target | Limit | Result | Check |
+|---|---|---|---|
+| Core clock, setup at SS | slack at least 0 | +16.2 ps | sign-off, slack |
+| Hold at SS and FF, both modes | slack at least 0 | +6.5 ps (FF), +13.0 ps (SS) | sign-off, slack |
+| Throughput, latency, batch cycles under SIGN = 1 | equal to SIGN = 0 | 500, 20, 1,798 under both | bench, test=workload |
+| Scan shift | 32 balanced chains | 26 chains of 245 and 6 of 246 shift on the ECO netlist | `make r11-scan` |
+| Start cells moved or removed | none | none; 1,151 cells added, 1,637 nets rerouted | sign-off, frozen and goals |
+| Equivalence of the ECO netlist with the patched RTL | proved | proved in two steps | sign-off, equiv; `make r11-equiv` |
+| Power on the workload | none | 74.13 mW at TT | sign-off, power |
+| Static drop per rail | at most 2.5% | 1.85% | sign-off, ir |
+| SLVT share | at most 35% | 13.7% of 48,914 placed cells | threshold check |
+| Mutants, default draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off, mutants |
+| Views in a parent | within 5 ps per group | 31 of 32; a-priori input setup at SS 7.2 ps (open) | `make check-views` |
+
 ## Status
 
-Release 1.0 is built from commit d0813df. The release run ended with
-SIGNOFF PASS in the whole sign-off (30 checks passed, 4 not applicable) and
-in the run with the release bars, which reported nothing open. The project's
-own checks passed (clock skew and SRAM clock arrival, bump sites, scan shift
-through all 32 chains, the four-state reset check, the SLVT share), except
-the check of the views in a parent, which misses at one group. `make release`
-therefore exits with a failure, and that miss stands in signoff/pending.
+Release 1.0 is built from commit d0813df, and release 1.1 from commit
+328c3da. A clean clone of commit b70a72f rebuilt release 1.0 with `make
+release` and the same GDS, netlist and SPEF checksums, with SIGNOFF PASS in
+the whole sign-off and in the release bars. The release 1.1 run gave SIGNOFF
+PASS in the ECO configuration, whole and with the release bars. In both, the
+project's own checks passed (clock skew and SRAM clock arrival, bump sites,
+scan shift through all 32 chains, the four-state reset check, on the ECO
+netlist for release 1.1, the SLVT share), except the check of the views in a
+parent, which misses at one group. `make release` and `make release-1.1`
+therefore exit with a failure, and that miss stands in signoff/pending.
 
-RTL freeze is declared at commit fd4d54f. The RTL has not changed since,
-and a change after freeze needs a reason from a report, a review finding or
-a failing test.
+RTL freeze is declared at commit fd4d54f. The frozen RTL, model, testbench,
+constraints and layout scripts have not changed since; release 1.1 changes
+them only by the patches in eco/ and the ECO stage.
 
-Closed since whole run 8: the clock tree stage's repairs time the SRAM clock
-nets as they are routed, which took 1,664 hold cells out of the layout
-(runs/, record Hold padding at the clock tree); the back-pressure timing of
-every port is fixed to the cycle and checked, as is a transfer cut by a
-fabric reset; the views are committed and checked in a parent; the build was
-shown to repeat byte for byte; the critical paths and the congestion are
-reported by group on the routed layout.
+Closed for release 1.1: the sign convention and REVISION, specified in the
+interface and the specification and reviewed at mode changes (doc/design_review.rst,
+rows 17 to 21); the ECO stage with cells in free sites, no start cell moved or
+removed, new flip-flops on their domain's clock leaves and in the nearest
+chains of the shortest length; equivalence of the ECO netlist with the patched
+RTL; the testbench runs for SIGN = 1 with workload figures equal to SIGN = 0;
+the cover abstract LEF of both releases and its check.
 
 Open and known weak points:
 
 - The views check misses its 5 ps bound at the setup of the a-priori inputs
-  at SS (94.8 ps in the parent, 102.9 ps flat). The router, which writes the
-  Liberty files, times one AO332x1 cell on that path 5.6 ps slower than the
-  sign-off's timer (runs/, record Hand-off views in a parent).
-- Mutant survivors: 2 of 30 in the default draw, in the demapper's minimum
-  search, set metric bits that are always zero. Draws of seeds 2, 3 and 4
-  leave 8 more, each shown to change no output that the interface allows
-  (runs/, record Mutant survivors and back-pressure timing).
+  at SS: 94.8 ps in the parent against 102.9 ps flat (release 1.0), 94.6
+  against 101.7 ps (release 1.1). The router, which writes the Liberty files,
+  times one AO332x1 cell on that path 5.6 ps slower than the sign-off's timer
+  (runs/, record Hand-off views in a parent).
+- The ECO netlist is proved equal to the patched RTL in two proofs (RTL
+  against its synthesis, then that netlist against the ECO's), since one
+  direct proof ran out of its budget without an answer.
+- The extrinsic negation leaves the LLR port's output register +52.5 ps at SS,
+  against +265.7 ps in release 1.0.
+- Mutant survivors on the patched RTL: none in the default draw; in draws of
+  seeds 2, 3 and 4 the release 1.0 survivors remain, each shown to change no
+  output that the interface allows (runs/, records Mutant survivors and
+  back-pressure timing, Release 1.1 bench).
 - The SRAMs have typical timing views and no layout, so their paths, power
   and the drop are estimates, and the GDS holds them as empty cells.
 - The views have not been read in the SoC's own floorplan.
 - The limits file plans 96,000 cells, twice the requirements' figure of
-  about 48,000. The size check passes against it. The synthesized design has
-  40,417 cells.
+  about 48,000. The size check passes against it.
 - Flat timing across a hierarchy does not apply, since the macro is one flat
   level.
 
@@ -96,7 +134,7 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through global placement with its floorplan and threshold
+checks, for release 1.0 and for the patched copy of release 1.1, the flow through global placement with its floorplan and threshold
 checks, the proof that the placed netlist equals the RTL, the early sign-off
 run on the placed DEF, the scan shift simulation on that netlist and the
 four-state reset check. It takes about three minutes.
@@ -107,7 +145,10 @@ four-state reset check. It takes about three minutes.
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, final netlist, SPEF at both corners, SDC of each mode, parent budgets |
 | `make check-views` | a parent of one instance built from the views alone, against the sign-off's port slacks |
 | `make signoff` | rebuilds to GDS and the views, runs the whole sign-off and the project's own checks |
-| `make release` | `make signoff`, then the sign-off with its release bars |
+| `make release` | `make signoff`, then the sign-off with its release bars (release 1.0) |
+| `make r11-src`, `r11-synth`, `r11-eco`, `r11-gds`, `r11-views`, `r11-equiv` | release 1.1: patched copy, its synthesis, the ECO stage on release 1.0's final database, GDS, views, equivalence |
+| `make r11-signoff`, `make release-1.1` | the ECO configuration's sign-off with the project's own checks on the ECO layout, then its release bars |
+| `make r11-report`, `make r11-picture` | touched groups before and after the ECO, and the picture of its cells |
 | `make report-groups` | worst routed path of each group of the data flow, and congestion by region |
 | `make layout-picture`, `make unit-picture` | the pictures of the README and of the specification's floorplan |
 | `make cell-counts` | cells by unit |
@@ -127,7 +168,8 @@ used as installed.
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, design review table, integration notes, release notes |
-| views/ | committed hand-off views: LEF, Liberty, SDC and parent budgets |
+| views/ | committed hand-off views of release 1.0, and of release 1.1 under views/1.1/ |
+| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches |
 | rtl/ | SystemVerilog of the macro, one module per file |
 | sim/ | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | model/ | bit-exact reference model, and the generator of its tables |
