@@ -45,7 +45,7 @@ VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all ci release r11-picture r11-report release-1.1 r11-signoff r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+.PHONY: all ci release signoff-1.0 r12-report r12-picture release-1.2 r12-signoff r12-equiv r12-views r12-scan r12-xcheck check-spares r12-src r12-synth r12-eco r12-gds r11-picture r11-report release-1.1 r11-signoff r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
 all: gds
 
@@ -219,8 +219,16 @@ route: $(FINAL)/$(DESIGN_TOP).odb
 gds: $(FINAL)/$(DESIGN_TOP).gds
 views: $(VIEWS)/$(DESIGN_TOP).lef
 
-# the whole sign-off on a layout rebuilt from this checkout, then the checks of our own
-signoff: gds views
+# every release rebuilt from this checkout and signed off in its own
+# configuration with the checks of our own; a failure of one fails the whole
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory r11-signoff || status=1; \
+	$(MAKE) --no-print-directory r12-signoff || status=1; \
+	exit $$status
+
+# release 1.0: the whole sign-off on its layout, then the checks of our own
+signoff-1.0: gds views
 	status=0; signoff run signoff/$(DESIGN_TOP).toml || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-clocks check-bumps || status=1; \
@@ -231,18 +239,20 @@ signoff: gds views
 
 # release: the whole sign-off with the views and their check, then the sign-off's release bars
 release:
-	status=0; $(MAKE) --no-print-directory signoff || status=1; \
+	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	signoff run signoff/$(DESIGN_TOP).toml --release --out $(BUILD)/signoff_release || status=1; \
 	exit $$status
 
 # the test command of continuous integration: function checks of the sign-off
-# command for release 1.0 and for the patched copy of release 1.1, the flow
+# command for release 1.0 and for the patched copies of releases 1.1 and 1.2, the flow
 # through global placement with its checks, equivalence of that netlist, the
 # early sign-off run, scan shift on it and the four-state check
 ci:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory r11-src
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco
+	$(MAKE) --no-print-directory r12-src
+	signoff run signoff/$(DESIGN_TOP)_r12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_r12
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
@@ -371,6 +381,140 @@ r11-eco: $(R11_ECO)/$(DESIGN_TOP).odb
 r11-gds: $(R11_FINAL)/$(DESIGN_TOP).gds
 r11-src: $(R11_SRC)/design.json
 r11-synth: $(R11_SYNTH)/$(DESIGN_TOP).v
+
+# release 1.2: release 1.1's patches, then those of eco/1.2/, on a copy of the design
+R12 := $(BUILD)/r12
+R12_SRC := $(R12)/src
+R12_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/1.2/*.patch))
+R12_RTL_FILES := $(addprefix $(R12_SRC)/,$(RTL_FILES))
+R12_SOURCES := $(R12_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+$(STAMPS)/r12-src: FORCE
+	@$(call digest,$(R12_SOURCES))
+
+$(R12_SRC)/design.json: $(STAMPS)/r12-src
+	rm -rf $(R12_SRC) && mkdir -p $(R12_SRC)
+	cp -r rtl model tb sim design.json $(R12_SRC)/
+	for patch in $(R12_PATCHES); do patch -s -p1 -d $(R12_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R12_SRC)/\1/#' $(R12_SRC)/design.json
+
+R12_SYNTH := $(R12)/synth
+$(STAMPS)/r12-synth: $(R12_SRC)/design.json FORCE
+	@$(call digest,$(R12_RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk)
+
+$(R12_SYNTH)/$(DESIGN_TOP).v: $(STAMPS)/r12-synth
+	rm -rf $(R12_SYNTH) && mkdir -p $(R12_SYNTH)
+	DESIGN_FILES='$(R12_RTL_FILES)' $(call synthesize,$(R12_SYNTH))
+
+# spare clusters and the REVISION ties on release 1.1's final database
+R12_ECO := $(R12)/eco
+R12_ECO_INPUTS := $(R11_ECO)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/spare_eco.tcl flow/eco_edit.tcl flow/report_routed.tcl \
+  scripts/clock_skew.tcl
+$(STAMPS)/r12-eco: $(R11_ECO)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(R12_ECO_INPUTS))
+
+$(R12_ECO)/$(DESIGN_TOP).odb: $(STAMPS)/r12-eco
+	rm -rf $(R12_ECO) $(STAMPS)/r12-gds && mkdir -p $(R12_ECO)
+	STAGE_DIR=$(R12_ECO) STAGE_DB=$(R11_ECO)/$(DESIGN_TOP).odb $(call layout,flow/spare_eco.tcl,$(R12_ECO))
+	grep '^eco' $(R12_ECO)/stage.log | grep -v '^eco cluster'
+	grep -A6 '^routed timing' $(R12_ECO)/stage.log
+
+R12_FINAL := $(R12)/final
+$(STAMPS)/r12-gds: $(R12_ECO)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(R12_ECO)/$(DESIGN_TOP).odb scripts/stream_gds.py)
+
+$(R12_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r12-gds
+	rm -rf $(R12_FINAL) && mkdir -p $(R12_FINAL)
+	cp $(R12_ECO)/$(DESIGN_TOP).odb $(R12_ECO)/$(DESIGN_TOP).def $(R12_ECO)/$(DESIGN_TOP).v $(R11_FINAL)/chains.txt $(R12_FINAL)/
+	STAGE_DEF=$(R12_FINAL)/$(DESIGN_TOP).def STAGE_GDS=$@ GDS_FILES='$(CELL_GDS)' \
+	  klayout -zz -r scripts/stream_gds.py > $(R12_FINAL)/gds.log 2>&1 || { tail -20 $(R12_FINAL)/gds.log; exit 1; }
+	tail -2 $(R12_FINAL)/gds.log
+
+# the ECO's final netlist against the patched rtl, in the two proofs of release 1.1
+r12-equiv: $(R12_FINAL)/$(DESIGN_TOP).gds $(R12_SYNTH)/$(DESIGN_TOP).v
+	$(call equivalence,$(R12_SYNTH)/$(DESIGN_TOP).v,$(R12)/equiv_rtl,$(R12_SYNTH),$(R12_RTL_FILES))
+	$(call netlist_equivalence,$(R12_SYNTH)/$(DESIGN_TOP).v,$(R12_FINAL)/$(DESIGN_TOP).v,$(R12)/equiv_eco,$(R12_RTL_FILES))
+
+R12_VIEWS := $(R12)/views
+R12_VIEWS_INPUTS := $(R12_FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl flow/extract.tcl \
+  flow/cover_lef.tcl flow/pin_access.tcl
+$(STAMPS)/r12-views: $(R12_FINAL)/$(DESIGN_TOP).gds FORCE
+	@$(call digest,$(R12_VIEWS_INPUTS))
+
+$(R12_VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/r12-views
+	$(call write_views,$(R12_FINAL),$(R12_VIEWS),r12-views)
+
+r12-views: $(R12_VIEWS)/$(DESIGN_TOP).lef
+
+r12-scan: $(R12_FINAL)/$(DESIGN_TOP).gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R12_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R12_FINAL)/chains.txt \
+	  SIM_BUILD=$(R12)/sim
+
+R12_BENCH_FILES = $(addprefix $(R12_SRC)/,$(BENCH_FILES))
+r12-xcheck: $(R12_FINAL)/$(DESIGN_TOP).gds $(R12_SRC)/design.json
+	mkdir -p $(R12)/sim
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R12_FINAL)/$(DESIGN_TOP).v > $(R12)/sim/xcheck_netlist.v
+	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R12)/sim XCHECK_RTL=$(R12)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
+	  XCHECK_MODELS='$(addprefix -v ,$(SCAN_CELL_MODELS))' XCHECK_BENCH='$(R12_BENCH_FILES)'
+
+# the spare clusters and the REVISION ties of a final layout
+SPARES := $(BUILD)/spares
+REVISION_BITS ?= 0x0102
+check-spares: $(CHECK_LAYOUT)/$(DESIGN_TOP).odb
+	rm -rf $(SPARES) && mkdir -p $(SPARES)
+	STAGE_DIR=$(SPARES) STAGE_DB=$(CHECK_LAYOUT)/$(DESIGN_TOP).odb REVISION_BITS=$(REVISION_BITS) \
+	  $(call layout,scripts/check_spares.tcl,$(SPARES)) || \
+	  { grep '^spares' $(SPARES)/stage.log | grep -v '^spares cluster'; exit 1; }
+	grep '^spares' $(SPARES)/stage.log | grep -v '^spares cluster'
+
+# release 1.2: the ECO layout, its views and proofs, the sign-off of its
+# configuration with the checks of our own, then its release bars
+R12_CHECKS := CHECK_LAYOUT=$(R12_FINAL) BUMPS=$(R12)/bumps CLOCKS=$(R12)/clocks
+r12-signoff: r12-views r12-equiv
+	status=0; signoff run signoff/$(DESIGN_TOP)_r12.toml || status=1; \
+	$(MAKE) --no-print-directory check-views CHECK_VIEW_DIR=$(R12_VIEWS) CHECK_VIEWS=$(R12)/check_views \
+	  SIGNOFF_TIMING=$(BUILD)/signoff/$(DESIGN_TOP)_r12/timing || status=1; \
+	$(MAKE) --no-print-directory check-clocks check-bumps $(R12_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECK_LAYOUT=$(R12_FINAL) SPARES=$(R12)/spares || status=1; \
+	$(MAKE) --no-print-directory r12-scan || status=1; \
+	$(MAKE) --no-print-directory r12-xcheck || status=1; \
+	tclsh scripts/vt_share.tcl $(R12_FINAL)/$(DESIGN_TOP).v || status=1; \
+	exit $$status
+
+release-1.2:
+	status=0; $(MAKE) --no-print-directory r12-signoff || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_r12.toml --release --out $(BUILD)/signoff_r12_release || status=1; \
+	exit $$status
+
+# setup and hold of each group of the path report, release 1.1 against 1.2, at each corner
+r12-report: $(R12_FINAL)/$(DESIGN_TOP).gds
+	for release in 1.1 1.2; do for corner in slow fast; do \
+	  db=$$( [ $$release = 1.1 ] && echo $(R11_FINAL) || echo $(R12_FINAL) ); \
+	  rm -rf $(R12)/report/$$release-$$corner && mkdir -p $(R12)/report/$$release-$$corner; \
+	  STAGE_DIR=$(R12)/report/$$release-$$corner STAGE_DB=$$db/$(DESIGN_TOP).odb REPORT_CORNER=$$corner \
+	    $(call layout,flow/report_release.tcl,$(R12)/report/$$release-$$corner) || exit 1; \
+	  grep '^release group ' $(R12)/report/$$release-$$corner/stage.log | sed 's/^release group //' > $(R12)/report/$$release-$$corner.txt; \
+	done; done
+	for corner in slow fast; do echo "groups at $$corner: setup 1.1, 1.2, change; hold 1.1, 1.2, change (ps)"; \
+	  paste -d '|' $(R12)/report/1.1-$$corner.txt $(R12)/report/1.2-$$corner.txt | \
+	  awk -F'|' '{ split($$1, a, " +setup +| +hold +"); split($$2, b, " +setup +| +hold +"); \
+	    printf "%-36s %8.1f %8.1f %6.1f   %8s %8s %6s\n", a[1], a[2], b[2], b[2] - a[2], a[3], b[3], \
+	      (a[3] == "untimed") ? "" : sprintf("%.1f", b[3] - a[3]) }'; \
+	done | tee $(R12)/report/groups.txt
+
+# the release 1.2 layout with its spare clusters and REVISION cells marked
+SPARE_LEGEND := '\#00ff00' 'spare cluster' '\#ffff00' 'control cluster (6 flip-flops)' '\#00ffff' 'REVISION gates and ties'
+r12-picture: $(R12_FINAL)/$(DESIGN_TOP).gds
+	mkdir -p $(R12)/pictures
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(R12_FINAL)/$(DESIGN_TOP).def STAGE_IMAGE=$(R12)/pictures/spares.png PICTURE_WIDTH=1280 \
+	  timeout 600 openroad -gui -no_init -no_splash flow/picture_spares.tcl > $(R12)/pictures/spares.log 2>&1
+	grep '^spare picture' $(R12)/pictures/spares.log
+	tclsh scripts/legend.tcl $(R12)/pictures/legend.png 640 $(SPARE_LEGEND)
+	convert $(R12)/pictures/spares.png -resize 640x $(R12)/pictures/legend.png -append +dither -colors 48 -set comment 'made by make r12-picture from the release 1.2 layout' doc/eco_1_2.png
+
+r12-src: $(R12_SRC)/design.json
+r12-synth: $(R12_SYNTH)/$(DESIGN_TOP).v
+r12-eco: $(R12_ECO)/$(DESIGN_TOP).odb
+r12-gds: $(R12_FINAL)/$(DESIGN_TOP).gds
 
 # the feed points of the drop analysis, from the final grid, against those in the configuration
 BUMPS := $(BUILD)/bumps
