@@ -29,8 +29,12 @@ them.
 Release 1.1 has the same ports, pins and outline, and its LEF differs from
 release 1.0's only in its first line. ``make r11-views`` builds its views into
 ``build/r11/views``, and the committed copies lie under ``views/1.1/``.
-Software tells the releases apart by REVISION (0x014), and with SIGN clear
-release 1.1 behaves exactly as release 1.0.
+Release 1.2 adds spare cells and metal-programmable REVISION bits to the
+layout of release 1.1 (section Spare cells) and keeps its ports, pins, outline
+and function. ``make r12-views`` builds its views into ``build/r12/views``,
+and the committed copies lie under ``views/1.2/``. Software tells the releases
+apart by REVISION (0x014), and with SIGN clear release 1.1 behaves exactly as
+release 1.0.
 
 =================== ============================ ==========================================
 View                File                         Content
@@ -280,6 +284,63 @@ of the path, so the reset inputs act directly in test. A chain that passes from
 one clock to the other does so through a lockup latch. In ``func``,
 ``scan_en`` and ``test_mode`` must be held low.
 
+Spare cells
+-----------
+
+From release 1.2 the macro holds 1,019 spare cells in 53 clusters, so that a
+later change of function can be made in metal and via layers alone. The
+clusters are placed in free sites, outside the SRAM halos and the keep-outs,
+and every standard cell lies within 20 um (\|dx\| + \|dy\|) of a complete
+cluster. A cluster holds the cells below, all RVT:
+
+======================= ===== =================================================
+Cell                    Count Instance names (cluster c07)
+======================= ===== =================================================
+``SDFHx1_ASAP7_75t_R``  2     ``spare_c07_flop_1``, ``spare_c07_flop_2``
+``NAND2x1_ASAP7_75t_R`` 2     ``spare_c07_nand2_1``, ``spare_c07_nand2_2``
+``NOR2x1_ASAP7_75t_R``  2     ``spare_c07_nor2_1``, ``spare_c07_nor2_2``
+``AOI21x1_ASAP7_75t_R`` 1     ``spare_c07_aoi21``
+``OAI21x1_ASAP7_75t_R`` 1     ``spare_c07_oai21``
+``AO21x1_ASAP7_75t_R``  1     ``spare_c07_ao21``
+``OA21x2_ASAP7_75t_R``  1     ``spare_c07_oa21``
+``AND2x2_ASAP7_75t_R``  1     ``spare_c07_and2``
+``OR2x2_ASAP7_75t_R``   1     ``spare_c07_or2``
+``XOR2x2_ASAP7_75t_R``  1     ``spare_c07_xor2``
+``XNOR2x2_ASAP7_75t_R`` 1     ``spare_c07_xnor2``
+``INVx2_ASAP7_75t_R``   2     ``spare_c07_inv_1``, ``spare_c07_inv_2``
+``BUFx4_ASAP7_75t_R``   1     ``spare_c07_buf``
+``TIEHIx1_ASAP7_75t_R`` 1     ``spare_c07_tiehi``, driving ``spare_c07_high``
+``TIELOx1_ASAP7_75t_R`` 1     ``spare_c07_tielo``, driving ``spare_c07_low``
+======================= ===== =================================================
+
+The three clusters at the register file, the pass control and the
+configuration crossing hold six flip-flops instead of two. Every spare is
+named ``spare_<cluster>_<role>``, marked dont_touch in the layout database and
+placed FIXED. The inputs of the NAND and AND gates are tied to the cluster's
+net ``spare_<cluster>_high`` and all other inputs to ``spare_<cluster>_low``,
+and every output is open. The spare flip-flops have their clock, D, SE and SI
+tied low, so they are on no clock net and no scan chain, and the scan chains
+of release 1.2 are those of release 1.1. In a four-state simulation of the
+netlist the spare flip-flops stay unknown, because their clock never rises.
+Their outputs are open, so the unknown reaches nothing.
+
+REVISION bits 15 to 0 each come from a tie cell of its own beside the bit's
+read data register. The tie of the bit's value (``revision_bNN_hi`` or
+``revision_bNN_lo``, NN = 00 to 15) drives the bit's gate
+(``revision_bNN_and`` for bits 0 and 8, ``revision_bNN_ao`` for the others),
+and a tie of the other value stands beside it with its output open. A later
+release that moves the gate's input to the other tie changes metal and vias
+only and sets the bit (Silver-MDET specification, section REVISION).
+
+The chip's tools must keep these cells wherever they read the netlist, for
+example in simulation, timing, equivalence or LVS. No step may remove an
+unloaded instance whose name begins with ``spare_``, remove the ties
+``revision_b*_hi`` and ``revision_b*_lo``, or merge tie cells. The dont_touch
+marks are held only in the layout database and are not carried by the netlist,
+the LEF or the Liberty files, so the chip must set its own. The spares have no
+counterpart in the RTL, and an equivalence check of the netlist must take them
+as unmatched cells with no load.
+
 Not checked
 -----------
 
@@ -293,3 +354,7 @@ that path 5.6 ps slower than the sign-off's timer. Timing through the SRAMs,
 the drop and the power rest on the SRAMs' typical views. The GDS has not been
 merged with SRAM layouts, and no view of the SRAMs other than the kit's has
 been used.
+
+No metal-only change has yet been made with the spare cells of release 1.2,
+so the routing of a spare into the design and of a REVISION bit from one tie to
+the other has not been tried.

@@ -193,12 +193,29 @@ Address Name      Access Reset        Fields
 0x00C   COMMIT    WO     0            bit 0 COMMIT: writing 1 starts a commit; reads as 0
 0x010   STATUS    RO     see below    bit 0 PENDING, bit 1 CONFIGURED, bit 2 BUSY,
                                       bit 3 CORE_RESET
-0x014   REVISION  RO     0x00000101   constant (from release 1.1)
+0x014   REVISION  RO     by release   constant, 0x00000101 in release 1.1 and
+                                      0x00000102 in release 1.2 (absent in 1.0)
 ======= ========= ====== ============ =====================================================
 
 In release 1.0, CONFIG has no SIGN bit (bit 12 reads as zero and ignores
-writes) and an access to 0x014 gets an ERROR response, so software tells the
-releases apart by reading REVISION.
+writes) and 0x014 is an unlisted address, so an access to it gets an ERROR
+response. Software tells the releases apart by reading REVISION:
+
+======= ======================== ==================================
+Release Read of 0x014            Bits that a metal change can set
+======= ======================== ==================================
+1.0     ERROR response           none
+1.1     0x00000101 with OKAY     none
+1.2     0x00000102 with OKAY     15 to 0
+======= ======================== ==================================
+
+In both values, bits 15 to 8 hold the major and bits 7 to 0 the minor release
+number. From release 1.2, each of bits 15 to 0 is set in the layout by a tie
+cell of its own and can be given either value by a change of the metal and via
+layers alone. A later release that changes only metal and vias sets these bits
+to its own revision number. Bits 31 to 16 read as zero and can be changed only
+with the base layers. Apart from the value of REVISION, release 1.2 behaves
+exactly as release 1.1.
 
 Unlisted bits of CTRL and CONFIG read as zero and ignore writes. A write to
 CONFIG with MOD = 3 or PASSES = 0 gets an ERROR response and leaves CONFIG
@@ -292,8 +309,9 @@ edge 1          Performed at edge 2 with the value that ``hwdata`` has at that
                 edge. A read of STATUS returns CONFIGURED, BUSY and CORE_RESET
                 as 0, and PENDING as 1 only while the request of a commit is
                 still raised. From release 1.1 a read of REVISION returns
-                0x00000101 with OKAY. An ERROR response is cut after its first
-                cycle and completes as OKAY after two wait states.
+                the value of the release (section Registers) with OKAY. An
+                ERROR response is cut after its first cycle and completes as
+                OKAY after two wait states.
 edge 2 or later Not performed while the register file is in reset, and
                 ``hreadyout`` stays low. If ``hready`` is high at an edge in
                 that time, because the master has abandoned the transfer, the

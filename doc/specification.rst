@@ -312,6 +312,44 @@ an XOR behind a two-level prefix OR of the lower bits, with the -128 case
 folded into the same level, about four gate delays, so neither place adds a
 cycle or changes the latency.
 
+REVISION (from release 1.1)
+---------------------------
+
+REVISION (0x014) is a read-only constant of the register file. Release 1.0 has
+no such register and answers 0x014 with ERROR, release 1.1 reads 0x00000101
+and release 1.2 reads 0x00000102. Release 1.2 is a base-layer change of the
+final layout of release 1.1 with the same function. It places spare cells and
+gives REVISION the ties below, so that later changes of function need metal
+and via layers only.
+
+In release 1.2 each of bits 15 to 0 comes from a tie cell of its own, through
+a gate placed beside the read data register of the bit
+(``u_regfile.hrdata[NN]``, NN = 00 to 15):
+
+======== ====================== ==============================================
+Bits     Gate                   Connection
+======== ====================== ==============================================
+0, 8     ``revision_bNN_and``   AND2 of the REVISION read select and the tie,
+                                in place of the select at the OR gate that
+                                release 1.1 has in front of the register
+others   ``revision_bNN_ao``    AO21 that adds the select ANDed with the tie
+                                to the register's existing data input
+======== ====================== ==============================================
+
+The tie of the bit's value (``revision_bNN_hi`` or ``revision_bNN_lo``) drives
+the gate's tie input on the net ``revision_bNN``, and a tie of the other value
+stands beside it with its output open. Moving that net from one tie to the
+other changes only metal and vias and sets the bit. Bits 31 to 16 have no gate
+and read as zero, so they need base layers to change. The gates and both ties
+of every bit are marked dont_touch in the layout database, so that no repair
+removes the open tie or merges the ties.
+
+The RTL keeps REVISION as a constant, and the testbench's register and
+reset-access runs (``test=registers``, ``test=reset_access``) read 0x00000102
+on the patched RTL of release 1.2. A release that moves a tie must change that
+constant and the value that those runs expect in the same patch, because
+otherwise the netlist no longer matches the RTL.
+
 Back-pressure
 -------------
 
