@@ -219,3 +219,25 @@ each reset.
      - Chain 31 had 244, which the description now states.
      - ``make r11-scan`` (scan shift through all 32 chains of the ECO
        netlist)
+   * - 22
+     - ``make signoff`` rebuilt and signed off release 1.0 only, while the
+       requirements have it rebuild every level from a clean checkout to GDS,
+       ECOs included. Release 1.1 was signed off by ``make release-1.1`` alone.
+     - medium
+     - ``make signoff`` now builds and signs off releases 1.0, 1.1 and 1.2,
+       each in its own configuration with the project's checks on its own
+       layout, and fails when any of them fails. Release 1.0's sign-off is
+       ``make signoff-1.0``, and each release keeps its own release target.
+     - ``make signoff`` on a clean clone (runs record Release 1.2 run)
+   * - 23
+     - The first layout of release 1.2 moved every reader of a REVISION bit's
+       former data net to the bit's new gate. Bits 6, 10 and 14 share that
+       net in the read select, so their gates came out in a chain, and a
+       metal change of bit 6's tie would also have set bits 10 and 14 and
+       reached bit 8. Equivalence with the RTL held, because the ties are
+       constants.
+     - high
+     - Only the register's data pin moves to the new gate. The spare check
+       now follows each tie's net to the read register of its own bit and
+       fails on any other reader; it failed on that first layout.
+     - ``make check-spares`` (rule 9 revision) on the final layout

@@ -37,8 +37,18 @@ ECO, fast negation      ECO route       -23.7             +6.9                  
 ECO, stitch by slack    ECO route       +10.5    0        +6.9               0   13,506     Release 1.1 ECO
 ECO sign-off            sign-off        +16.2    0        +6.5      0        0   13,421     Release 1.1 ECO
 Release 1.1 run         sign-off        +16.2    0        +6.5      0        0   13,421     Release 1.1 run
+ECO 1.2, chained gates  ECO route       +10.5    0        +6.9               0   13,636     Release 1.2 ECO
+ECO 1.2, first sign-off sign-off        +16.2    0        +6.5      0        0   13,550     Release 1.2 ECO
+ECO 1.2, own register   ECO route       +10.5    0        +6.9               0   13,636     Release 1.2 ECO
+ECO 1.2 sign-off        sign-off        +16.2    0        +6.5      0        0   13,550     Release 1.2 ECO
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been
 deleted by the final stage and not written again (a fault of the Makefile
 since mended). Both passed on the same layout in a separate run.
+
+ECO 1.2, chained gates is the first layout of release 1.2, whose REVISION
+gates of bits 6, 10 and 14 came out in a chain; the spare check fails on it.
+ECO 1.2, first sign-off ran on that layout and failed at frozen (clock_tree
+counted the spare flip-flops as added sinks) and at record (no row yet for
+the configuration); every other check passed.

@@ -1,9 +1,11 @@
 Whole sign-off runs
 ===================
 
-``make signoff`` rebuilds the layout from the checkout up to the GDS, runs
-the sign-off command on it and then the project's checks of clock skew and
-of the drop analysis's feed points. Five whole runs were made. The fifth,
+These runs are of release 1.0. At the time ``make signoff`` rebuilt the
+layout from the checkout up to the GDS, ran the sign-off command on it and
+then the project's checks of clock skew and of the drop analysis's feed
+points; that is now ``make signoff-1.0``, and ``make signoff`` signs off all
+three releases (record Release 1.2 run). Five whole runs were made. The fifth,
 on the layout of this checkout, took 9 min 31 s, of which the rebuild took
 none because every stage was current.
 
