@@ -422,7 +422,8 @@ R12_FINAL := $(R12)/final
 $(STAMPS)/r12-gds: $(R12_ECO)/$(DESIGN_TOP).odb FORCE
 	@$(call digest,$(R12_ECO)/$(DESIGN_TOP).odb scripts/stream_gds.py)
 
-$(R12_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r12-gds
+# release 1.1's final layout holds the scan chains and the frozen start
+$(R12_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r12-gds $(R11_FINAL)/$(DESIGN_TOP).gds
 	rm -rf $(R12_FINAL) && mkdir -p $(R12_FINAL)
 	cp $(R12_ECO)/$(DESIGN_TOP).odb $(R12_ECO)/$(DESIGN_TOP).def $(R12_ECO)/$(DESIGN_TOP).v $(R11_FINAL)/chains.txt $(R12_FINAL)/
 	STAGE_DEF=$(R12_FINAL)/$(DESIGN_TOP).def STAGE_GDS=$@ GDS_FILES='$(CELL_GDS)' \
