@@ -197,3 +197,100 @@ Known limits
   proof of the RTL against the ECO netlist ran out of its budget.
 - The limits of release 1.0 otherwise apply: typical-only SRAM views, SRAMs
   as empty cells in the GDS, views not read in the SoC floorplan.
+
+Silver-MDET release 1.2
+=======================
+
+Release 1.2 prepares the block for changes in function that need metal and
+via layers only. It is one more base-layer change of release 1.1: spare
+cells in free sites of release 1.1's routed database, and a REVISION register
+whose bits 15 to 0 a metal change can set. Its function is release 1.1's. The
+floorplan, the pins, the power grid, the clock tree and every cell of release
+1.1 keep their places. The layout, the views and the figures below were made
+by one run of ``make release-1.2`` on a clean clone of commit afd7e4e, with
+an empty build folder (runs record Release 1.2 run). One run of ``make
+signoff`` on another clean clone of that commit rebuilt releases 1.0 and 1.1
+with the checksums above and signed off all three releases.
+
+What changed
+------------
+
+- 1,019 spare cells in 53 clusters, 2.04% of the placed cells. A cluster holds
+  two scan flip-flops (six at the register file, the pass control and the
+  configuration crossing), NAND2, NOR2, AOI21, OAI21, AO21, OA21, AND2, OR2,
+  XOR2, XNOR2, two inverters, a BUFx4 and its own tie-high and tie-low cells,
+  all RVT. Every standard cell lies within 20 um of a complete cluster
+  (worst 18.9 um). Inputs and clock pins are tied, outputs open, and the
+  spares are on no clock net and no scan chain. They are named ``spare_*``,
+  marked dont_touch and placed FIXED (integration notes, section Spare
+  cells).
+- REVISION reads 0x00000102. Each of bits 15 to 0 comes from a tie cell of
+  its own beside the bit's read register, with a tie of the other value open
+  beside it, so a change of metal and vias sets the bit. Bits 31 to 16 need
+  base layers (interface document, section Registers).
+
+The change is described in the document Release 1.2 ECO, and its run in the
+runs record Release 1.2 ECO. It added 1,067 cells (1,051 by the sign-off's
+count) and rerouted 207 nets, and moved and removed no cell of release 1.1.
+
+Delivered
+---------
+
+The views of release 1.2 are committed under ``views/1.2/`` (LEF, Liberty at SS
+and FF, SDC of both modes, parent budgets) and built by ``make r12-views`` in
+``build/r12/views``, with GDS, final netlist and SPEF. The LEF equals release
+1.1's but for its first line. Their checksums::
+
+  284352db64b81af0d2799921dc5a29d664a9122b59a69bc49efa34d96dfd1981  mdet.gds
+  ff0e5ecc6732030a5d4a4790615dd284c08364abc9aaa01e49fdde5ee1321284  mdet.v
+  0f0f22fbe6739a97096e52239126537b172f3827dfd79c624148fe8b34aceec5  mdet_slow.spef
+  0f0f22fbe6739a97096e52239126537b172f3827dfd79c624148fe8b34aceec5  mdet_fast.spef
+
+Targets and measured figures
+----------------------------
+
+=============================================== ============================ ====================================
+Target                                          Limit                        Release 1.2 run
+=============================================== ============================ ====================================
+Core clock, setup at SS, 5% OCV, 27 ps          0.8888 ns, slack at least 0  +16.2 ps
+uncertainty
+Hold at SS and FF, both modes                   slack at least 0             +6.5 ps (FF), +13.0 ps (SS)
+Scan shift, 32 chains                           100 MHz, balanced            met, 26 chains of 245 and 6 of 246
+                                                                             passed on the final netlist
+Port registers from the mean arrival            at most 30 ps                8.4 ps
+SRAM clock pins from the mean arrival           at most 30 ps                9.1 ps (SS), 16.6 ps (FF)
+Throughput, latency, ``batch_cycles``, both     495, 24, 1,831               500, 20, 1,798 under both
+conventions
+REVISION                                        0x00000102                   0x00000102 on the RTL and the
+                                                                             netlists; ties give 0x0102
+Spare cells, reach of a complete cluster        about 2%, 20 um              2.04%, 18.9 um
+Static drop per rail                            at most 2.5%                 1.85%
+SLVT share                                      at most 35%                  13.4% of 49,981 placed cells
+Die area                                        28,400 to 29,000 um2         28,926 um2
+Cells moved or removed (ECO)                    0                            0
+Cells added, nets rerouted (ECO)                1,000 to 1,100, at most 400  1,051 and 207
+DRC and LVS                                     no class beyond a stock      pass
+                                                block's
+Coverage, lines and branches                    90%                          100% and 100%
+Mutants, all and control                        26 of 30, 14 of 20           30 of 30, 20 of 20
+Views in a parent against flat timing           within 5 ps                  31 of 32 groups, one at 8.3 ps
+                                                                             (open)
+=============================================== ============================ ====================================
+
+Power on the workload is 74.13 mW at TT, as in release 1.1; the spares leak
+0.15 uW of it. Timing on paths through the SRAMs, their power and the drop
+rest on typical-only views and are estimates.
+
+Known limits
+------------
+
+- No metal-only change has been made with the spares yet. A fix can use only
+  the cells of a cluster within its reach, and the two clusters beside the
+  a-priori SRAMs are spread over 25.5 and 13.8 um (runs record Release 1.2
+  ECO).
+- The spares are RVT, so a metal fix cannot change a path's threshold.
+- The check of the views in a parent keeps the miss of releases 1.0 and 1.1 at
+  the a-priori input setup at SS (94.5 ps against 102.8 ps flat), for the same
+  cause. It stands in ``signoff/pending``.
+- dont_touch lives in the layout database only; a parent flow must keep the
+  ``spare_*`` and ``revision_*`` cells itself (integration notes).

@@ -41,6 +41,7 @@ ECO 1.2, chained gates  ECO route       +10.5    0        +6.9               0  
 ECO 1.2, first sign-off sign-off        +16.2    0        +6.5      0        0   13,550     Release 1.2 ECO
 ECO 1.2, own register   ECO route       +10.5    0        +6.9               0   13,636     Release 1.2 ECO
 ECO 1.2 sign-off        sign-off        +16.2    0        +6.5      0        0   13,550     Release 1.2 ECO
+Release 1.2 run         sign-off        +16.2    0        +6.5      0        0   13,550     Release 1.2 run
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been

@@ -13,15 +13,23 @@ every two cycles, and every RE's extrinsic LLRs leave the east edge exactly
 
 The picture is made by `make layout-picture` from the final layout, with
 the M8 and M9 mesh drawn over the placed cells. The release notes of
-releases 1.0 and 1.1 are in doc/release_notes.rst.
+releases 1.0, 1.1 and 1.2 are in doc/release_notes.rst.
 
-Two releases are built from this repository. Release 1.0 (`make release`)
-is the layout of the frozen RTL and scripts. Release 1.1 (`make release-1.1`)
-adds a selectable LLR sign convention (CONFIG bit 12, SIGN) and the REVISION
-register as a functional ECO on release 1.0's routed database: the RTL,
-model and testbench changes are patches in eco/, applied to a copy under
-build/, and the netlist change is the scripted stage flow/sign_eco.tcl, which
-adds 1,151 cells in free sites and moves none (doc/eco_1_1.rst).
+Three releases are built from this repository, each by its own target.
+Release 1.0 (`make release`) is the layout of the frozen RTL and scripts.
+Release 1.1 (`make release-1.1`) adds a selectable LLR sign convention
+(CONFIG bit 12, SIGN) and the REVISION register as a functional ECO on
+release 1.0's routed database: the RTL, model and testbench changes are
+patches in eco/, applied to a copy under build/, and the netlist change is
+the scripted stage flow/sign_eco.tcl, which adds 1,151 cells in free sites and
+moves none (doc/eco_1_1.rst). Release 1.2 (`make release-1.2`) is one more
+base-layer ECO, on release 1.1's routed database, that prepares the block for
+changes in metal and vias alone: 1,019 spare cells in 53 clusters, every
+standard cell within 20 um of one, and REVISION bits 15 to 0 each from a tie
+cell that a metal change can swap (REVISION reads 0x00000102). Its patches
+are in eco/1.2/, its stage is flow/spare_eco.tcl (doc/eco_1_2.rst).
+`make signoff` rebuilds all three from a clean checkout and signs each off
+in its own configuration.
 
 ## Targets and results
 
@@ -46,7 +54,7 @@ estimates.
 | Batch of 256 REs, 3 passes, `batch_cycles` | 1,831 for two carriers of data REs | 1,798 at a decoder turnaround of 100 cycles | bench, test=workload |
 | Static drop per rail, SRAMs at 2.5 mW | at most 2.5% | 1.85% | sign-off, ir |
 | Power on the workload | none | 73.46 mW at TT | sign-off, power |
-| SLVT share | at most 35% of cells | 14.1% of 47,763 placed cells | `make signoff`, threshold check |
+| SLVT share | at most 35% of cells | 14.1% of 47,763 placed cells | `make signoff-1.0`, threshold check |
 | Die area | 28,400 to 29,000 um2 | 28,926 um2 | sign-off, goals |
 | Starting utilization, outline | 46%, 1.6 : 1 | 46.5% after global placement; core 209.52 x 130.95 um | `make ci-flow` |
 | Global routing | no overflow | 0 | flow, global route |
@@ -78,22 +86,56 @@ release 1.0:
 | Mutants, default draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off, mutants |
 | Views in a parent | within 5 ps per group | 31 of 32; a-priori input setup at SS 7.2 ps (open) | `make check-views` |
 
+## Release 1.2
+
+Release 1.2 is built from commit afd7e4e by `make release-1.2` on a clean
+clone with an empty build folder (runs/, record Release 1.2 run). It gave
+SIGNOFF PASS in its configuration signoff/mdet_r12.toml, frozen, equiv and
+goals included, and in the run with the release bars. Rows that differ from
+release 1.1:
+
+| Target | Limit | Result | Check |
+|---|---|---|---|
+| REVISION | 0x00000102, bits 15 to 0 settable by metal | 0x0102 from 16 tie pairs, each reaching only its own bit | `make check-spares`; bench, test=registers and reset_access |
+| Spare cells | about 2% of placed cells | 1,019 in 53 complete clusters, 2.04% of 49,981 | `make check-spares` |
+| Reach of a complete cluster | every standard cell within 20 um | worst 18.9 um | `make check-spares` |
+| Spare connections | inputs and clocks tied, outputs open, no scan chain, dont_touch | 2,115 inputs and 118 clocks tied, 913 outputs open, all marked | `make check-spares` |
+| Start cells moved or removed, clock tree | none, kept | none, kept; 1,051 cells added (sign-off count), 207 nets rerouted | sign-off, frozen and goals |
+| Path groups, SS and FF | lose at most 3 ps or explained | worst loss 1.8 ps | `make r12-report` |
+| Views in a parent | within 5 ps per group | 31 of 32; a-priori input setup at SS 8.3 ps (open) | `make check-views` |
+| Equivalence of the ECO netlist with the patched RTL | proved | proved in two steps | sign-off, equiv; `make r12-equiv` |
+| Power on the workload | none | 74.13 mW at TT, of which the spares leak 0.15 uW | sign-off, power |
+| SLVT share | at most 35% | 13.4% of 49,981 placed cells | threshold check |
+
 ## Status
 
-Release 1.0 is built from commit d0813df, and release 1.1 from commit
-328c3da. A clean clone of commit b70a72f rebuilt release 1.0 with `make
-release` and the same GDS, netlist and SPEF checksums, with SIGNOFF PASS in
-the whole sign-off and in the release bars. The release 1.1 run gave SIGNOFF
-PASS in the ECO configuration, whole and with the release bars. In both, the
-project's own checks passed (clock skew and SRAM clock arrival, bump sites,
-scan shift through all 32 chains, the four-state reset check, on the ECO
-netlist for release 1.1, the SLVT share), except the check of the views in a
-parent, which misses at one group. `make release` and `make release-1.1`
-therefore exit with a failure, and that miss stands in signoff/pending.
+Release 1.0 is built from commit d0813df, release 1.1 from commit 328c3da,
+and release 1.2 from commit afd7e4e. One run of `make signoff` on a clean
+clone of commit afd7e4e rebuilt release 1.0 and release 1.1 with their
+recorded GDS, netlist and SPEF checksums and release 1.2 with those of its
+release notes, and gave SIGNOFF PASS in each of the three configurations,
+frozen and equiv included (runs/, record Release 1.2 run). `make
+release-1.2` on another clean clone of that commit gave SIGNOFF PASS in the
+whole sign-off and with the release bars, with nothing open. In every
+release the project's own checks passed (clock skew and SRAM clock arrival,
+bump sites, scan shift through all 32 chains, the four-state reset check on
+the final netlist, the SLVT share, and for release 1.2 the spare check),
+except the check of the views in a parent, which misses at one group in each
+release. `make signoff`, `make release`, `make release-1.1` and `make
+release-1.2` therefore exit with a failure, and that miss stands in
+signoff/pending.
 
 RTL freeze is declared at commit fd4d54f. The frozen RTL, model, testbench,
-constraints and layout scripts have not changed since; release 1.1 changes
-them only by the patches in eco/ and the ECO stage.
+constraints and layout scripts have not changed since; releases 1.1 and 1.2
+change them only by the patches in eco/ and eco/1.2/ and their ECO stages.
+
+Closed for release 1.2: spare clusters in free sites of release 1.1's layout,
+their mix, pattern, thresholds and connections (doc/eco_1_2.rst), and the
+spare check that measures them; REVISION 0x00000102 from 16 tie pairs, each
+reaching only its own bit, in the interface, the specification and the
+integration notes; the ECO configuration with placement, pins, pin order,
+outline and clock tree kept; equivalence with the patched RTL; `make
+signoff` over all three releases (doc/design_review.rst, row 22).
 
 Closed for release 1.1: the sign convention and REVISION, specified in the
 interface and the specification and reviewed at mode changes (doc/design_review.rst,
@@ -101,24 +143,32 @@ rows 17 to 21); the ECO stage with cells in free sites, no start cell moved or
 removed, new flip-flops on their domain's clock leaves and in the nearest
 chains of the shortest length; equivalence of the ECO netlist with the patched
 RTL; the testbench runs for SIGN = 1 with workload figures equal to SIGN = 0;
-the cover abstract LEF of both releases and its check.
+the cover abstract LEF of all releases and its check.
 
 Open and known weak points:
 
 - The views check misses its 5 ps bound at the setup of the a-priori inputs
   at SS: 94.8 ps in the parent against 102.9 ps flat (release 1.0), 94.6
-  against 101.7 ps (release 1.1). The router, which writes the Liberty files,
-  times one AO332x1 cell on that path 5.6 ps slower than the sign-off's timer
-  (runs/, record Hand-off views in a parent).
-- The ECO netlist is proved equal to the patched RTL in two proofs (RTL
+  against 101.7 ps (release 1.1), 94.5 against 102.8 ps (release 1.2). The
+  router, which writes the Liberty files, times one AO332x1 cell on that path
+  5.6 ps slower than the sign-off's timer (runs/, record Hand-off views in a
+  parent).
+- No metal-only change has been made with the spares. Two clusters beside the
+  a-priori SRAMs are spread over 25.5 and 13.8 um, though their centres meet
+  the 20 um rule (runs/, record Release 1.2 ECO).
+- The sign-off's frozen check counts 1,051 cells added where the stage adds
+  1,067; the difference equals the 16 open REVISION ties.
+- The ECO netlists are proved equal to the patched RTL in two proofs (RTL
   against its synthesis, then that netlist against the ECO's), since one
-  direct proof ran out of its budget without an answer.
+  direct proof of release 1.1 ran out of its budget without an answer.
 - The extrinsic negation leaves the LLR port's output register +52.5 ps at SS,
   against +265.7 ps in release 1.0.
-- Mutant survivors on the patched RTL: none in the default draw; in draws of
-  seeds 2, 3 and 4 the release 1.0 survivors remain, each shown to change no
-  output that the interface allows (runs/, records Mutant survivors and
-  back-pressure timing, Release 1.1 bench).
+- Mutant survivors on the patched RTL: none in the default draw of release
+  1.1 or 1.2; in draws of seeds 2, 3 and 4 on release 1.1 the release 1.0
+  survivors remain, each shown to change no output that the interface allows
+  (runs/, records Mutant survivors and back-pressure timing, Release 1.1
+  bench). Draws of other seeds were not run on release 1.2, whose RTL differs
+  from 1.1's in the REVISION constant only.
 - The SRAMs have typical timing views and no layout, so their paths, power
   and the drop are estimates, and the GDS holds them as empty cells.
 - The views have not been read in the SoC's own floorplan.
@@ -134,21 +184,27 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, for release 1.0 and for the patched copy of release 1.1, the flow through global placement with its floorplan and threshold
-checks, the proof that the placed netlist equals the RTL, the early sign-off
-run on the placed DEF, the scan shift simulation on that netlist and the
-four-state reset check. It takes about three minutes.
+checks, for release 1.0 and for the patched copies of releases 1.1 and 1.2,
+the flow through global placement with its floorplan and threshold checks,
+the proof that the placed netlist equals the RTL, the early sign-off run on
+the placed DEF, the scan shift simulation on that netlist and the four-state
+reset check. It took 529 s on a clean clone of commit afd7e4e, beside a
+sign-off run.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `groute`, `route`, `gds` | the flow, one stage at a time, each saved as a database and a DEF under build/ |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, final netlist, SPEF at both corners, SDC of each mode, parent budgets |
 | `make check-views` | a parent of one instance built from the views alone, against the sign-off's port slacks |
-| `make signoff` | rebuilds to GDS and the views, runs the whole sign-off and the project's own checks |
-| `make release` | `make signoff`, then the sign-off with its release bars (release 1.0) |
+| `make signoff` | rebuilds releases 1.0, 1.1 and 1.2 to GDS and views, and runs the whole sign-off of each configuration with the project's own checks on each layout; fails if any fails |
+| `make signoff-1.0`, `make release` | release 1.0 alone: its whole sign-off and checks, then its release bars |
 | `make r11-src`, `r11-synth`, `r11-eco`, `r11-gds`, `r11-views`, `r11-equiv` | release 1.1: patched copy, its synthesis, the ECO stage on release 1.0's final database, GDS, views, equivalence |
 | `make r11-signoff`, `make release-1.1` | the ECO configuration's sign-off with the project's own checks on the ECO layout, then its release bars |
 | `make r11-report`, `make r11-picture` | touched groups before and after the ECO, and the picture of its cells |
+| `make r12-src`, `r12-synth`, `r12-eco`, `r12-gds`, `r12-views`, `r12-equiv` | release 1.2: patched copy, its synthesis, the ECO stage on release 1.1's final database, GDS, views, equivalence |
+| `make r12-signoff`, `make release-1.2` | the 1.2 configuration's sign-off with the project's own checks (spare check included) on its layout, then its release bars |
+| `make r12-report`, `make r12-picture` | every group of the path report at SS and FF on releases 1.1 and 1.2, and the picture of the spare clusters |
+| `make check-spares CHECK_LAYOUT=...` | the spare clusters and REVISION ties of a final layout, against the rules of release 1.2 |
 | `make report-groups` | worst routed path of each group of the data flow, and congestion by region |
 | `make layout-picture`, `make unit-picture` | the pictures of the README and of the specification's floorplan |
 | `make cell-counts` | cells by unit |
@@ -157,8 +213,9 @@ A stage runs again only when the content of its inputs changes. Make build/ a
 link to a folder outside the checkout before the first run.
 
 The installed sign-off command `signoff` is needed; it is the project's
-sign-off, and its configuration is signoff/mdet.toml with the locked limits
-signoff/mdet.limits.toml. The synthesis, layout, equivalence and simulation
+sign-off, and its configurations are signoff/mdet.toml (release 1.0),
+signoff/mdet_eco.toml (1.1) and signoff/mdet_r12.toml (1.2), each with the
+locked limits signoff/mdet.limits.toml. The synthesis, layout, equivalence and simulation
 tools, their versions and the steps each runs are listed in tools/README.rst.
 OpenROAD, KLayout, Verilator, ImageMagick, Python 3 and Tcl are
 used as installed.
@@ -168,15 +225,15 @@ used as installed.
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, design review table, integration notes, release notes |
-| views/ | committed hand-off views of release 1.0, and of release 1.1 under views/1.1/ |
-| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches |
+| views/ | committed hand-off views of release 1.0, of release 1.1 under views/1.1/ and of release 1.2 under views/1.2/ |
+| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches, and under eco/1.2/ those of release 1.2 |
 | rtl/ | SystemVerilog of the macro, one module per file |
 | sim/ | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | model/ | bit-exact reference model, and the generator of its tables |
 | tb/ | self-checking testbench and the scan shift bench |
 | constraints/ | SDC of the modes func and shift |
-| flow/ | layout scripts: floorplan, grid, placement, scan, clock tree, routing, ECO, views |
-| scripts/ | the project's own checks (floorplan, threshold share, clocks, bump sites, views) |
+| flow/ | layout scripts: floorplan, grid, placement, scan, clock tree, routing, ECOs, views |
+| scripts/ | the project's own checks (floorplan, threshold share, clocks, bump sites, views, spares) |
 | signoff/ | sign-off configuration and locked limits |
 | runs/ | table of runs and their records, and the recorded sign-off figures |
 | tools/ | everything that names the tools of the flow |
