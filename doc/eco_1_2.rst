@@ -78,9 +78,9 @@ free, and put back after routing.
 REVISION
 --------
 
-In release 1.1 the REVISION read select (``revision_read``, the AND of the
-captured address 0x014, a word read in the wait state and the register file's
-reset clear) is ORed into read data bits 0 and 8, and the rest of the read
+In release 1.1 the REVISION read select (the AND of the captured address
+0x014, a word read in the wait state and the register file's reset clear,
+added by release 1.1's ECO) is ORed into read data bits 0 and 8, and the rest of the read
 select gives 0 while it is active. Release 1.2 gives every bit from 0 to 15 a
 gate of its own beside the data pin of its read register
 ``u_regfile.hrdata[NN]``:
@@ -104,7 +104,8 @@ Placement and routing
 
 No start cell moves: the new cells are placed directly into free sites, set
 FIXED, and checked for legality. The new nets and the start nets whose pins
-changed (the read select, and the former data nets of the 14 AO21 bits) lose
+changed (the read select, and the 12 former data nets of the 14 AO21 bits,
+since bits 6, 10 and 14 share one) lose
 their wires and are routed again with incremental global and detailed
 routing. Wires of untouched nets that cross a new cell's pins are rerouted by
 the detailed router where it repairs a violation.
@@ -115,5 +116,5 @@ Goals
 The goals of the configuration of release 1.2 follow from the plan above:
 cells_added from 1,000 to 1,100 (1,019 spares in 53 clusters and 48 REVISION
 cells, 1,067 in all), cells_moved 0, cells_removed 0, and nets_rerouted at
-most 1,000, which allows for the detailed router's repairs around the new
-cells beyond the 151 new and 15 touched nets.
+most 400, which allows for the detailed router's repairs around the new cells
+beyond the 138 new and 13 touched nets.

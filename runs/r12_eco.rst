@@ -54,8 +54,11 @@ The spare check on the final layout (``make check-spares``)::
 
 The database holds no access points after routing, so the check computes
 them with the router's pin access step, each open output on a net of its own
-for that step only. The check fails on release 1.1's layout (every rule, no
-spares or ties), and with REVISION_BITS=0x0103 on release 1.2's (rule 9).
+for that step only. The check fails on release 1.1's layout, with no spares
+or ties, and with REVISION_BITS=0x0103 on release 1.2's::
+
+  FLOW FAIL: spares: rules 1 list, 2 complete, 3 reach, 4 flop clusters, 5 connections, 6 dont_touch, 7 keep-out, 8 pin access, 9 revision, 10 count broken
+  FLOW FAIL: spares: rules 9 revision broken
 
 How it converged
 ----------------
