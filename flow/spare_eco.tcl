@@ -320,8 +320,33 @@ foreach unit {u_regfile u_pass_control u_config_sync} {
 
 # a lattice of diamonds of 18 um, which tiles the plane and leaves 2 um of the
 # 20 um rule for the spread of a cluster; a point with no cell in its diamond
-# is left out
+# is left out, and so is one over an SRAM, its halo or a keep-out, whose cells
+# would fall on both sides of the SRAM; the cells there are reached by the
+# clusters added below
 set pitch [expr {18 * $units}]
+set halo_x [expr {round($macro_halo_x * $units)}]
+set halo_y [expr {round($macro_halo_y * $units)}]
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc obstructed {x y} {
+  foreach box $::obstacles {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
 set core [$block getCoreArea]
 for {set row 0} {[$core yMin] + $row * $pitch <= [$core yMax] + $pitch / 2} {incr row} {
   set target_y [expr {[$core yMin] + $row * $pitch}]
@@ -334,7 +359,7 @@ for {set row 0} {[$core yMin] + $row * $pitch <= [$core yMax] + $pitch / 2} {inc
         set near_control 1
       }
     }
-    if {$near_control} continue
+    if {$near_control || [obstructed $target_x $target_y]} continue
     set cells 0
     foreach point $served {
       lassign $point x y
