@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set reach 20.0
 set pair_reach 2.0
+set cluster_spread 10.0
 set spare_flop SDFHx1_ASAP7_75t_R
 set spare_buffer BUFx4_ASAP7_75t_R
 set flop_units {u_regfile u_pass_control u_config_sync}
@@ -155,6 +156,8 @@ verdict "1 list" [expr {[llength $spares] > 0 && ![llength $misnamed]}] \
 # rule 2, complete clusters
 set complete {}
 set incomplete {}
+set spread_worst 0.0
+set spread_cluster none
 foreach cluster [lsort [dict keys $clusters]] {
   set counts [dict get $cluster_types $cluster]
   set missing {}
@@ -169,6 +172,19 @@ foreach cluster [lsort [dict keys $clusters]] {
       lappend missing [join $need " or "]
     }
   }
+  # a cluster is of use only if its cells lie together, so that a cell
+  # within reach of the centre is within reach of every spare
+  set spread 0.0
+  foreach inst [dict get $clusters $cluster] {
+    set spread [expr {max($spread, [distance [centre $inst] [dict get $cluster_centre $cluster]])}]
+  }
+  if {$spread > $spread_worst} {
+    set spread_worst $spread
+    set spread_cluster $cluster
+  }
+  if {$spread > $cluster_spread * $units} {
+    lappend missing "cells within $cluster_spread um of its centre (one at [microns $spread] um)"
+  }
   if {[llength $missing]} {
     lappend incomplete "cluster $cluster lacks [join $missing {, }]"
   } else {
@@ -177,7 +193,7 @@ foreach cluster [lsort [dict keys $clusters]] {
 }
 list_faults $incomplete
 verdict "2 complete" [expr {[llength $complete] > 0 && ![llength $incomplete]}] \
-  "[llength $complete] of [dict size $clusters] clusters complete"
+  "[llength $complete] of [dict size $clusters] clusters complete, farthest spare [microns $spread_worst] um from its centre in $spread_cluster (limit $cluster_spread um)"
 
 # rule 3, every core cell near a complete cluster
 set centres {}
