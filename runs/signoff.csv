@@ -40,7 +40,7 @@ mdet_r12,bench_re_per_kcycle,500
 mdet_r12,bench_sign1_batch_cycles,1798
 mdet_r12,bench_sign1_latency_cycles,20
 mdet_r12,bench_sign1_re_per_kcycle,500
-mdet_r12,cell_area_um2,7230.06
+mdet_r12,cell_area_um2,7223.15
 mdet_r12,core_area_um2,27436.6
 mdet_r12,die_area_um2,28926.1
 mdet_r12,excepted_endpoints,56
@@ -48,8 +48,8 @@ mdet_r12,exceptions,10
 mdet_r12,hold_slack_ns,0.006467
 mdet_r12,max_delays_ns,0.8888
 mdet_r12,period_ns,0.8888
-mdet_r12,power_mw,74.1287
+mdet_r12,power_mw,74.1286
 mdet_r12,setup_slack_ns,0.016238
 mdet_r12,synth_cells,41208
 mdet_r12,timed_endpoints,32980
-mdet_r12,wire_length_um,315617
+mdet_r12,wire_length_um,315530

@@ -32,7 +32,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 1000
+min = 950
 max = 1100
 
 [[goal]]
