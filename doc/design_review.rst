@@ -241,3 +241,15 @@ each reset.
        now follows each tie's net to the read register of its own bit and
        fails on any other reader; it failed on that first layout.
      - ``make check-spares`` (rule 9 revision) on the final layout
+   * - 24
+     - The first release candidate of release 1.2 kept lattice points over the
+       SRAMs. The free sites nearest to such a point lie on both sides of the
+       SRAM, so one cluster stood over an a-priori bank with its cells 25.5 um
+       apart and its centre inside the bank, and the reach rule, which
+       measures to the centre, passed.
+     - medium
+     - Lattice points over an SRAM, its halo or a keep-out are left out, and
+       the stage adds clusters at the cells beyond reach instead. The spare
+       check requires every spare within 10 um of its cluster's centre; it
+       failed on that candidate, with 24 cells then beyond reach.
+     - ``make check-spares`` (rules 2 complete and 3 reach)

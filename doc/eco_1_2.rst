@@ -64,11 +64,14 @@ The clusters stand on a lattice of diamonds of 18 um radius (|dx| + |dy|),
 which tiles the core with points 36 um apart in x and 18 um in y, every second
 row shifted by 18 um. The remaining 2 um of the 20 um rule allow for the
 spread of a cluster around its point. A lattice point with no cell within
-18 um, such as one inside an SRAM, is left out. The three control clusters
-stand at the centroids of their units' registers and replace the lattice
-points within 12 um of them. A further cluster then goes to the cell furthest
-from every cluster, until each standard cell of the core lies within 19 um of
-a complete cluster's centre.
+18 um is left out, and so is one over an SRAM, its halo or a keep-out, whose
+nearest free sites lie on both sides of the SRAM and would split the
+cluster. The three control clusters stand at the centroids of their units'
+registers and replace the lattice points within 12 um of them. A further
+cluster then goes to the cell furthest from every cluster, until each
+standard cell of the core lies within 19 um of a complete cluster's centre.
+Every spare must lie within 10 um of its cluster's centre, so that a cell in
+reach of a cluster is within 30 um of each of its spares.
 
 Each cell of a cluster takes the free run of sites nearest to its point, in
 rows that stop short of the SRAM halos, and outside the placement blockages
@@ -114,7 +117,7 @@ Goals
 -----
 
 The goals of the configuration of release 1.2 follow from the plan above:
-cells_added from 1,000 to 1,100 (1,019 spares in 53 clusters and 48 REVISION
-cells, 1,067 in all), cells_moved 0, cells_removed 0, and nets_rerouted at
+cells_added from 950 to 1,100 (962 spares in 50 clusters and 48 REVISION
+cells, 1,010 in all), cells_moved 0, cells_removed 0, and nets_rerouted at
 most 400, which allows for the detailed router's repairs around the new cells
-beyond the 138 new and 13 touched nets.
+beyond the 132 new and 13 touched nets.

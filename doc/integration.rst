@@ -287,7 +287,7 @@ one clock to the other does so through a lockup latch. In ``func``,
 Spare cells
 -----------
 
-From release 1.2 the macro holds 1,019 spare cells in 53 clusters, so that a
+From release 1.2 the macro holds 962 spare cells in 50 clusters, so that a
 later change of function can be made in metal and via layers alone. The
 clusters are placed in free sites, outside the SRAM halos and the keep-outs,
 and every standard cell lies within 20 um (\|dx\| + \|dy\|) of a complete

@@ -207,7 +207,7 @@ cells in free sites of release 1.1's routed database, and a REVISION register
 whose bits 15 to 0 a metal change can set. Its function is release 1.1's. The
 floorplan, the pins, the power grid, the clock tree and every cell of release
 1.1 keep their places. The layout, the views and the figures below were made
-by one run of ``make release-1.2`` on a clean clone of commit afd7e4e, with
+by one run of ``make release-1.2`` on a clean clone of commit 24489fe, with
 an empty build folder (runs record Release 1.2 run). One run of ``make
 signoff`` on another clean clone of that commit rebuilt releases 1.0 and 1.1
 with the checksums above and signed off all three releases.
@@ -215,12 +215,13 @@ with the checksums above and signed off all three releases.
 What changed
 ------------
 
-- 1,019 spare cells in 53 clusters, 2.04% of the placed cells. A cluster holds
+- 962 spare cells in 50 clusters, 1.93% of the placed cells. A cluster holds
   two scan flip-flops (six at the register file, the pass control and the
   configuration crossing), NAND2, NOR2, AOI21, OAI21, AO21, OA21, AND2, OR2,
   XOR2, XNOR2, two inverters, a BUFx4 and its own tie-high and tie-low cells,
   all RVT. Every standard cell lies within 20 um of a complete cluster
-  (worst 18.9 um). Inputs and clock pins are tied, outputs open, and the
+  (worst 18.9 um), and every spare within 10 um of its cluster's centre
+  (worst 7.75 um). Inputs and clock pins are tied, outputs open, and the
   spares are on no clock net and no scan chain. They are named ``spare_*``,
   marked dont_touch and placed FIXED (integration notes, section Spare
   cells).
@@ -230,7 +231,7 @@ What changed
   base layers (interface document, section Registers).
 
 The change is described in the document Release 1.2 ECO, and its run in the
-runs record Release 1.2 ECO. It added 1,067 cells (1,051 by the sign-off's
+runs record Release 1.2 ECO. It added 1,010 cells (994 by the sign-off's
 count) and rerouted 207 nets, and moved and removed no cell of release 1.1.
 
 Delivered
@@ -241,10 +242,10 @@ and FF, SDC of both modes, parent budgets) and built by ``make r12-views`` in
 ``build/r12/views``, with GDS, final netlist and SPEF. The LEF equals release
 1.1's but for its first line. Their checksums::
 
-  284352db64b81af0d2799921dc5a29d664a9122b59a69bc49efa34d96dfd1981  mdet.gds
-  ff0e5ecc6732030a5d4a4790615dd284c08364abc9aaa01e49fdde5ee1321284  mdet.v
-  0f0f22fbe6739a97096e52239126537b172f3827dfd79c624148fe8b34aceec5  mdet_slow.spef
-  0f0f22fbe6739a97096e52239126537b172f3827dfd79c624148fe8b34aceec5  mdet_fast.spef
+  fa31184f7fcc1617b765c740ccdfea313553f6418ff5fa5a23c724777e657a7f  mdet.gds
+  eebc95604781b3bddce450592474cf59290852ba17e9a55e58e72ff0a7d489f3  mdet.v
+  7d358afaa1d51fe915640fb77dca4a22cf3c3cf3e48fb91ad6ba5af9097a7c00  mdet_slow.spef
+  7d358afaa1d51fe915640fb77dca4a22cf3c3cf3e48fb91ad6ba5af9097a7c00  mdet_fast.spef
 
 Targets and measured figures
 ----------------------------
@@ -263,34 +264,31 @@ Throughput, latency, ``batch_cycles``, both     495, 24, 1,831               500
 conventions
 REVISION                                        0x00000102                   0x00000102 on the RTL and the
                                                                              netlists; ties give 0x0102
-Spare cells, reach of a complete cluster        about 2%, 20 um              2.04%, 18.9 um
+Spare cells, reach of a complete cluster        about 2%, 20 um              1.93%, 18.9 um
 Static drop per rail                            at most 2.5%                 1.85%
-SLVT share                                      at most 35%                  13.4% of 49,981 placed cells
+SLVT share                                      at most 35%                  13.4% of 49,924 placed cells
 Die area                                        28,400 to 29,000 um2         28,926 um2
 Cells moved or removed (ECO)                    0                            0
-Cells added, nets rerouted (ECO)                1,000 to 1,100, at most 400  1,051 and 207
+Cells added, nets rerouted (ECO)                950 to 1,100, at most 400    994 and 207
 DRC and LVS                                     no class beyond a stock      pass
                                                 block's
 Coverage, lines and branches                    90%                          100% and 100%
 Mutants, all and control                        26 of 30, 14 of 20           30 of 30, 20 of 20
-Views in a parent against flat timing           within 5 ps                  31 of 32 groups, one at 8.3 ps
+Views in a parent against flat timing           within 5 ps                  31 of 32 groups, one at 6.3 ps
                                                                              (open)
 =============================================== ============================ ====================================
 
-Power on the workload is 74.13 mW at TT, as in release 1.1; the spares leak
-0.15 uW of it. Timing on paths through the SRAMs, their power and the drop
+Power on the workload is 74.13 mW at TT; the spares leak 0.14 uW of it. Timing on paths through the SRAMs, their power and the drop
 rest on typical-only views and are estimates.
 
 Known limits
 ------------
 
 - No metal-only change has been made with the spares yet. A fix can use only
-  the cells of a cluster within its reach, and the two clusters beside the
-  a-priori SRAMs are spread over 25.5 and 13.8 um (runs record Release 1.2
-  ECO).
+  the cells of a cluster within its reach (runs record Release 1.2 ECO).
 - The spares are RVT, so a metal fix cannot change a path's threshold.
 - The check of the views in a parent keeps the miss of releases 1.0 and 1.1 at
-  the a-priori input setup at SS (94.5 ps against 102.8 ps flat), for the same
+  the a-priori input setup at SS (95.0 ps against 101.3 ps flat), for the same
   cause. It stands in ``signoff/pending``.
 - dont_touch lives in the layout database only; a parent flow must keep the
   ``spare_*`` and ``revision_*`` cells itself (integration notes).

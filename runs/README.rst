@@ -41,7 +41,10 @@ ECO 1.2, chained gates  ECO route       +10.5    0        +6.9               0  
 ECO 1.2, first sign-off sign-off        +16.2    0        +6.5      0        0   13,550     Release 1.2 ECO
 ECO 1.2, own register   ECO route       +10.5    0        +6.9               0   13,636     Release 1.2 ECO
 ECO 1.2 sign-off        sign-off        +16.2    0        +6.5      0        0   13,550     Release 1.2 ECO
-Release 1.2 run         sign-off        +16.2    0        +6.5      0        0   13,550     Release 1.2 run
+Candidate 1.2, afd7e4e  sign-off        +16.2    0        +6.5      0        0   13,550     Release 1.2 ECO
+ECO 1.2, off SRAMs      ECO route       +10.5    0        +6.9               0   13,629     Release 1.2 ECO
+ECO 1.2, 50 clusters    sign-off        +16.2    0        +6.5      0        0   13,543     Release 1.2 ECO
+Release 1.2 run         sign-off        +16.2    0        +6.5      0        0   13,543     Release 1.2 run
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been
@@ -53,3 +56,8 @@ gates of bits 6, 10 and 14 came out in a chain; the spare check fails on it.
 ECO 1.2, first sign-off ran on that layout and failed at frozen (clock_tree
 counted the spare flip-flops as added sinks) and at record (no row yet for
 the configuration); every other check passed.
+
+Candidate 1.2 is ``make release-1.2`` and ``make signoff`` on clean clones of
+commit afd7e4e, which gave SIGNOFF PASS in every configuration; its layout
+had a spare cluster split across an a-priori bank and was replaced (record
+Release 1.2 ECO).

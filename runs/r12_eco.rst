@@ -7,7 +7,7 @@ database, which the frozen flow and release 1.1's ECO stage rebuild with
 release 1.1's checksums (GDS ae20fda4...). Figures come from the stage's own
 report on extracted wires and from a whole sign-off run of the configuration
 signoff/mdet_r12.toml (``signoff run signoff/mdet_r12.toml --record``) on the
-layout of commit 01a9dc1, unless a row names another run. Group slacks come
+layout of the release commit, unless a row names another run. Group slacks come
 from ``make r12-report``, which extracts both layouts in the same way and
 times one corner a session. The stage takes about three minutes.
 
@@ -17,39 +17,39 @@ What was added
 =============================== ===== ====================================================
 Part                            Cells Place
 =============================== ===== ====================================================
-Spare clusters, 19 cells        950   50 clusters over the core
+Spare clusters, 19 cells        893   47 clusters over the core
 Control clusters, 23 cells      69    register file (101.8, 5.8), pass control
                                       (121.6, 28.9), configuration crossing (111.9, 10.1)
 REVISION gates                  16    beside the read data registers, x 94 to 108, y 2 to 9
 REVISION ties, used and open    32    beside their gates
-Total                           1,067
+Total                           1,010
 =============================== ===== ====================================================
 
-Of the 53 clusters, 44 stand on lattice points, 3 at the control units, and
-6 were added where a cell still lay beyond reach (the first at 22.4 um, on
-the north edge). The worst distance from a standard cell to a complete
-cluster's centre is 18.9 um (``hold4556``, at 38.6, 21.5 um), so no cell of
-48,930 lies beyond 20 um. A cluster spans 6.8 um (width plus height) on
-average. Two clusters beside the a-priori SRAMs spread further, because free
-sites there are scattered: c19 over 25.5 by 4.6 um and c50 over 13.8 by
-3.2 um, so a cell of c19 can lie 13 um from the centre that the rule
-measures. No cell of the start moved. Fill was removed and put back, and the
-detailed route ended with no violation (129 markers in the first pass, 0
-after the fourth).
+Of the 50 clusters, 37 stand on lattice points, 3 at the control units, and
+10 were added where a cell still lay beyond reach, most beside the SRAMs
+whose lattice points are left out (the first at 30.4 um, east of the a-priori
+banks). The worst distance from a standard cell to a complete cluster's
+centre is 18.9 um (``hold4556``, at 38.6, 21.5 um), so no cell of 48,930 lies
+beyond 20 um. A cluster spans 6.5 um (width plus height) on average, and the
+farthest spare lies 7.75 um from its centre (c45, 13.8 by 3.2 um, in the
+channel under the lone a-priori bank). No cell of the start moved. Fill was
+removed and put back, and the detailed route ended with no violation (140
+markers in the first pass, 0 after the sixth).
 
 .. image:: ../doc/eco_1_2.png
 
 The spare check on the final layout (``make check-spares``)::
 
+  spares 2 complete: 50 of 50 clusters complete, farthest spare 7.75 um from its centre in c45 (limit 10.0 um), pass
   spares 3 reach: worst 18.90 um, hold4556 at 38.58 21.46, 0 of 48930 cells over 20.0 um, pass
   spares 4 flop clusters: 3 of 3 units within 20.0 um of the 3 clusters of 6 or more flip-flops, worst 2.12 um, pass
-  spares 5 connections: 913 of 913 outputs open, 2115 of 2115 inputs tied in their cluster, 118 of 118 clocks tied, 236 of 236 SI and SE tied, 106 tie nets, 0 faults, pass
-  spares 6 dont_touch: 1019 of 1019 spares and 32 of 32 revision ties marked, pass
+  spares 5 connections: 862 of 862 outputs open, 1998 of 1998 inputs tied in their cluster, 112 of 112 clocks tied, 224 of 224 SI and SE tied, 100 tie nets, 0 faults, pass
+  spares 6 dont_touch: 962 of 962 spares and 32 of 32 revision ties marked, pass
   spares 7 keep-out: 0 spares unplaced, in a halo (2.5 x 2.16 um) or on one of 3 blockages, nearest SRAM 2.16 um, pass
-  spares 8 pin access: 3134 of 3134 spare signal pins with an access point, 0 held in the database, pass
+  spares 8 pin access: 2960 of 2960 spare signal pins with an access point, 0 held in the database, pass
   spares revision bits 0x0102
   spares 9 revision: 16 of 16 bits driven by one tie, pairs within 0.70 um (limit 2.0 um), farthest load 0.78 um, pass
-  spares 10 count: 1019 spares, 53 complete clusters, 2.04 % of 49981 placed cells, pass
+  spares 10 count: 962 spares, 50 complete clusters, 1.93 % of 49924 placed cells, pass
   spares PASS
 
 The database holds no access points after routing, so the check computes
@@ -79,9 +79,26 @@ register, and failed there::
 
 Only the register's data pin now moves to the gate, and the group's loss
 fell to 0.2 ps. The first sign-off run also failed frozen at clock_tree:
-every added flip-flop counts as a change of the tree, so the 118 spare
+every added flip-flop counts as a change of the tree, so the spare
 flip-flops, whose clock pins are tied, are listed under the frozen table's
 except with that reason.
+
+The first release candidate (commit afd7e4e, 1,019 spares in 53 clusters)
+kept lattice points over the SRAMs when a cell lay within 18 um. The free
+sites nearest to such a point lie on both sides of the SRAM, so cluster c19
+stood over the a-priori bank 1 with its cells 25.5 um apart, and its centre,
+which the reach rule measures, lay inside the bank. The spare check gained
+the rule that every spare lies within 10 um of its cluster's centre, and
+failed on that layout::
+
+  spares fault cluster c19 lacks cells within 10.0 um of its centre (one at 14.18 um)
+  spares 2 complete: 52 of 53 clusters complete, farthest spare 14.18 um from its centre in c19 (limit 10.0 um), FAIL
+  spares 3 reach: worst 21.11 um, _44800_ at 170.45 34.97, 24 of 48930 cells over 20.0 um, FAIL
+
+Lattice points over an SRAM, its halo or a keep-out are now left out, and the
+cells around the SRAMs are reached by the clusters that the stage adds at the
+worst cell. That gave 50 compact clusters and 962 spares, and the 1.8 ps that
+the port groups had lost beside the a-priori banks came back.
 
 Groups before and after
 -----------------------
@@ -94,21 +111,19 @@ Group                                Setup SS Setup SS Hold SS Hold SS Hold FF  
                                      1.1      1.2      1.1     1.2     1.1      1.2
 ==================================== ======== ======== ======= ======= ======== ========
 Worst of the design                  +10.5    +10.5    +14.0   +14.0   +6.9     +6.9
-Read registers to transport          +488.6   +488.2   +52.7   +52.3   +14.3    +14.2
+Read registers to transport          +488.6   +488.4   +52.7   +52.2   +14.3    +14.1
+Transport to lanes                   +538.6   +538.1   +51.3   +51.9   +15.3    +15.5
 A-priori read to reorder             +118.5   +118.5   +119.9  +119.9  +48.1    +48.1
 Reorder to lanes and mappers         +17.9    +17.9    +46.7   +46.7   +19.7    +19.7
-LLR port to pins                     +273.5   +271.8   +107.9  +106.2  +38.6    +38.7
-Input pins to input port             +132.3   +130.6   +47.1   +45.5   +13.2    +13.1
-A-priori pins to a-priori port       +96.0    +94.2    +54.7   +52.9   +16.7    +16.6
-AHB-Lite pins to registers           +474.3   +474.1   +32.1   +32.4   +8.0     +8.0
+A-priori port to SRAM writes         +342.8   +342.2   +91.7   +91.7   +12.7    +12.7
+AHB-Lite pins to registers           +474.3   +474.1   +32.1   +32.3   +8.0     +8.0
 Registers to AHB-Lite pins           +688.1   +686.9   +117.0  +117.5  +50.9    +50.8
 ==================================== ======== ======== ======= ======= ======== ========
 
-The other 12 groups (``build/r12/report/groups.txt``) change by 0.6 ps or
-less at either corner, setup at FF included. No group loses more than 3 ps.
-The largest change, 1.8 ps at the a-priori and input pins at SS in setup and
-hold alike, is on port paths, whose budgets count from the reference
-register's clock; its cause was not traced.
+The other 13 groups (``build/r12/report/groups.txt``) change by 0.3 ps or
+less at either corner, setup at FF included. No group loses more than 3 ps;
+the largest loss is 1.2 ps, in setup from the register file to the AHB-Lite
+pins at SS, whose read data registers got the REVISION gates.
 
 Sign-off and checks
 -------------------
@@ -122,11 +137,11 @@ Clock skew (sign-off)    28.1 ps       28.1 ps
 Port register skew       8.4 ps        8.4 ps
 SRAM clock, SS / FF      9.1 / 16.6 ps 9.1 / 16.6 ps
 Power on the workload    74.13 mW      74.13 mW
-Spares' leakage          none          0.15 uW
+Spares' leakage          none          0.14 uW
 Static drop, worst rail  1.85%         1.85%
 Utilization (flow)       49%           50%
-Cell area (sign-off)     7,100.8 um2   7,230.1 um2
-Placed cells             48,914        49,981
+Cell area (sign-off)     7,100.8 um2   7,223.2 um2
+Placed cells             48,914        49,924
 SLVT share               13.7%         13.4%
 ======================== ============= =============
 
@@ -138,9 +153,9 @@ rounds to zero. The skew of the flow's own check (``make check-clocks``) is
 
 The whole sign-off run of the configuration passed every check, frozen,
 equiv and goals included (SIGNOFF PASS, 30 passed; antenna, levels and faults
-not applicable, record written by that run). The frozen check counts 1,051
+not applicable, record written by that run). The frozen check counts 994
 cells added, none removed, resized or moved, and 207 nets rerouted (goals:
-1,000 to 1,100 and at most 400). The stage creates 1,067 cells; the
+950 to 1,100 and at most 400). The stage creates 1,010 cells; the
 difference of 16 equals the number of open REVISION ties, which connect to
 no net, and the check's output does not say how it counts.
 

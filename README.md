@@ -24,7 +24,7 @@ patches in eco/, applied to a copy under build/, and the netlist change is
 the scripted stage flow/sign_eco.tcl, which adds 1,151 cells in free sites and
 moves none (doc/eco_1_1.rst). Release 1.2 (`make release-1.2`) is one more
 base-layer ECO, on release 1.1's routed database, that prepares the block for
-changes in metal and vias alone: 1,019 spare cells in 53 clusters, every
+changes in metal and vias alone: 962 spare cells in 50 clusters, every
 standard cell within 20 um of one, and REVISION bits 15 to 0 each from a tie
 cell that a metal change can swap (REVISION reads 0x00000102). Its patches
 are in eco/1.2/, its stage is flow/spare_eco.tcl (doc/eco_1_2.rst).
@@ -88,7 +88,7 @@ release 1.0:
 
 ## Release 1.2
 
-Release 1.2 is built from commit afd7e4e by `make release-1.2` on a clean
+Release 1.2 is built from commit 24489fe by `make release-1.2` on a clean
 clone with an empty build folder (runs/, record Release 1.2 run). It gave
 SIGNOFF PASS in its configuration signoff/mdet_r12.toml, frozen, equiv and
 goals included, and in the run with the release bars. Rows that differ from
@@ -97,21 +97,21 @@ release 1.1:
 | Target | Limit | Result | Check |
 |---|---|---|---|
 | REVISION | 0x00000102, bits 15 to 0 settable by metal | 0x0102 from 16 tie pairs, each reaching only its own bit | `make check-spares`; bench, test=registers and reset_access |
-| Spare cells | about 2% of placed cells | 1,019 in 53 complete clusters, 2.04% of 49,981 | `make check-spares` |
-| Reach of a complete cluster | every standard cell within 20 um | worst 18.9 um | `make check-spares` |
-| Spare connections | inputs and clocks tied, outputs open, no scan chain, dont_touch | 2,115 inputs and 118 clocks tied, 913 outputs open, all marked | `make check-spares` |
-| Start cells moved or removed, clock tree | none, kept | none, kept; 1,051 cells added (sign-off count), 207 nets rerouted | sign-off, frozen and goals |
-| Path groups, SS and FF | lose at most 3 ps or explained | worst loss 1.8 ps | `make r12-report` |
-| Views in a parent | within 5 ps per group | 31 of 32; a-priori input setup at SS 8.3 ps (open) | `make check-views` |
+| Spare cells | about 2% of placed cells | 962 in 50 complete clusters, 1.93% of 49,924 | `make check-spares` |
+| Reach of a complete cluster | every standard cell within 20 um | worst 18.9 um; every spare within 7.75 um of its cluster's centre | `make check-spares` |
+| Spare connections | inputs and clocks tied, outputs open, no scan chain, dont_touch | 1,998 inputs and 112 clocks tied, 862 outputs open, all marked | `make check-spares` |
+| Start cells moved or removed, clock tree | none, kept | none, kept; 994 cells added (sign-off count), 207 nets rerouted | sign-off, frozen and goals |
+| Path groups, SS and FF | lose at most 3 ps or explained | worst loss 1.2 ps | `make r12-report` |
+| Views in a parent | within 5 ps per group | 31 of 32; a-priori input setup at SS 6.3 ps (open) | `make check-views` |
 | Equivalence of the ECO netlist with the patched RTL | proved | proved in two steps | sign-off, equiv; `make r12-equiv` |
-| Power on the workload | none | 74.13 mW at TT, of which the spares leak 0.15 uW | sign-off, power |
-| SLVT share | at most 35% | 13.4% of 49,981 placed cells | threshold check |
+| Power on the workload | none | 74.13 mW at TT, of which the spares leak 0.14 uW | sign-off, power |
+| SLVT share | at most 35% | 13.4% of 49,924 placed cells | threshold check |
 
 ## Status
 
 Release 1.0 is built from commit d0813df, release 1.1 from commit 328c3da,
-and release 1.2 from commit afd7e4e. One run of `make signoff` on a clean
-clone of commit afd7e4e rebuilt release 1.0 and release 1.1 with their
+and release 1.2 from commit 24489fe. One run of `make signoff` on a clean
+clone of commit 24489fe rebuilt release 1.0 and release 1.1 with their
 recorded GDS, netlist and SPEF checksums and release 1.2 with those of its
 release notes, and gave SIGNOFF PASS in each of the three configurations,
 frozen and equiv included (runs/, record Release 1.2 run). `make
@@ -131,7 +131,8 @@ change them only by the patches in eco/ and eco/1.2/ and their ECO stages.
 
 Closed for release 1.2: spare clusters in free sites of release 1.1's layout,
 their mix, pattern, thresholds and connections (doc/eco_1_2.rst), and the
-spare check that measures them; REVISION 0x00000102 from 16 tie pairs, each
+spare check that measures them, with each spare within 10 um of its
+cluster's centre (doc/design_review.rst, row 24); REVISION 0x00000102 from 16 tie pairs, each
 reaching only its own bit, in the interface, the specification and the
 integration notes; the ECO configuration with placement, pins, pin order,
 outline and clock tree kept; equivalence with the patched RTL; `make
@@ -149,15 +150,14 @@ Open and known weak points:
 
 - The views check misses its 5 ps bound at the setup of the a-priori inputs
   at SS: 94.8 ps in the parent against 102.9 ps flat (release 1.0), 94.6
-  against 101.7 ps (release 1.1), 94.5 against 102.8 ps (release 1.2). The
+  against 101.7 ps (release 1.1), 95.0 against 101.3 ps (release 1.2). The
   router, which writes the Liberty files, times one AO332x1 cell on that path
   5.6 ps slower than the sign-off's timer (runs/, record Hand-off views in a
   parent).
-- No metal-only change has been made with the spares. Two clusters beside the
-  a-priori SRAMs are spread over 25.5 and 13.8 um, though their centres meet
-  the 20 um rule (runs/, record Release 1.2 ECO).
-- The sign-off's frozen check counts 1,051 cells added where the stage adds
-  1,067; the difference equals the 16 open REVISION ties.
+- No metal-only change has been made with the spares (runs/, record Release
+  1.2 ECO).
+- The sign-off's frozen check counts 994 cells added where the stage adds
+  1,010; the difference equals the 16 open REVISION ties.
 - The ECO netlists are proved equal to the patched RTL in two proofs (RTL
   against its synthesis, then that netlist against the ECO's), since one
   direct proof of release 1.1 ran out of its budget without an answer.
@@ -188,7 +188,7 @@ checks, for release 1.0 and for the patched copies of releases 1.1 and 1.2,
 the flow through global placement with its floorplan and threshold checks,
 the proof that the placed netlist equals the RTL, the early sign-off run on
 the placed DEF, the scan shift simulation on that netlist and the four-state
-reset check. It took 529 s on a clean clone of commit afd7e4e, beside a
+reset check. It took 529 s on a clean clone of commit 24489fe, beside a
 sign-off run.
 
 | Command | What it does |
