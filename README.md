@@ -188,8 +188,7 @@ checks, for release 1.0 and for the patched copies of releases 1.1 and 1.2,
 the flow through global placement with its floorplan and threshold checks,
 the proof that the placed netlist equals the RTL, the early sign-off run on
 the placed DEF, the scan shift simulation on that netlist and the four-state
-reset check. It took 529 s on a clean clone of commit 24489fe, beside a
-sign-off run.
+reset check. It took 538 s on a clean clone of commit 24489fe.
 
 | Command | What it does |
 |---|---|
