@@ -192,9 +192,10 @@ Address Name      Access Reset        Fields
                                       bits 23-16 LENGTH (batch length less one)
 0x00C   COMMIT    WO     0            bit 0 COMMIT: writing 1 starts a commit; reads as 0
 0x010   STATUS    RO     see below    bit 0 PENDING, bit 1 CONFIGURED, bit 2 BUSY,
-                                      bit 3 CORE_RESET
-0x014   REVISION  RO     by release   constant, 0x00000101 in release 1.1 and
-                                      0x00000102 in release 1.2 (absent in 1.0)
+                                      bit 3 CORE_RESET, bit 4 DONE (from release 1.3)
+0x014   REVISION  RO     by release   constant, 0x00000101 in release 1.1,
+                                      0x00000102 in release 1.2 and 0x00000103 in
+                                      release 1.3 (absent in 1.0)
 ======= ========= ====== ============ =====================================================
 
 In release 1.0, CONFIG has no SIGN bit (bit 12 reads as zero and ignores
@@ -207,9 +208,10 @@ Release Read of 0x014            Bits that a metal change can set
 1.0     ERROR response           none
 1.1     0x00000101 with OKAY     none
 1.2     0x00000102 with OKAY     15 to 0
+1.3     0x00000103 with OKAY     15 to 0
 ======= ======================== ==================================
 
-In both values, bits 15 to 8 hold the major and bits 7 to 0 the minor release
+In every value, bits 15 to 8 hold the major and bits 7 to 0 the minor release
 number. From release 1.2, each of bits 15 to 0 is set in the layout by a tie
 cell of its own and can be given either value by a change of the metal and via
 layers alone. A later release that changes only metal and vias sets these bits
@@ -241,7 +243,29 @@ CONFIGURED  the core holds a configuration committed since its last reset
 BUSY        a batch is in the buffers, from its first input beat to the cycle
             of its last read (for a one-pass batch, its last second beat)
 CORE_RESET  the core is in reset
+DONE        the completion of a batch has reached the register file since
+            the last read of STATUS that returned DONE set (from release 1.3)
 =========== ============================================================
+
+BUSY is a level and can stay high from one batch to the next, because the
+next batch may start in the cycle after the last read of the one before it.
+When it falls for a single core cycle, a fabric that samples it can miss the
+gap. Software that waits for the end of a batch therefore polls DONE, which is
+sticky. DONE is set once for each batch whose last read has been issued (for
+a one-pass batch, its last second beat), however soon the next batch starts.
+A read of STATUS returns DONE and clears it. A completion that reaches the
+register file in the cycle of that read wins over the clear, so DONE stays set
+and the next read returns it again. Batches that end close together may set
+DONE only once between two reads. Every batch sets it after its own end, so a
+read that returns DONE clear is never followed by a lost completion. The
+delays from a batch's end to DONE are given in the section Batch completion of
+the Silver-MDET specification.
+
+Like BUSY, DONE follows the batch's last read, not its last LLR beat, which
+leaves the block up to 20 cycles later with ``llr_ready`` held high and later
+under back-pressure. A core reset in that time drops the LLRs still in flight
+of a batch that has already set DONE. Software that needs every LLR of a batch
+counts ``llr_last`` beats at the decoder.
 
 Resets
 ------
@@ -251,12 +275,32 @@ at least 3 ``hclk`` cycles, with both clocks running. Each reset is asserted
 at once through its synchronizer and reaches every register of its domain
 through a two-stage pipeline, so every register is cleared at the third rising
 edge. Only the synchronizers that bring the core's status into the fabric
-domain are cleared earlier, at the first edge of a fabric reset. The domain
-leaves reset four edges after its reset input rises.
+domain (BUSY, CONFIGURED, CORE_RESET and the commit's acknowledge) are
+cleared earlier, at the first edge of a fabric reset. The domain leaves reset
+four edges after its reset input rises. From release 1.3 the synchronizers of
+batch completions, in both directions, and the register behind them have no
+reset, so that a reset of one domain alone makes no edge in them. The minimum lengths are unchanged and still clear every register
+that has a reset.
 
 A core reset (``rst_n`` low) clears the core: the batch in the buffers and
 every RE in flight are dropped, ``in_ready``, ``apr_ready`` and ``llr_valid``
-fall, and CONFIGURED clears. The fabric registers keep their values. A commit
+fall, and CONFIGURED clears. The fabric registers keep their values, DONE
+included. A batch that the reset drops sets nothing. Completions in the last
+cycles before a core reset may be lost, as the section Batch completion of
+the Silver-MDET specification states.
+
+Whenever the state of the core's registers is unknown, at power-up and after
+scan shift, ``rst_n`` must fall before ``hresetn`` rises. The synchronizers
+that carry batch completions have no reset and settle from the core's cleared
+request, and the fabric's reset holds DONE clear until they have settled. The
+core clears the request at its third ``clk`` edge, 2.7 ns after ``rst_n``
+falls, and the request then passes the two synchronizer stages and the edge
+register in three ``hclk`` edges. The register file leaves reset four edges
+after ``hresetn`` rises, and its first update follows at the fifth, so even
+when ``rst_n`` falls just before ``hresetn`` rises the edge register has
+settled with at least one ``hclk`` period to spare. Without the core reset, a
+request left at 1 by scan or power-up sets DONE once the fabric leaves
+reset. A commit
 that is pending, or is started while the core is in reset, stays pending and
 completes after the core leaves reset. After a core reset the pre-processor and
 the decoder must restart their streams at RE 0, beat 0; they are reset with
@@ -270,7 +314,7 @@ copy. Software therefore reads CONFIGURED once PENDING has cleared, and
 commits again if it is clear.
 
 A fabric reset (``hresetn`` low) sets the registers to their reset values and
-clears PENDING. The core keeps its configuration and any batch in progress.
+clears PENDING and DONE. The core keeps its configuration and any batch in progress.
 The commit register has no reset, so the core always copies a whole
 configuration from it.
 
@@ -307,8 +351,9 @@ before edge 1   The data phase is in progress when ``hresetn`` falls. The
                 response.
 edge 1          Performed at edge 2 with the value that ``hwdata`` has at that
                 edge. A read of STATUS returns CONFIGURED, BUSY and CORE_RESET
-                as 0, and PENDING as 1 only while the request of a commit is
-                still raised. From release 1.1 a read of REVISION returns
+                as 0, PENDING as 1 only while the request of a commit is
+                still raised, and from release 1.3 DONE as it stood before the
+                reset, which it clears. From release 1.1 a read of REVISION returns
                 the value of the release (section Registers) with OKAY. An
                 ERROR response is cut after its first cycle and completes as
                 OKAY after two wait states.

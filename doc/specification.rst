@@ -316,11 +316,12 @@ REVISION (from release 1.1)
 ---------------------------
 
 REVISION (0x014) is a read-only constant of the register file. Release 1.0 has
-no such register and answers 0x014 with ERROR, release 1.1 reads 0x00000101
-and release 1.2 reads 0x00000102. Release 1.2 is a base-layer change of the
-final layout of release 1.1 with the same function. It places spare cells and
-gives REVISION the ties below, so that later changes of function need metal
-and via layers only.
+no such register and answers 0x014 with ERROR. Release 1.1 reads 0x00000101,
+release 1.2 reads 0x00000102 and release 1.3 reads 0x00000103. Release 1.2 is
+a base-layer change of the final layout of release 1.1 with the same
+function. It places spare cells and gives REVISION the ties below, so that
+later changes of function need metal and via layers only. Release 1.3 is such
+a change.
 
 In release 1.2 each of bits 15 to 0 comes from a tie cell of its own, through
 a gate placed beside the read data register of the bit
@@ -348,7 +349,70 @@ The RTL keeps REVISION as a constant, and the testbench's register and
 reset-access runs (``test=registers``, ``test=reset_access``) read 0x00000102
 on the patched RTL of release 1.2. A release that moves a tie must change that
 constant and the value that those runs expect in the same patch, because
-otherwise the netlist no longer matches the RTL.
+otherwise the netlist no longer matches the RTL. Release 1.3 moves the load of
+``revision_b00`` (the tie input of ``revision_b00_and``) from
+``revision_b00_lo`` to ``revision_b00_hi`` and reads 0x00000103 in the same
+runs.
+
+Batch completion (from release 1.3)
+-----------------------------------
+
+A batch ends in the cycle of its last read, or for a one-pass batch in the
+cycle of its last second beat. Pass control marks that cycle, whatever the
+next batch does, and the completion crosses into the fabric domain to set
+STATUS.DONE. Because batches of one RE at one pass can end two core cycles
+apart, faster than ``hclk`` samples, a toggle would lose completions that
+cancel between two fabric edges. The crossing is therefore a four-phase
+handshake, like the commit's:
+
+- The core raises ``done_request`` at the end of the completion's cycle when
+  neither the request nor its returned acknowledge is high. Otherwise the
+  completion waits in ``done_pending`` and raises the request once the
+  acknowledge has fallen.
+- The request passes a two-stage synchronizer into the fabric
+  (``u_done_sync``). Its rising edge, found against ``done_seen_last``, sets
+  DONE in the register file.
+- The synchronized request returns through a two-stage synchronizer into the
+  core (``u_done_acknowledge_sync``) as the acknowledge, which lowers the
+  request. The fall returns in the same way and ends the handshake.
+
+A completion that arrives while the request is up, or while the acknowledge is
+still up, waits and gives a rising edge of its own later, so every batch sets
+DONE after its own end. Completions that arrive while one already waits join
+it.
+
+The delays count from the ``clk`` edge that ends the completion's cycle.
+
+=================================================== ==========================
+Case                                                DONE is set at
+=================================================== ==========================
+no handshake under way                              the third or fourth rising
+                                                    edge of ``hclk``
+handshake of an earlier completion under way        at most 10 ``hclk`` and
+                                                    8 ``clk`` cycles later
+=================================================== ==========================
+
+The first synchronizer stage samples the request at the first rising edge of
+``hclk`` or, when that edge falls too close to the request, at the second.
+The second stage follows one edge later, and DONE at the edge after it. A
+waiting completion adds at most two passes through each synchronizer and two
+core edges, 6 ``hclk`` and 8 ``clk`` cycles. A STATUS read returns DONE set
+when its read data register loads at a later edge than the one that set DONE.
+In the cycle in which a completion sets DONE and a read of STATUS clears it,
+the completion wins and DONE stays set.
+
+A fabric reset clears DONE at its third edge and holds it clear until the
+register file leaves reset. A rising edge that reaches the register file in
+that time is dropped. The synchronizers and ``done_seen_last`` run on through
+the reset, so a request that was already seen gives no second edge after it.
+
+A core reset clears ``done_request`` and ``done_pending`` at its third edge
+and leaves DONE as it is. A batch that the reset drops has not ended and sets
+nothing. A falling request makes no edge, so the reset itself never sets DONE.
+A completion whose cycle ends at least 8 ``hclk`` and 8 ``clk`` cycles before
+the reset's third ``clk`` edge has raised its request and been sampled by
+then, and is always reported. A later one may be lost, or may still be
+reported when the fabric sampled its request before the clear.
 
 Back-pressure
 -------------
