@@ -45,7 +45,7 @@ VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
 
-.PHONY: all ci release signoff-1.0 r12-report r12-picture release-1.2 r12-signoff r12-equiv r12-views r12-scan r12-xcheck check-spares r12-src r12-synth r12-eco r12-gds r11-picture r11-report release-1.1 r11-signoff r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
+.PHONY: all ci release signoff-1.0 r13-src r13-synth r13-eco r13-gds r13-equiv r13-views r13-scan r13-xcheck r13-signoff release-1.3 check-masks r13-report r13-picture r12-report r12-picture release-1.2 r12-signoff r12-equiv r12-views r12-scan r12-xcheck check-spares r12-src r12-synth r12-eco r12-gds r11-picture r11-report release-1.1 r11-signoff r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
 all: gds
 
@@ -225,6 +225,7 @@ signoff:
 	status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory r11-signoff || status=1; \
 	$(MAKE) --no-print-directory r12-signoff || status=1; \
+	$(MAKE) --no-print-directory r13-signoff || status=1; \
 	exit $$status
 
 # release 1.0: the whole sign-off on its layout, then the checks of our own
@@ -253,6 +254,8 @@ ci:
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco
 	$(MAKE) --no-print-directory r12-src
 	signoff run signoff/$(DESIGN_TOP)_r12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_r12
+	$(MAKE) --no-print-directory r13-src
+	signoff run signoff/$(DESIGN_TOP)_r13.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_r13
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
@@ -486,21 +489,27 @@ release-1.2:
 	signoff run signoff/$(DESIGN_TOP)_r12.toml --release --out $(BUILD)/signoff_r12_release || status=1; \
 	exit $$status
 
-# setup and hold of each group of the path report, release 1.1 against 1.2, at each corner
-r12-report: $(R12_FINAL)/$(DESIGN_TOP).gds
-	for release in 1.1 1.2; do for corner in slow fast; do \
-	  db=$$( [ $$release = 1.1 ] && echo $(R11_FINAL) || echo $(R12_FINAL) ); \
-	  rm -rf $(R12)/report/$$release-$$corner && mkdir -p $(R12)/report/$$release-$$corner; \
-	  STAGE_DIR=$(R12)/report/$$release-$$corner STAGE_DB=$$db/$(DESIGN_TOP).odb REPORT_CORNER=$$corner \
-	    $(call layout,flow/report_release.tcl,$(R12)/report/$$release-$$corner) || exit 1; \
-	  grep '^release group ' $(R12)/report/$$release-$$corner/stage.log | sed 's/^release group //' > $(R12)/report/$$release-$$corner.txt; \
+# setup and hold of each group of the path report, one release against the
+# next, at each corner: $(1) and $(2) the releases, $(3) and $(4) their final
+# layouts, $(5) the report folder
+define compare_releases
+	for release in $(1) $(2); do for corner in slow fast; do \
+	  db=$$( [ $$release = $(1) ] && echo $(3) || echo $(4) ); \
+	  rm -rf $(5)/$$release-$$corner && mkdir -p $(5)/$$release-$$corner; \
+	  STAGE_DIR=$(5)/$$release-$$corner STAGE_DB=$$db/$(DESIGN_TOP).odb REPORT_CORNER=$$corner \
+	    $(call layout,flow/report_release.tcl,$(5)/$$release-$$corner) || exit 1; \
+	  grep '^release group ' $(5)/$$release-$$corner/stage.log | sed 's/^release group //' > $(5)/$$release-$$corner.txt; \
 	done; done
-	for corner in slow fast; do echo "groups at $$corner: setup 1.1, 1.2, change; hold 1.1, 1.2, change (ps)"; \
-	  paste -d '|' $(R12)/report/1.1-$$corner.txt $(R12)/report/1.2-$$corner.txt | \
+	for corner in slow fast; do echo "groups at $$corner: setup $(1), $(2), change; hold $(1), $(2), change (ps)"; \
+	  paste -d '|' $(5)/$(1)-$$corner.txt $(5)/$(2)-$$corner.txt | \
 	  awk -F'|' '{ split($$1, a, " +setup +| +hold +"); split($$2, b, " +setup +| +hold +"); \
 	    printf "%-36s %8.1f %8.1f %6.1f   %8s %8s %6s\n", a[1], a[2], b[2], b[2] - a[2], a[3], b[3], \
 	      (a[3] == "untimed") ? "" : sprintf("%.1f", b[3] - a[3]) }'; \
-	done | tee $(R12)/report/groups.txt
+	done | tee $(5)/groups.txt
+endef
+
+r12-report: $(R12_FINAL)/$(DESIGN_TOP).gds
+	$(call compare_releases,1.1,1.2,$(R11_FINAL),$(R12_FINAL),$(R12)/report)
 
 # the release 1.2 layout with its spare clusters and REVISION cells marked
 SPARE_LEGEND := '\#00ff00' 'spare cluster' '\#ffff00' 'control cluster (6 flip-flops)' '\#00ffff' 'REVISION gates and ties'
@@ -516,6 +525,134 @@ r12-src: $(R12_SRC)/design.json
 r12-synth: $(R12_SYNTH)/$(DESIGN_TOP).v
 r12-eco: $(R12_ECO)/$(DESIGN_TOP).odb
 r12-gds: $(R12_FINAL)/$(DESIGN_TOP).gds
+
+# release 1.3: release 1.2's patches, then those of eco/1.3/, on a copy of the design
+R13 := $(BUILD)/r13
+R13_SRC := $(R13)/src
+R13_PATCHES := $(R12_PATCHES) $(sort $(wildcard eco/1.3/*.patch))
+R13_RTL_FILES := $(addprefix $(R13_SRC)/,$(RTL_FILES))
+R13_SOURCES := $(R13_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+$(STAMPS)/r13-src: FORCE
+	@$(call digest,$(R13_SOURCES))
+
+$(R13_SRC)/design.json: $(STAMPS)/r13-src
+	rm -rf $(R13_SRC) && mkdir -p $(R13_SRC)
+	cp -r rtl model tb sim design.json $(R13_SRC)/
+	for patch in $(R13_PATCHES); do patch -s -p1 -d $(R13_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R13_SRC)/\1/#' $(R13_SRC)/design.json
+
+R13_SYNTH := $(R13)/synth
+$(STAMPS)/r13-synth: $(R13_SRC)/design.json FORCE
+	@$(call digest,$(R13_RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk)
+
+$(R13_SYNTH)/$(DESIGN_TOP).v: $(STAMPS)/r13-synth
+	rm -rf $(R13_SYNTH) && mkdir -p $(R13_SYNTH)
+	DESIGN_FILES='$(R13_RTL_FILES)' $(call synthesize,$(R13_SYNTH))
+
+# the metal-only change on release 1.2's final database, with its spare cells
+R13_ECO := $(R13)/eco
+R13_ECO_INPUTS := $(R12_ECO)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/metal_eco.tcl flow/eco_edit.tcl flow/report_routed.tcl \
+  scripts/clock_skew.tcl
+$(STAMPS)/r13-eco: $(R12_ECO)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(R13_ECO_INPUTS))
+
+$(R13_ECO)/$(DESIGN_TOP).odb: $(STAMPS)/r13-eco
+	rm -rf $(R13_ECO) $(STAMPS)/r13-gds && mkdir -p $(R13_ECO)
+	STAGE_DIR=$(R13_ECO) STAGE_DB=$(R12_ECO)/$(DESIGN_TOP).odb $(call layout,flow/metal_eco.tcl,$(R13_ECO))
+	grep '^eco' $(R13_ECO)/stage.log
+	grep -A6 '^routed timing' $(R13_ECO)/stage.log
+
+R13_FINAL := $(R13)/final
+$(STAMPS)/r13-gds: $(R13_ECO)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(R13_ECO)/$(DESIGN_TOP).odb scripts/stream_gds.py)
+
+$(R13_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r13-gds
+	rm -rf $(R13_FINAL) && mkdir -p $(R13_FINAL)
+	cp $(R13_ECO)/$(DESIGN_TOP).odb $(R13_ECO)/$(DESIGN_TOP).def $(R13_ECO)/$(DESIGN_TOP).v $(R13_ECO)/chains.txt $(R13_FINAL)/
+	STAGE_DEF=$(R13_FINAL)/$(DESIGN_TOP).def STAGE_GDS=$@ GDS_FILES='$(CELL_GDS)' \
+	  klayout -zz -r scripts/stream_gds.py > $(R13_FINAL)/gds.log 2>&1 || { tail -20 $(R13_FINAL)/gds.log; exit 1; }
+	tail -2 $(R13_FINAL)/gds.log
+
+# the ECO's final netlist against the patched rtl, in the two proofs of release 1.1
+r13-equiv: $(R13_FINAL)/$(DESIGN_TOP).gds $(R13_SYNTH)/$(DESIGN_TOP).v
+	$(call equivalence,$(R13_SYNTH)/$(DESIGN_TOP).v,$(R13)/equiv_rtl,$(R13_SYNTH),$(R13_RTL_FILES))
+	$(call netlist_equivalence,$(R13_SYNTH)/$(DESIGN_TOP).v,$(R13_FINAL)/$(DESIGN_TOP).v,$(R13)/equiv_eco,$(R13_RTL_FILES))
+
+# the views of release 1.3 time the inputs of a gate one by one, as the
+# sign-off's timer does; earlier releases keep the views they were written with
+R13_VIEWS := $(R13)/views
+R13_VIEWS_INPUTS := $(R13_FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl flow/extract.tcl \
+  flow/cover_lef.tcl flow/pin_access.tcl $(ROUTER_HOOKS)/views.tcl
+$(STAMPS)/r13-views: $(R13_FINAL)/$(DESIGN_TOP).gds FORCE
+	@$(call digest,$(R13_VIEWS_INPUTS))
+
+$(R13_VIEWS)/$(DESIGN_TOP).lef: export VIEW_SEPARATE_INPUTS := 1
+$(R13_VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/r13-views
+	$(call write_views,$(R13_FINAL),$(R13_VIEWS),r13-views)
+
+r13-views: $(R13_VIEWS)/$(DESIGN_TOP).lef
+
+r13-scan: $(R13_FINAL)/$(DESIGN_TOP).gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R13_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R13_FINAL)/chains.txt \
+	  SIM_BUILD=$(R13)/sim
+
+R13_BENCH_FILES = $(addprefix $(R13_SRC)/,$(BENCH_FILES))
+r13-xcheck: $(R13_FINAL)/$(DESIGN_TOP).gds $(R13_SRC)/design.json
+	mkdir -p $(R13)/sim
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R13_FINAL)/$(DESIGN_TOP).v > $(R13)/sim/xcheck_netlist.v
+	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R13)/sim XCHECK_RTL=$(R13)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
+	  XCHECK_MODELS='$(addprefix -v ,$(SCAN_CELL_MODELS))' XCHECK_BENCH='$(R13_BENCH_FILES)'
+
+# masks of release 1.3 against release 1.2: metal and via layers only
+MASKS_OLD ?= $(R12_FINAL)/$(DESIGN_TOP).gds
+MASKS_NEW ?= $(R13_FINAL)/$(DESIGN_TOP).gds
+MASKS := $(BUILD)/masks
+MASKS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+check-masks: $(MASKS_NEW)
+	mkdir -p $(MASKS)
+	$(MASKS_PYTHON) scripts/compare_masks.py $(MASKS_OLD) $(MASKS_NEW) > $(MASKS)/masks.txt; \
+	  status=$$?; cat $(MASKS)/masks.txt; exit $$status
+
+# release 1.3: the metal-only layout, its views and proofs, the sign-off of its
+# configuration with the checks of our own, then its release bars
+R13_CHECKS := CHECK_LAYOUT=$(R13_FINAL) BUMPS=$(R13)/bumps CLOCKS=$(R13)/clocks
+r13-signoff: r13-views r13-equiv
+	status=0; signoff run signoff/$(DESIGN_TOP)_r13.toml || status=1; \
+	$(MAKE) --no-print-directory check-views CHECK_VIEW_DIR=$(R13_VIEWS) CHECK_VIEWS=$(R13)/check_views \
+	  SIGNOFF_TIMING=$(BUILD)/signoff/$(DESIGN_TOP)_r13/timing || status=1; \
+	$(MAKE) --no-print-directory check-clocks check-bumps $(R13_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECK_LAYOUT=$(R13_FINAL) SPARES=$(R13)/spares REVISION_BITS=0x0103 \
+	  SPARES_START=$(R12_FINAL) || status=1; \
+	$(MAKE) --no-print-directory check-masks MASKS=$(R13)/masks || status=1; \
+	$(MAKE) --no-print-directory r13-scan || status=1; \
+	$(MAKE) --no-print-directory r13-xcheck || status=1; \
+	tclsh scripts/vt_share.tcl $(R13_FINAL)/$(DESIGN_TOP).v || status=1; \
+	exit $$status
+
+release-1.3:
+	status=0; $(MAKE) --no-print-directory r13-signoff || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_r13.toml --release --out $(BUILD)/signoff_r13_release || status=1; \
+	exit $$status
+
+r13-report: $(R13_FINAL)/$(DESIGN_TOP).gds
+	$(call compare_releases,1.2,1.3,$(R12_FINAL),$(R13_FINAL),$(R13)/report)
+
+# the release 1.3 layout with the spares in use and the nets routed again, and the change up close
+METAL_LEGEND := '\#00ff00' 'spare in use' '\#ffff00' 'free spare' '\#00ffff' 'REVISION bit 0 ties' '\#ff00ff' 'net routed again'
+r13-picture: $(R13_FINAL)/$(DESIGN_TOP).gds
+	mkdir -p $(R13)/pictures
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(R13_FINAL)/$(DESIGN_TOP).def ROUTED_LIST=$(R13_ECO)/rerouted.txt PICTURE_WIDTH=1280 \
+	  STAGE_IMAGE=$(R13)/pictures/die.png ZOOM_IMAGE=$(R13)/pictures/zoom.png ZOOM_AREA='92 0 150 36' \
+	  timeout 600 openroad -gui -no_init -no_splash flow/picture_metal_eco.tcl > $(R13)/pictures/picture.log 2>&1
+	grep '^metal picture' $(R13)/pictures/picture.log
+	tclsh scripts/legend.tcl $(R13)/pictures/legend.png 1280 $(METAL_LEGEND)
+	convert \( $(R13)/pictures/die.png -resize 640x \) \( $(R13)/pictures/zoom.png -resize x$$(convert $(R13)/pictures/die.png -resize 640x -format %h info:) \) +append \
+	  $(R13)/pictures/legend.png -append -resize 960x +dither -colors 48 -set comment 'made by make r13-picture from the release 1.3 layout' doc/eco_1_3.png
+
+r13-src: $(R13_SRC)/design.json
+r13-synth: $(R13_SYNTH)/$(DESIGN_TOP).v
+r13-eco: $(R13_ECO)/$(DESIGN_TOP).odb
+r13-gds: $(R13_FINAL)/$(DESIGN_TOP).gds
 
 # the feed points of the drop analysis, from the final grid, against those in the configuration
 BUMPS := $(BUILD)/bumps

@@ -29,6 +29,14 @@ read_spef $::env(VIEW_SPEF)
 # the model's inputs carry no driving cell, so the integration's own drivers count once
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
+
+# the router times the inputs of one gate on one net as switching together,
+# 5.3 ps more on the a-priori input path at SS than the sign-off's timer gives.
+# Views from release 1.3 on take each input alone, and earlier ones stay as
+# they were written
+if {[info exists ::env(VIEW_SEPARATE_INPUTS)]} {
+  source $::env(ROUTER_HOOKS)/views.tcl
+}
 write_timing_model -corner $corner -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
 
 if {$corner eq "slow"} {

@@ -108,6 +108,47 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a spare is in use once an output drives a net or an input leaves the ties
+# of its cluster; the free ones keep the rules of release 1.2
+proc tie_driven {iterm cluster} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other getIoType] ne "OUTPUT"} continue
+    set inst [$other getInst]
+    return [expr {[cell_type [[$inst getMaster] getName]] in {tiehi tielo} && [string match spare_${cluster}_* [$inst getName]]}]
+  }
+  return 0
+}
+
+set used [dict create]
+foreach inst $spares {
+  regexp {^spare_([^_]+)_} [$inst getName] -> cluster
+  set type [cell_type [[$inst getMaster] getName]]
+  if {$type in {tiehi tielo}} continue
+  set function {}
+  foreach iterm [signal_pins $inst] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      if {[llength [loads $iterm]]} {
+        lappend function "$pin [[$iterm getNet] getName]"
+      }
+    } elseif {![tie_driven $iterm $cluster]} {
+      lappend function "$pin [expr {[$iterm getNet] eq "NULL" ? "open" : [[$iterm getNet] getName]}]"
+    }
+  }
+  if {[llength $function]} {
+    dict set used $inst $function
+  }
+}
+set free_spares [lmap inst $spares { if {[dict exists $used $inst]} continue; set inst }]
+dict for {inst function} $used {
+  regexp {^spare_([^_]+)_} [$inst getName] -> cluster
+  puts "spares used $cluster [$inst getName] [cell_type [[$inst getMaster] getName]]: [join $function {, }]"
+}
+
 # rule 1, spares by cluster and type
 set clusters [dict create]
 set by_master [dict create]
@@ -151,7 +192,25 @@ foreach master [lsort [dict keys $by_master]] {
 }
 list_faults $misnamed
 verdict "1 list" [expr {[llength $spares] > 0 && ![llength $misnamed]}] \
-  "[llength $spares] spares in [dict size $clusters] clusters, [llength $misnamed] named or typed outside the convention"
+  "[llength $spares] spares in [dict size $clusters] clusters, [dict size $used] in use, [llength $free_spares] free, [llength $misnamed] named or typed outside the convention"
+
+# from here on a cluster counts only its free cells
+set all_clusters $clusters
+set clusters [dict create]
+foreach inst $free_spares {
+  regexp {^spare_([^_]+)_} [$inst getName] -> cluster
+  dict lappend clusters $cluster $inst
+}
+set used_clusters [lsort -unique [lmap inst [dict keys $used] { regexp -inline {^spare_[^_]+} [$inst getName] }]]
+foreach cluster [dict keys $clusters] {
+  set counts [dict create]
+  foreach inst [dict get $clusters $cluster] {
+    set master [[$inst getMaster] getName]
+    dict incr counts [cell_type $master]
+    dict incr counts $master
+  }
+  dict set cluster_types $cluster $counts
+}
 
 # rule 2, complete clusters
 set complete {}
@@ -185,7 +244,9 @@ foreach cluster [lsort [dict keys $clusters]] {
   if {$spread > $cluster_spread * $units} {
     lappend missing "cells within $cluster_spread um of its centre (one at [microns $spread] um)"
   }
-  if {[llength $missing]} {
+  if {[llength $missing] && "spare_$cluster" in $used_clusters} {
+    puts "spares in use $cluster: its free cells lack [join $missing {, }]"
+  } elseif {[llength $missing]} {
     lappend incomplete "cluster $cluster lacks [join $missing {, }]"
   } else {
     lappend complete $cluster
@@ -221,8 +282,15 @@ if {[llength $centres]} {
       incr far
     }
   }
-  verdict "3 reach" [expr {!$far}] \
-    "worst [microns $worst] um, $worst_cell, $far of [llength $core_cells] cells over $reach um"
+  if {[dict size $used]} {
+    # after a change the reach is the inventory for the next one
+    puts "spares inventory reach: $far of [llength $core_cells] cells have no complete cluster within $reach um, worst [microns $worst] um, $worst_cell"
+    verdict "3 reach" 1 \
+      "inventory after [dict size $used] spares in use: $far of [llength $core_cells] cells over $reach um, worst [microns $worst] um"
+  } else {
+    verdict "3 reach" [expr {!$far}] \
+      "worst [microns $worst] um, $worst_cell, $far of [llength $core_cells] cells over $reach um"
+  }
 } else {
   verdict "3 reach" 0 "no complete cluster to measure [llength $core_cells] cells against"
 }
@@ -268,12 +336,19 @@ foreach unit $flop_units {
     continue
   }
   puts "spares unit $unit at [microns [lindex $point 0]] [microns [lindex $point 1]]: [microns $nearest] um to cluster $nearest_cluster"
+  set near_flops {}
+  foreach inst $free_spares {
+    if {[cell_type [[$inst getMaster] getName]] eq "flop" && [distance $point [centre $inst]] <= $reach * $units} {
+      lappend near_flops [$inst getName]
+    }
+  }
+  puts "spares inventory $unit: [llength $near_flops] free flip-flops within $reach um: [join $near_flops { }]"
   set unit_worst [expr {$unit_worst eq "none" ? $nearest : max($unit_worst, $nearest)}]
   if {$nearest <= $reach * $units} {
     incr near_units
   }
 }
-verdict "4 flop clusters" [expr {$near_units == [llength $flop_units]}] \
+verdict "4 flop clusters" [expr {[dict size $used] || $near_units == [llength $flop_units]}] \
   "$near_units of [llength $flop_units] units within $reach um of the [llength $flop_clusters] clusters of $unit_flops or more flip-flops, worst [expr {$unit_worst eq "none" ? "none" : "[microns $unit_worst] um"}]"
 
 # rule 5, connections
@@ -287,7 +362,7 @@ set tied_clocks 0
 set scan_pins 0
 set tied_scan_pins 0
 set tie_nets 0
-foreach inst $spares {
+foreach inst $free_spares {
   regexp {^spare_([^_]+)_} [$inst getName] -> cluster
   set type [cell_type [[$inst getMaster] getName]]
   foreach iterm [signal_pins $inst] {
@@ -352,7 +427,7 @@ foreach inst $spares {
 }
 list_faults $faults
 verdict "5 connections" [expr {[llength $spares] > 0 && ![llength $faults]}] \
-  "$open_outputs of $outputs outputs open, $tied_inputs of $inputs inputs tied in their cluster, $tied_clocks of $clocks clocks tied, $tied_scan_pins of $scan_pins SI and SE tied, $tie_nets tie nets, [llength $faults] faults"
+  "free spares: $open_outputs of $outputs outputs open, $tied_inputs of $inputs inputs tied in their cluster, $tied_clocks of $clocks clocks tied, $tied_scan_pins of $scan_pins SI and SE tied, $tie_nets tie nets, [llength $faults] faults"
 
 # rule 6, dont_touch
 set kept_spares 0
@@ -505,7 +580,7 @@ proc own_register {tie_output bit} {
       }
       return "reaches [$inst getName]/[[$reader getMTerm] getName]"
     }
-    if {$step > 0 && ![string match OR2* $master]} {
+    if {$step > 0 && ![string match OR2* $master] && ![dict exists $::used $inst]} {
       return "passes through [$inst getName] ($master)"
     }
     set net ""

@@ -1,0 +1,191 @@
+include = "signoff/mdet.limits.toml"
+design = "build/r13/src/design.json"
+
+# release 1.3: STATUS.DONE and REVISION 0x00000103 by metal and vias alone,
+# on release 1.2's final layout with its spare cells, and the patched copy of
+# the design that make r13-src writes
+[files]
+synth = "build/r13/synth/mdet.v"
+def = "build/r13/final/mdet.def"
+gds = "build/r13/final/mdet.gds"
+
+[frozen]
+start = "build/r12/final/mdet.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare_c00_flop_1", "spare_c00_flop_2", "spare_c00_flop_3", "spare_c00_flop_4",
+  "spare_c01_flop_1", "spare_c01_flop_2", "spare_c01_flop_3", "spare_c01_flop_4"]
+reason = """the change joins spare cells of release 1.2 to the design by metal
+and vias, so the netlist changes and is not kept. Logic cannot hold either,
+because STATUS gains DONE and its handshake, eight flip-flops that the start
+has only as unconnected spares, and REVISION bit 0 changes its value. Every
+cell keeps its master and place, fill included, so the base layers stay as
+they are, and so do the pins, their order, the outline and the grid on M8 and
+M9. The clock tree keeps its cells and places; the eight spare flip-flops that
+now take the clock from leaves of the tree are excepted, because each added
+sink counts as a change of the tree."""
+
+# the sign-off counts a cell only while one of its pins is on a net, as in
+# release 1.2, where the 16 open REVISION ties were not counted as added. The
+# high tie of REVISION bit 0, open in release 1.2, so counts as added once it
+# drives the bit's gate, and the low tie, now open, as removed. Both keep
+# their places, and base_layers finds no change of any cell.
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the change routes again the 47 start nets whose pins it moves (the tie
+# nets of the clusters it uses, two clock leaves, the scan links of twelve
+# flip-flops, the eight start nets that the new logic reads, REVISION bit 0
+# and read data bit 4) and routes its 32 new nets
+[[goal]]
+figure = "nets_rerouted"
+max = 79
+
+# bump sites of the specification's power grid, as points on the M9 straps
+# under each pad; made by scripts/bump_sources.tcl from the final layout
+[power]
+sources.VDD = [["M9", 23.760, 19.000], ["M9", 23.760, 23.000], ["M9", 23.760, 27.000], ["M9", 23.760, 31.000], ["M9", 23.760, 69.000], ["M9", 23.760, 73.000], ["M9", 23.760, 77.000], ["M9", 23.760, 81.000], ["M9", 23.760, 119.000], ["M9", 23.760, 123.000], ["M9", 23.760, 127.000], ["M9", 23.760, 131.000], ["M9", 77.760, 19.000], ["M9", 77.760, 23.000], ["M9", 77.760, 27.000], ["M9", 77.760, 31.000], ["M9", 77.760, 69.000], ["M9", 77.760, 73.000], ["M9", 77.760, 77.000], ["M9", 77.760, 81.000], ["M9", 77.760, 119.000], ["M9", 77.760, 123.000], ["M9", 77.760, 127.000], ["M9", 77.760, 131.000], ["M9", 131.760, 19.000], ["M9", 131.760, 23.000], ["M9", 131.760, 27.000], ["M9", 131.760, 31.000], ["M9", 120.960, 19.000], ["M9", 120.960, 23.000], ["M9", 120.960, 27.000], ["M9", 120.960, 31.000], ["M9", 131.760, 69.000], ["M9", 131.760, 73.000], ["M9", 131.760, 77.000], ["M9", 131.760, 81.000], ["M9", 120.960, 69.000], ["M9", 120.960, 73.000], ["M9", 120.960, 77.000], ["M9", 120.960, 81.000], ["M9", 131.760, 119.000], ["M9", 131.760, 123.000], ["M9", 131.760, 127.000], ["M9", 131.760, 131.000], ["M9", 120.960, 119.000], ["M9", 120.960, 123.000], ["M9", 120.960, 127.000], ["M9", 120.960, 131.000], ["M9", 174.960, 19.000], ["M9", 174.960, 23.000], ["M9", 174.960, 27.000], ["M9", 174.960, 31.000], ["M9", 174.960, 69.000], ["M9", 174.960, 73.000], ["M9", 174.960, 77.000], ["M9", 174.960, 81.000], ["M9", 174.960, 119.000], ["M9", 174.960, 123.000], ["M9", 174.960, 127.000], ["M9", 174.960, 131.000]]
+sources.VSS = [["M9", 50.760, 44.000], ["M9", 50.760, 48.000], ["M9", 50.760, 52.000], ["M9", 50.760, 56.000], ["M9", 50.760, 94.000], ["M9", 50.760, 98.000], ["M9", 50.760, 102.000], ["M9", 50.760, 106.000], ["M9", 104.760, 44.000], ["M9", 104.760, 48.000], ["M9", 104.760, 52.000], ["M9", 104.760, 56.000], ["M9", 93.960, 44.000], ["M9", 93.960, 48.000], ["M9", 93.960, 52.000], ["M9", 93.960, 56.000], ["M9", 104.760, 94.000], ["M9", 104.760, 98.000], ["M9", 104.760, 102.000], ["M9", 104.760, 106.000], ["M9", 93.960, 94.000], ["M9", 93.960, 98.000], ["M9", 93.960, 102.000], ["M9", 93.960, 106.000], ["M9", 147.960, 44.000], ["M9", 147.960, 48.000], ["M9", 147.960, 52.000], ["M9", 147.960, 56.000], ["M9", 147.960, 94.000], ["M9", 147.960, 98.000], ["M9", 147.960, 102.000], ["M9", 147.960, 106.000], ["M9", 201.960, 44.000], ["M9", 201.960, 48.000], ["M9", 201.960, 52.000], ["M9", 201.960, 56.000], ["M9", 201.960, 94.000], ["M9", 201.960, 98.000], ["M9", 201.960, 102.000], ["M9", 201.960, 106.000]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["in_*", "llr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = "apr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hresp", "hrdata"]
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = ["rst_n", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[6]", "hwdata[7]", "hwdata[10]", "hwdata[11]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the registers hold no field at these write-data bits, and NONSEQ and SEQ transfers are served alike"
+
+[[fault]]
+patch = "eco/1.3/faults/done_from_busy.patch"
+fails = "bench"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the core clock to the fabric clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.acknowledge", "u_config_sync.configured", "u_config_sync.request", "u_pass_control.busy"]
+reason = "the commit handshake and the status flags cross in two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_c01_flop_3", "spare_c00_flop_2"]
+reason = "the batch-completion handshake: done_request (spare_c01_flop_3) crosses into the fabric in spare_c00_flop_1 and spare_c00_flop_2, and the synchronized request returns as the acknowledge in spare_c01_flop_1 and spare_c01_flop_2"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_pipeline.reset_out[0]"]
+reason = "the core's reset state reaches STATUS through a synchronizer of the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held_enable", "u_config_sync.held_layers", "u_config_sync.held_modulation", "u_config_sync.held_passes", "u_config_sync.held_length", "u_config_sync.held_sign"]
+reason = "the commit register holds while a commit is pending, and the core copies it once the synchronized request arrives"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets with the clocks"
+
+# hand-off views of release 1.3, committed under views/1.3/, each equal to the one that make r13-views builds
+[[rebuilt]]
+committed = "views/1.3/mdet.lef"
+built = "build/r13/views/mdet.lef"
+
+[[rebuilt]]
+committed = "views/1.3/mdet_slow.lib"
+built = "build/r13/views/mdet_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.3/mdet_fast.lib"
+built = "build/r13/views/mdet_fast.lib"
+
+[[rebuilt]]
+committed = "views/1.3/mdet_func.sdc"
+built = "build/r13/views/mdet_func.sdc"
+
+[[rebuilt]]
+committed = "views/1.3/mdet_shift.sdc"
+built = "build/r13/views/mdet_shift.sdc"
+
+[[rebuilt]]
+committed = "views/1.3/mdet_budget_slow.sdc"
+built = "build/r13/views/mdet_budget_slow.sdc"
+
+[[rebuilt]]
+committed = "views/1.3/mdet_budget_fast.sdc"
+built = "build/r13/views/mdet_budget_fast.sdc"
