@@ -566,7 +566,8 @@ R13_FINAL := $(R13)/final
 $(STAMPS)/r13-gds: $(R13_ECO)/$(DESIGN_TOP).odb FORCE
 	@$(call digest,$(R13_ECO)/$(DESIGN_TOP).odb scripts/stream_gds.py)
 
-$(R13_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r13-gds
+# release 1.2's final layout is the frozen start and the masks' reference
+$(R13_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r13-gds $(R12_FINAL)/$(DESIGN_TOP).gds
 	rm -rf $(R13_FINAL) && mkdir -p $(R13_FINAL)
 	cp $(R13_ECO)/$(DESIGN_TOP).odb $(R13_ECO)/$(DESIGN_TOP).def $(R13_ECO)/$(DESIGN_TOP).v $(R13_ECO)/chains.txt $(R13_FINAL)/
 	STAGE_DEF=$(R13_FINAL)/$(DESIGN_TOP).def STAGE_GDS=$@ GDS_FILES='$(CELL_GDS)' \
@@ -608,7 +609,7 @@ MASKS_OLD ?= $(R12_FINAL)/$(DESIGN_TOP).gds
 MASKS_NEW ?= $(R13_FINAL)/$(DESIGN_TOP).gds
 MASKS := $(BUILD)/masks
 MASKS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
-check-masks: $(MASKS_NEW)
+check-masks: $(MASKS_OLD) $(MASKS_NEW)
 	mkdir -p $(MASKS)
 	$(MASKS_PYTHON) scripts/compare_masks.py $(MASKS_OLD) $(MASKS_NEW) > $(MASKS)/masks.txt; \
 	  status=$$?; cat $(MASKS)/masks.txt; exit $$status
