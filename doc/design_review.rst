@@ -9,7 +9,11 @@ Rows 15 and 16 were found later, in a second reading of the plan. Rows 17
 to 21 come from the review of the release 1.1 ECO (the document Release 1.1
 ECO and the specification's sign sections), which hunted failures at mode
 changes of the sign, at resets during a commit and at REVISION accesses after
-each reset.
+each reset. Row 25 was found in the design of release 1.3's crossing, rows 26
+to 31 in a review of the release 1.3 change (the specification's section
+Batch completion, the interface's registers and resets, and the RTL patch)
+that worked each reset, reads meeting completions and back-to-back batches
+cycle by cycle, row 32 by its testbench and row 33 at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +257,88 @@ each reset.
        check requires every spare within 10 um of its cluster's centre; it
        failed on that candidate, with 24 cells then beyond reach.
      - ``make check-spares`` (rules 2 complete and 3 reach)
+   * - 25
+     - A toggle in the core and an edge detector behind a two-stage
+       synchronizer lose batches. Two one-RE one-pass batches end two core
+       cycles (1.78 ns) apart, the toggle returns to its old value between two
+       ``hclk`` edges, and neither sets DONE. A core reset that clears a
+       toggle at 1 makes an edge and sets DONE by itself.
+     - high
+     - A four-phase handshake: a completion that meets a request or an
+       acknowledge still high waits in ``done_pending`` and raises its own
+       request later, and only a rising request sets DONE. The synchronizers
+       have no reset, so a reset of one side makes no edge.
+     - bench runs ``done_groups`` and ``done_batches``; the toggle as a
+       mutant fails four runs (testbench report of release 1.3)
+   * - 26
+     - The first patch of release 1.3 changed the RTL alone. The register and
+       reset-access runs expected REVISION 0x00000102, and every STATUS
+       compare of the bench masked bit 4, so no run checked DONE.
+     - medium
+     - eco/1.3/tb.patch expects 0x00000103, checks bit 4 in every STATUS read
+       against the specification's windows, and adds the runs for DONE.
+     - the 12 bench runs of the release 1.3 configuration
+   * - 27
+     - The interface defined DONE as "a batch has ended since the last
+       read". A batch that ends just before a read sets DONE three or four
+       ``hclk`` edges later, so the read returns the earlier state and the
+       next read returns DONE for a batch that ended before the first read.
+     - low
+     - DONE is defined by the completion reaching the register file, and
+       the delays are given in the specification.
+     - ``done_sweep`` (a read at every edge around the setting edge)
+   * - 28
+     - The interface's table of transfers cut by a fabric reset gave no value
+       for DONE in a read of STATUS sampled at edge 1. It returns DONE as it
+       stood before the reset.
+     - low
+     - The row now gives DONE.
+     - ``done_reset_access``
+   * - 29
+     - The synchronizers of the completion have no reset and settle from the
+       core's cleared request. With unknown core state and ``rst_n`` falling
+       30 ns after ``hresetn`` rose, 40 of 40 random starts set DONE with no
+       batch. The rule was stated for power-up only.
+     - low
+     - ``rst_n`` must fall before ``hresetn`` rises whenever the core's state
+       is unknown, after scan shift too, with the margin derived in the
+       interface and repeated in the integration notes.
+     - ``done_core_reset`` with ``+power_up=late``, and the four-state runs
+       on the netlist
+   * - 30
+     - DONE, like BUSY, follows the last read, up to 20 cycles before the
+       batch's last LLR beat. A core reset in that time drops LLRs of a batch
+       that has already set DONE, which the interface did not say.
+     - low
+     - The interface says so, and software that needs every LLR counts
+       ``llr_last`` at the decoder.
+     - none needed (documents)
+   * - 31
+     - Wording left from release 1.2: "in both values" of REVISION, a run-on
+       sentence in the specification, and "only the synchronizers of the
+       core's status are cleared earlier", which the new synchronizers
+       contradict.
+     - low
+     - Corrected, and the synchronizers are named.
+     - none needed (documents)
+   * - 32
+     - BUSY was defined "from its first input beat", but it rises in the
+       cycle after the beat. Between two batches that follow each other with
+       no gap it is low for one core cycle, and a read of STATUS can return it
+       clear.
+     - low
+     - The interface now says that BUSY rises in the cycle after the first
+       beat and is low for one cycle between such batches, as in every
+       release since 1.0. The RTL stays as it is, because release 1.3 is a
+       metal change and DONE serves software that waits for a batch's end.
+     - ``busy_level`` holds the earlier wording and fails; it stays in the
+       bench outside the sign-off's runs. ``done_batches`` checks BUSY in
+       every other cycle.
+   * - 33
+     - In ``shift`` both clocks run in phase and the fabric's tree is about
+       160 ps shorter, so the synchronized request reached the acknowledge's
+       first stage 52 ps inside its hold window at SS on the first release
+       1.3 layout.
+     - medium
+     - Spare buffers and inverter pairs of three clusters delay that net.
+     - sign-off slack, hold in ``shift`` at SS, TT and FF

@@ -183,7 +183,10 @@ for at least 3 ``clk`` cycles and ``hresetn`` for at least 3 ``hclk`` cycles
 (Silver-MDET interface, section Resets). A transfer that a fabric reset cuts
 has the outcome given in the interface, section Transfers cut by a fabric
 reset, and software writes CTRL and CONFIG again and commits them after a
-fabric reset.
+fabric reset. From release 1.3, whenever the core's state is unknown, at
+power-up and after scan shift, ``rst_n`` must fall before ``hresetn`` rises,
+because the synchronizers of STATUS.DONE have no reset and settle from the
+core's cleared request (interface, section Resets).
 
 ``rst_n`` must be the same reset as the stream logic of the pre-processor and
 the decoder, or be asserted with it and released after it. After a core reset
@@ -208,6 +211,13 @@ A new configuration is written and committed in the same way while the block
 runs. The batch in progress keeps the configuration that it started with, and
 the next batch takes the new one. A write to COMMIT while PENDING is set gets
 an ERROR response.
+
+From release 1.3, software that waits for the end of a batch polls
+STATUS.DONE, which each batch sets after its last read and a read of STATUS
+clears. BUSY can stay high across back-to-back batches or fall for a single
+core cycle between them, so polling it can miss a batch's end. DONE follows
+the last read, not the last LLR beat, and batches that end close together may
+set it once between two reads (interface, section Registers).
 
 Decoder
 -------
@@ -282,7 +292,10 @@ to within one flip-flop. In ``shift``, ``scan_en`` and ``test_mode`` are high
 and both clocks run at 100 MHz. ``test_mode`` takes the reset synchronizers out
 of the path, so the reset inputs act directly in test. A chain that passes from
 one clock to the other does so through a lockup latch. In ``func``,
-``scan_en`` and ``test_mode`` must be held low.
+``scan_en`` and ``test_mode`` must be held low. Release 1.3 puts its eight
+new flip-flops into the chains and moves four core flip-flops out of chain
+31, which holds every fabric flip-flop, so 14 chains hold 246 flip-flops and
+18 hold 245 (document Release 1.3 ECO, section Hold and scan).
 
 Spare cells
 -----------
@@ -332,6 +345,18 @@ and a tie of the other value stands beside it with its output open. A later
 release that moves the gate's input to the other tie changes metal and vias
 only and sets the bit (Silver-MDET specification, section REVISION).
 
+Release 1.3 uses 32 of the spares for STATUS.DONE: 13 in cluster c01 at
+the pass control and 13 in c00 at the register file for the handshake, and a
+buffer and an inverter pair in each of c49 and c06, which delay a
+synchronizer's input for hold in ``shift`` (document Release 1.3 ECO, section
+Logic). The 930 free spares keep the rules of release 1.2. The four clusters
+have given up their buffer or inverters and are no longer complete, so 53
+standard cells (the worst 33.3 um away, near c06) have no complete cluster
+within 20 um. Free flip-flops remain within 20 um of each control unit:
+eight at the register file and the configuration crossing (``spare_c00_flop_5``
+and ``_6``, and the six of c02) and five at the pass control (two each in
+c01 and c11, one in c15). REVISION bit 0 now comes from ``revision_b00_hi``.
+
 The chip's tools must keep these cells wherever they read the netlist, for
 example in simulation, timing, equivalence or LVS. No step may remove an
 unloaded instance whose name begins with ``spare_``, remove the ties
@@ -349,12 +374,15 @@ The views have been read only by the project's own parent of one instance
 bump map or its neighbours. On whole run 9 that parent met the flat sign-off's
 port slacks within 2.5 ps in 31 of 32 comparisons. The worst setup of the
 a-priori inputs at SS reads 8.2 ps pessimistic (94.8 against 102.9 ps),
-because the router, which writes the Liberty files, times one AO332x1 cell on
-that path 5.6 ps slower than the sign-off's timer. Timing through the SRAMs,
+because the router, which writes the Liberty files, timed the two inputs of
+an AO332x1 cell that share a net as switching together, 5.3 ps more than the
+sign-off's timer gives. The views of release 1.3 time each input alone and
+met the flat port slacks within 1.6 ps in all 32 comparisons; those of
+releases 1.0 to 1.2 stay as they were released. Timing through the SRAMs,
 the drop and the power rest on the SRAMs' typical views. The GDS has not been
 merged with SRAM layouts, and no view of the SRAMs other than the kit's has
 been used.
 
-No metal-only change has yet been made with the spare cells of release 1.2,
-so the routing of a spare into the design and of a REVISION bit from one tie to
-the other has not been tried.
+Release 1.3 is the first metal-only change with the spare cells. Its masks
+were compared with release 1.2's layer by layer (``make check-masks``), but
+no mask shop's flow has read them.

@@ -240,17 +240,17 @@ Bit         Meaning
 =========== ============================================================
 PENDING     a commit is under way
 CONFIGURED  the core holds a configuration committed since its last reset
-BUSY        a batch is in the buffers, from its first input beat to the cycle
-            of its last read (for a one-pass batch, its last second beat)
+BUSY        a batch is in the buffers, from the cycle after its first input
+            beat to the cycle of its last read (for a one-pass batch, its
+            last second beat)
 CORE_RESET  the core is in reset
 DONE        the completion of a batch has reached the register file since
             the last read of STATUS that returned DONE set (from release 1.3)
 =========== ============================================================
 
-BUSY is a level and can stay high from one batch to the next, because the
-next batch may start in the cycle after the last read of the one before it.
-When it falls for a single core cycle, a fabric that samples it can miss the
-gap. Software that waits for the end of a batch therefore polls DONE, which is
+BUSY is a level. The next batch's first beat can arrive in the cycle after
+the last read of the batch before it, and BUSY is then low for that one core
+cycle only, which a fabric that samples it at 500 MHz can miss. Software that waits for the end of a batch therefore polls DONE, which is
 sticky. DONE is set once for each batch whose last read has been issued (for
 a one-pass batch, its last second beat), however soon the next batch starts.
 A read of STATUS returns DONE and clears it. A completion that reaches the

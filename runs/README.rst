@@ -45,6 +45,11 @@ Candidate 1.2, afd7e4e  sign-off        +16.2    0        +6.5      0        0  
 ECO 1.2, off SRAMs      ECO route       +10.5    0        +6.9               0   13,629     Release 1.2 ECO
 ECO 1.2, 50 clusters    sign-off        +16.2    0        +6.5      0        0   13,543     Release 1.2 ECO
 Release 1.2 run         sign-off        +16.2    0        +6.5      0        0   13,543     Release 1.2 run
+ECO 1.3, reset copy     ECO route       +10.5    0        +6.9               0   13,629     Release 1.3 ECO
+ECO 1.3, first timing   sign-off timing +16.2    0        -51.9     0        0   13,543     Release 1.3 ECO
+ECO 1.3, c02 and c11    sign-off        +16.2    0        +6.4      0        0   13,543     Release 1.3 ECO
+ECO 1.3, c49 and c06    sign-off        +16.2    0        +6.5      0        0   13,543     Release 1.3 ECO
+Release 1.3 run         sign-off        +16.2    0        +6.5      0        0   13,543     Release 1.3 run
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been
@@ -61,3 +66,11 @@ Candidate 1.2 is ``make release-1.2`` and ``make signoff`` on clean clones of
 commit afd7e4e, which gave SIGNOFF PASS in every configuration; its layout
 had a spare cluster split across an a-priori bank and was replaced (record
 Release 1.2 ECO).
+
+ECO 1.3, reset copy is the first layout of release 1.3, whose handshake took
+the core reset from the pipeline copy beside pass control; the netlist proof
+ended without an answer. ECO 1.3, first timing ran the logic, timing and
+layout checks on the next layout and failed at hold in ``shift`` only. ECO
+1.3, c02 and c11 held, with 6.4 ps at the worst path, but left 1,428 cells
+without a complete spare cluster within 20 um, and was replaced (record
+Release 1.3 ECO).

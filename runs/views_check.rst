@@ -206,6 +206,38 @@ their edges and layers, obstructions on M1 to M9, VDD and VSS on M9). The
 failing runs on bad inputs above were made on run 8's views and were not
 repeated on run 9's.
 
+Inputs that switch together
+---------------------------
+
+The third attempt at the miss read the AO332x1 arc at the level of the
+table, on release 1.2's layout, whose check gave 95.0 ps in the parent
+against 101.3 ps flat. Both timers read ``asap7sc7p5t_AO_RVT_SS_nldm_211120``,
+cell ``AO332x1_ASAP7_75t_R``, arc A1 to Y falling, at an input slew of
+31.67 ps and an effective load of 0.501 fF, which both reduce the net to and
+both extrapolate below the table's first load index (0.72 fF). Interpolated
+by hand, the table gives 60.649 ps, or 63.682 ps with the 5% late derate
+that both apply, which is the sign-off's figure. The router adds 5.316 ps on
+top, reported by its delay calculation as inputs that switch together: A1
+and C1 of that AO332x1 are on the same net (``_43993_``), and by default the
+router times such inputs as switching at once. It then gives
+(60.650 + 5.316) x 1.05 = 69.26 ps, and the path is 5.86 ps longer with the
+slower output slew. The views were written in one session a corner with one
+corner's libraries, no wire-load model and the sign-off's own SPEF, so
+neither a second corner, the extraction nor a derate plays a part.
+
+The cause lies in the project's view flow, which writes the views with the
+router's default. From release 1.3 the views are written with each input
+timed alone, by a hook of the router's own (tools/README.rst), and with it
+release 1.2's layout gives 100.8 ps against 101.3 ps flat. The views of
+releases 1.0 to 1.2 are left as they were released, and the view script
+writes them byte for byte as before. On release 1.3's layout (``make
+r13-signoff``) every group came within 1.6 ps::
+
+  views slack slow apriori input setup: ok, 101.2 against 102.0, -0.8
+  views check PASS
+  views slack fast apriori input setup: ok, 236.6 against 238.2, -1.6
+  views check PASS
+
 Cover abstract
 --------------
 
