@@ -292,3 +292,108 @@ Known limits
   cause. It stands in ``signoff/pending``.
 - dont_touch lives in the layout database only; a parent flow must keep the
   ``spare_*`` and ``revision_*`` cells itself (integration notes).
+
+Silver-MDET release 1.3
+=======================
+
+Release 1.3 adds STATUS.DONE, a sticky flag that each batch sets once its
+last read has been issued (for a one-pass batch, its last second beat) and
+that a read of STATUS clears, so that software no longer has to catch BUSY
+falling for one core cycle. It is the first metal-only change of the block:
+release 1.2's final layout with spare cells joined to the design by metal and
+vias. The layout, the views and the figures below were made by one run of
+``make release-1.3`` on a clean clone of commit e7c79c2, with an empty build
+folder (runs record Release 1.3 run). One run of ``make signoff`` on another
+clean clone of that commit rebuilt releases 1.0, 1.1 and 1.2 with the
+checksums above and signed off all four releases.
+
+What changed
+------------
+
+- STATUS bit 4, DONE (interface document, section Registers). A completion
+  crosses into the fabric domain in a four-phase handshake with two-stage
+  synchronizers, so batches that end two core cycles apart are not lost. DONE
+  is set at the third or fourth ``hclk`` edge after the end of the batch's
+  last read cycle, or up to 10 ``hclk`` and 8 ``clk`` cycles later while an
+  earlier completion's handshake runs (specification, section Batch
+  completion). A fabric reset clears DONE, a core reset leaves it, and
+  neither sets it.
+- REVISION reads 0x00000103: the gate of bit 0 now takes the high tie.
+- Whenever the core's state is unknown, at power-up and after scan shift,
+  ``rst_n`` must fall before ``hresetn`` rises.
+- 32 of the 962 spares are in use (document Release 1.3 ECO). No cell was
+  added, removed, moved or resized, and 79 nets were routed again. 14 scan
+  chains hold 246 flip-flops and 18 hold 245.
+
+Masks
+-----
+
+A layer-by-layer comparison of the GDS of releases 1.2 and 1.3 (``make
+check-masks``) finds 12 layers changed, all metal and via: M2 to M7 and V1 to
+V6. No base layer changed, and neither did M1, V7, M8, V8 or M9, so a
+respin of release 1.2 needs these 12 masks. The same comparison of releases
+1.1 and 1.2 fails, with nine base layers changed.
+
+Delivered
+---------
+
+The views of release 1.3 are committed under ``views/1.3/`` and built by
+``make r13-views`` in ``build/r13/views``, with GDS, final netlist and SPEF.
+They time each input of a gate by its own table, as the sign-off's timer
+does. The LEF equals release 1.2's but for its first line. Their
+checksums::
+
+  b11bc3d9992ffe40b9593007fb69beb259453207ca7ff4a2f85749fb51dc8ced  mdet.gds
+  079d92fad25794a9a79131624c038b5374e5ddd8b180b0c9eeca63f8b95f993c  mdet.v
+  b0ab924b87f3a33ec590c580f05aa81c03ebff3adb4106026f81c53a65baa8f2  mdet_slow.spef
+  b0ab924b87f3a33ec590c580f05aa81c03ebff3adb4106026f81c53a65baa8f2  mdet_fast.spef
+
+Targets and measured figures
+----------------------------
+
+=============================================== ============================ ====================================
+Target                                          Limit                        Release 1.3 run
+=============================================== ============================ ====================================
+Core clock, setup at SS, 5% OCV, 27 ps          0.8888 ns, slack at least 0  +16.2 ps
+uncertainty
+Hold at SS and FF, both modes                   slack at least 0             +6.5 ps (FF), +13.0 ps (SS)
+Scan shift, 32 chains                           100 MHz, balanced            met, 18 chains of 245 and 14 of
+                                                                             246 passed on the final netlist
+Port registers from the mean arrival            at most 30 ps                8.4 ps
+Throughput, latency, ``batch_cycles``, both     495, 24, 1,831               500, 20, 1,798 under both
+conventions
+REVISION                                        0x00000103                   0x00000103 on the RTL and the
+                                                                             netlists; ties give 0x0103
+STATUS.DONE                                     every batch end reported     12 bench runs; the planted fault
+                                                                             fails 11
+Masks changed                                   metal and via only           M2 to M7, V1 to V6
+Cells added, removed, moved, resized (ECO)      0                            0 placed; 1 and 1 by the
+                                                                             sign-off's count, 0, 0
+Nets routed again (ECO)                         those of the change          79
+Static drop per rail                            at most 2.5%                 1.85%
+SLVT share                                      at most 35%                  13.4% of 49,924 placed cells
+DRC and LVS                                     no class beyond a stock      pass
+                                                block's
+Coverage, lines and branches                    90%                          100% and 100%
+Mutants, all and control                        26 of 30, 14 of 20           30 of 30, 20 of 20
+Views in a parent against flat timing           within 5 ps                  32 of 32 groups, worst 1.6 ps
+=============================================== ============================ ====================================
+
+Power on the workload is 74.14 mW at TT. Timing on paths through the SRAMs,
+their power and the drop rest on typical-only views and are estimates.
+
+Known limits
+------------
+
+- The sign-off counts a cell only while one of its pins is on a net, so it
+  reports the high tie of REVISION bit 0 as added and the low tie as removed,
+  though both keep their places. The configuration's goals allow one of each,
+  and base_layers finds no change.
+- BUSY still falls for one core cycle between batches that follow each other
+  with no gap (design review, row 32). DONE is the flag for a batch's end.
+- After the change, 53 standard cells have no complete spare cluster within
+  20 um (the worst 33.3 um), clusters c00, c01, c06 and c49 being partly
+  used. Free flip-flops remain near every control unit (integration notes,
+  section Spare cells).
+- The released views of releases 1.0 to 1.2 keep their miss of the views
+  check. They stand in ``signoff/pending``.

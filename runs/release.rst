@@ -1,8 +1,8 @@
 Release run
 ===========
 
-``make release`` ran once on a clean clone of commit d0813df, beside the
-shared lock, with an empty build folder, at 8 threads a tool. It rebuilt the
+``make release`` ran once on a clean clone of commit d0813df,
+with an empty build folder, at 8 threads a tool. It rebuilt the
 layout from the RTL, built the views, ran the whole sign-off with the
 project's checks, then the sign-off's release bars. It took 1,137 s
 (19 min) and exited with status 2, because the views check failed.

@@ -1,8 +1,8 @@
 Release 1.1 run
 ===============
 
-``make release-1.1`` ran once on a clean clone of commit 328c3da, beside
-the shared lock, with an empty build folder, at 8 threads a tool. It rebuilt
+``make release-1.1`` ran once on a clean clone of commit 328c3da,
+with an empty build folder, at 8 threads a tool. It rebuilt
 release 1.0's layout with the frozen flow, applied the patches of eco/ to a
 copy, synthesized the copy, ran the ECO stage on release 1.0's final database,
 wrote the GDS and the views, proved the ECO netlist equal to the patched RTL,

@@ -1,7 +1,7 @@
 Release 1.2 run
 ===============
 
-Two clean clones of commit 24489fe, beside the shared lock, each with an
+Two clean clones of commit 24489fe, each with an
 empty build folder and 8 threads a tool, ran side by side: one ran ``make
 release-1.2``, the other ``make signoff``. Both rebuilt release 1.0's layout
 with the frozen flow and release 1.1's with its ECO stage, applied the

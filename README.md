@@ -13,9 +13,9 @@ every two cycles, and every RE's extrinsic LLRs leave the east edge exactly
 
 The picture is made by `make layout-picture` from the final layout, with
 the M8 and M9 mesh drawn over the placed cells. The release notes of
-releases 1.0, 1.1 and 1.2 are in doc/release_notes.rst.
+releases 1.0 to 1.3 are in doc/release_notes.rst.
 
-Three releases are built from this repository, each by its own target.
+Four releases are built from this repository, each by its own target.
 Release 1.0 (`make release`) is the layout of the frozen RTL and scripts.
 Release 1.1 (`make release-1.1`) adds a selectable LLR sign convention
 (CONFIG bit 12, SIGN) and the REVISION register as a functional ECO on
@@ -28,8 +28,14 @@ changes in metal and vias alone: 962 spare cells in 50 clusters, every
 standard cell within 20 um of one, and REVISION bits 15 to 0 each from a tie
 cell that a metal change can swap (REVISION reads 0x00000102). Its patches
 are in eco/1.2/, its stage is flow/spare_eco.tcl (doc/eco_1_2.rst).
-`make signoff` rebuilds all three from a clean checkout and signs each off
-in its own configuration.
+Release 1.3 (`make release-1.3`) is the first metal-only change: on release
+1.2's routed database, 32 spare cells joined by metal and vias give STATUS a
+sticky DONE flag for the end of each batch, crossing into the fabric in a
+four-phase handshake, and REVISION reads 0x00000103. No cell is added, moved
+or resized, and only M2 to M7 and V1 to V6 change. Its patches are in
+eco/1.3/, its stage is flow/metal_eco.tcl (doc/eco_1_3.rst). `make signoff`
+rebuilds all four from a clean checkout and signs each off in its own
+configuration.
 
 ## Targets and results
 
@@ -107,27 +113,59 @@ release 1.1:
 | Power on the workload | none | 74.13 mW at TT, of which the spares leak 0.14 uW | sign-off, power |
 | SLVT share | at most 35% | 13.4% of 49,924 placed cells | threshold check |
 
+## Release 1.3
+
+Release 1.3 is built from commit e7c79c2 by `make release-1.3` on a clean
+clone with an empty build folder (runs/, record Release 1.3 run). It gave
+SIGNOFF PASS in its configuration signoff/mdet_r13.toml, frozen, equiv,
+goals and the planted fault included, and in the run with the release bars.
+Rows that differ from release 1.2:
+
+| Target | Limit | Result | Check |
+|---|---|---|---|
+| STATUS.DONE | set once for each batch end, cleared by a read, never by a reset alone | 12 bench runs pass; the planted BUSY-edge fault fails 11 of them, a toggle crossing 4 | sign-off, bench and faults |
+| REVISION | 0x00000103 by metal | 0x0103 from the ties, bit 0 on its high tie | `make check-spares`; bench, test=registers and reset_access |
+| Masks | metal and via layers only | M2 to M7 and V1 to V6; no base layer, M1, M8 or M9 | `make check-masks` |
+| Cells added, removed, moved, resized; nets routed | none; those of the change | none placed (1 and 1 by the sign-off's count, see below), 0, 0; 79 nets | sign-off, frozen and goals |
+| Base layers, M8, M9 and their vias, clock tree | unchanged | unchanged; 8 new sinks on two ungated leaves | sign-off, frozen |
+| Spares used, inventory | from release 1.2's clusters | 32 used, 930 free; 53 cells without a complete cluster within 20 um | `make check-spares` |
+| Hold at SS and FF, both modes | slack at least 0 | +6.5 ps (FF), +13.0 ps (SS) | sign-off, slack |
+| Scan shift | 32 balanced chains | 18 chains of 245 and 14 of 246 shift on the 1.3 netlist | `make r13-scan` |
+| Path groups, SS and FF | lose at most 3 ps or explained | three groups lose more, each by the new logic, with at least 438 ps left | `make r13-report` |
+| Views in a parent | within 5 ps per group | 32 of 32, worst 1.6 ps | `make check-views` |
+| Power on the workload | none | 74.14 mW at TT | sign-off, power |
+
 ## Status
 
 Release 1.0 is built from commit d0813df, release 1.1 from commit 328c3da,
-and release 1.2 from commit 24489fe. One run of `make signoff` on a clean
-clone of commit 24489fe rebuilt release 1.0 and release 1.1 with their
-recorded GDS, netlist and SPEF checksums and release 1.2 with those of its
-release notes, and gave SIGNOFF PASS in each of the three configurations,
-frozen and equiv included (runs/, record Release 1.2 run). `make
-release-1.2` on another clean clone of that commit gave SIGNOFF PASS in the
-whole sign-off and with the release bars, with nothing open. In every
-release the project's own checks passed (clock skew and SRAM clock arrival,
-bump sites, scan shift through all 32 chains, the four-state reset check on
-the final netlist, the SLVT share, and for release 1.2 the spare check),
-except the check of the views in a parent, which misses at one group in each
-release. `make signoff`, `make release`, `make release-1.1` and `make
-release-1.2` therefore exit with a failure, and that miss stands in
+release 1.2 from commit 24489fe and release 1.3 from commit e7c79c2. One run
+of `make signoff` on a clean clone of commit e7c79c2 rebuilt releases 1.0,
+1.1 and 1.2 with their recorded GDS, netlist and SPEF checksums and release
+1.3 with those of its release notes, and gave SIGNOFF PASS in each of the
+four configurations, frozen and equiv included (runs/, record Release 1.3
+run). `make release-1.3` on another clean clone of that commit gave SIGNOFF
+PASS in the whole sign-off and with the release bars, with nothing open, and
+every check of the project passed on the 1.3 layout. In releases 1.0 to 1.2
+the project's own checks passed except the check of the views in a parent,
+which misses at one group in each of those releases, whose views stay as
+they were released. `make signoff`, `make release`, `make release-1.1` and
+`make release-1.2` therefore exit with a failure, and that miss stands in
 signoff/pending.
 
 RTL freeze is declared at commit fd4d54f. The frozen RTL, model, testbench,
-constraints and layout scripts have not changed since; releases 1.1 and 1.2
-change them only by the patches in eco/ and eco/1.2/ and their ECO stages.
+constraints and layout scripts have not changed since; releases 1.1 to 1.3
+change them only by the patches in eco/, eco/1.2/ and eco/1.3/ and their ECO
+stages. The view script gained a setting that only release 1.3's views use.
+
+Closed for release 1.3: STATUS.DONE through a four-phase handshake, specified
+in the interface and the specification and reviewed at resets, reads meeting
+completions and back-to-back batches (doc/design_review.rst, rows 25 to 33);
+the metal-only stage on release 1.2's spares with the clock leaves, scan
+chains and hold in `shift` that the change needed; REVISION 0x00000103 by a
+tie move; the configuration with base layers, M8, M9 and their vias kept; the
+two proofs of equivalence; the spare check's list of spares in use and
+inventory; the mask comparison; the cause of the views miss, fixed for release
+1.3's views (runs/, record Hand-off views in a parent).
 
 Closed for release 1.2: spare clusters in free sites of release 1.1's layout,
 their mix, pattern, thresholds and connections (doc/eco_1_2.rst), and the
@@ -149,26 +187,37 @@ the cover abstract LEF of all releases and its check.
 Open and known weak points:
 
 - The views check misses its 5 ps bound at the setup of the a-priori inputs
-  at SS: 94.8 ps in the parent against 102.9 ps flat (release 1.0), 94.6
-  against 101.7 ps (release 1.1), 95.0 against 101.3 ps (release 1.2). The
-  router, which writes the Liberty files, times one AO332x1 cell on that path
-  5.6 ps slower than the sign-off's timer (runs/, record Hand-off views in a
-  parent).
-- No metal-only change has been made with the spares (runs/, record Release
-  1.2 ECO).
-- The sign-off's frozen check counts 994 cells added where the stage adds
-  1,010; the difference equals the 16 open REVISION ties.
+  at SS in releases 1.0 to 1.2: 94.8 ps in the parent against 102.9 ps flat,
+  94.6 against 101.7 ps, and 95.0 against 101.3 ps. The router wrote those
+  views timing the two inputs of an AO332x1 on one net as switching together,
+  5.3 ps more than the sign-off's timer. The released views stay as they are;
+  release 1.3's time each input alone and pass.
+- The sign-off counts a cell only while a pin of it is on a net. It reports
+  the high tie of REVISION bit 0 as added and the low tie as removed in
+  release 1.3, though both keep their places (base_layers finds no change),
+  so the goals of signoff/mdet_r13.toml allow one of each where the change
+  adds and removes none. In release 1.2 it counted 994 cells added where the
+  stage added 1,010.
+- BUSY falls for one core cycle between batches that follow each other with
+  no gap, as in every release; the bench's strict `busy_level` run fails on it
+  and is kept outside the sign-off's runs (doc/design_review.rst, row 32).
+  DONE is the flag for the end of a batch.
+- After release 1.3, 53 standard cells have no complete spare cluster within
+  20 um, since c00, c01, c06 and c49 are partly used.
+- Completions in the last 8 `hclk` and 8 `clk` cycles before a core reset
+  may be lost, as the specification states; the bench shows them reported
+  from 11 cycles on, and a fault that lost them between those bounds would
+  pass.
 - The ECO netlists are proved equal to the patched RTL in two proofs (RTL
   against its synthesis, then that netlist against the ECO's), since one
   direct proof of release 1.1 ran out of its budget without an answer.
 - The extrinsic negation leaves the LLR port's output register +52.5 ps at SS,
   against +265.7 ps in release 1.0.
-- Mutant survivors on the patched RTL: none in the default draw of release
-  1.1 or 1.2; in draws of seeds 2, 3 and 4 on release 1.1 the release 1.0
+- Mutant survivors on the patched RTL: none in the default draw of releases
+  1.1 to 1.3; in draws of seeds 2, 3 and 4 on release 1.1 the release 1.0
   survivors remain, each shown to change no output that the interface allows
   (runs/, records Mutant survivors and back-pressure timing, Release 1.1
-  bench). Draws of other seeds were not run on release 1.2, whose RTL differs
-  from 1.1's in the REVISION constant only.
+  bench). Draws of other seeds were not run on releases 1.2 and 1.3.
 - The SRAMs have typical timing views and no layout, so their paths, power
   and the drop are estimates, and the GDS holds them as empty cells.
 - The views have not been read in the SoC's own floorplan.
@@ -184,18 +233,19 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, for release 1.0 and for the patched copies of releases 1.1 and 1.2,
+checks, for release 1.0 and for the patched copies of releases 1.1 to 1.3,
 the flow through global placement with its floorplan and threshold checks,
 the proof that the placed netlist equals the RTL, the early sign-off run on
 the placed DEF, the scan shift simulation on that netlist and the four-state
-reset check. It took 538 s on a clean clone of commit 24489fe.
+reset check. It took 459 s on a clean clone of commit 76e8c1a (runs/,
+record Release 1.3 run).
 
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `groute`, `route`, `gds` | the flow, one stage at a time, each saved as a database and a DEF under build/ |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, final netlist, SPEF at both corners, SDC of each mode, parent budgets |
 | `make check-views` | a parent of one instance built from the views alone, against the sign-off's port slacks |
-| `make signoff` | rebuilds releases 1.0, 1.1 and 1.2 to GDS and views, and runs the whole sign-off of each configuration with the project's own checks on each layout; fails if any fails |
+| `make signoff` | rebuilds releases 1.0 to 1.3 to GDS and views, and runs the whole sign-off of each configuration with the project's own checks on each layout; fails if any fails |
 | `make signoff-1.0`, `make release` | release 1.0 alone: its whole sign-off and checks, then its release bars |
 | `make r11-src`, `r11-synth`, `r11-eco`, `r11-gds`, `r11-views`, `r11-equiv` | release 1.1: patched copy, its synthesis, the ECO stage on release 1.0's final database, GDS, views, equivalence |
 | `make r11-signoff`, `make release-1.1` | the ECO configuration's sign-off with the project's own checks on the ECO layout, then its release bars |
@@ -203,7 +253,11 @@ reset check. It took 538 s on a clean clone of commit 24489fe.
 | `make r12-src`, `r12-synth`, `r12-eco`, `r12-gds`, `r12-views`, `r12-equiv` | release 1.2: patched copy, its synthesis, the ECO stage on release 1.1's final database, GDS, views, equivalence |
 | `make r12-signoff`, `make release-1.2` | the 1.2 configuration's sign-off with the project's own checks (spare check included) on its layout, then its release bars |
 | `make r12-report`, `make r12-picture` | every group of the path report at SS and FF on releases 1.1 and 1.2, and the picture of the spare clusters |
-| `make check-spares CHECK_LAYOUT=...` | the spare clusters and REVISION ties of a final layout, against the rules of release 1.2 |
+| `make r13-src`, `r13-synth`, `r13-eco`, `r13-gds`, `r13-views`, `r13-equiv` | release 1.3: patched copy, its synthesis, the metal-only stage on release 1.2's final database, GDS, views, equivalence |
+| `make r13-signoff`, `make release-1.3` | the 1.3 configuration's sign-off with the project's own checks (spare check and mask comparison included) on its layout, then its release bars |
+| `make r13-report`, `make r13-picture` | every group of the path report at SS and FF on releases 1.2 and 1.3, and the picture of the spares in use and the nets routed again |
+| `make check-spares CHECK_LAYOUT=...` | the spare clusters and REVISION ties of a final layout against the rules of release 1.2, with the spares in use and the inventory after a change |
+| `make check-masks MASKS_OLD=... MASKS_NEW=...` | the layers whose geometry differs between two GDS files; fails if a base layer differs |
 | `make report-groups` | worst routed path of each group of the data flow, and congestion by region |
 | `make layout-picture`, `make unit-picture` | the pictures of the README and of the specification's floorplan |
 | `make cell-counts` | cells by unit |
@@ -213,26 +267,27 @@ link to a folder outside the checkout before the first run.
 
 The installed sign-off command `signoff` is needed; it is the project's
 sign-off, and its configurations are signoff/mdet.toml (release 1.0),
-signoff/mdet_eco.toml (1.1) and signoff/mdet_r12.toml (1.2), each with the
+signoff/mdet_eco.toml (1.1), signoff/mdet_r12.toml (1.2) and
+signoff/mdet_r13.toml (1.3), each with the
 locked limits signoff/mdet.limits.toml. The synthesis, layout, equivalence and simulation
 tools, their versions and the steps each runs are listed in tools/README.rst.
-OpenROAD, KLayout, Verilator, ImageMagick, Python 3 and Tcl are
-used as installed.
+OpenROAD, KLayout (with its Python module, for the mask comparison),
+Verilator, ImageMagick, Python 3 and Tcl are used as installed.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, design review table, integration notes, release notes |
-| views/ | committed hand-off views of release 1.0, of release 1.1 under views/1.1/ and of release 1.2 under views/1.2/ |
-| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches, and under eco/1.2/ those of release 1.2 |
+| views/ | committed hand-off views of release 1.0, and of releases 1.1 to 1.3 under views/1.1/, views/1.2/ and views/1.3/ |
+| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches, under eco/1.2/ and eco/1.3/ those of releases 1.2 and 1.3, and under eco/1.3/faults/ the fault that release 1.3's sign-off plants |
 | rtl/ | SystemVerilog of the macro, one module per file |
 | sim/ | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | model/ | bit-exact reference model, and the generator of its tables |
 | tb/ | self-checking testbench and the scan shift bench |
 | constraints/ | SDC of the modes func and shift |
 | flow/ | layout scripts: floorplan, grid, placement, scan, clock tree, routing, ECOs, views |
-| scripts/ | the project's own checks (floorplan, threshold share, clocks, bump sites, views, spares) |
+| scripts/ | the project's own checks (floorplan, threshold share, clocks, bump sites, views, spares, masks) |
 | signoff/ | sign-off configuration and locked limits |
 | runs/ | table of runs and their records, and the recorded sign-off figures |
 | tools/ | everything that names the tools of the flow |
