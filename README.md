@@ -265,7 +265,8 @@ record Release 1.3 run).
 A stage runs again only when the content of its inputs changes. Make build/ a
 link to a folder outside the checkout before the first run.
 
-The installed sign-off command `signoff` is needed; it is the project's
+The installed sign-off command `signoff` is needed (version 1.6d made the
+record Release 1.3 run); it is the project's
 sign-off, and its configurations are signoff/mdet.toml (release 1.0),
 signoff/mdet_eco.toml (1.1), signoff/mdet_r12.toml (1.2) and
 signoff/mdet_r13.toml (1.3), each with the
