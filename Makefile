@@ -43,7 +43,7 @@ ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
-FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(FLOW_SETTINGS) $(FLOW_SDC) tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(sort $(FLOW_SETTINGS) flow/settings.tcl) $(FLOW_SDC) tools/tools.mk
 
 .PHONY: all ci release signoff-1.0 r13-src r13-synth r13-eco r13-gds r13-equiv r13-views r13-scan r13-xcheck r13-signoff release-1.3 check-masks r13-report r13-picture r12-report r12-picture release-1.2 r12-signoff r12-equiv r12-views r12-scan r12-xcheck check-spares r12-src r12-synth r12-eco r12-gds r11-picture r11-report release-1.1 r11-signoff r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
@@ -80,7 +80,7 @@ $(GPLACE)/$(DESIGN_TOP).odb: $(STAMPS)/gplace
 	rm -rf $(GPLACE) && mkdir -p $(GPLACE)
 	STAGE_DIR=$(GPLACE) STAGE_DB=$(FLOORPLAN)/$(DESIGN_TOP).odb $(call layout,flow/global_place.tcl,$(GPLACE))
 
-PLACE_INPUTS := $(GPLACE)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/detail_place.tcl flow/report_placed.tcl
+PLACE_INPUTS := $(GPLACE)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/detail_place.tcl flow/report_placed.tcl $(FLOW_SPARES)
 $(STAMPS)/place: $(GPLACE)/$(DESIGN_TOP).odb FORCE
 	@$(call digest,$(PLACE_INPUTS))
 
@@ -756,3 +756,44 @@ query:
 
 clean:
 	rm -rf $(SYNTH) $(FLOORPLAN) $(GPLACE) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(FINAL) $(VIEWS) $(STAMPS) $(BUMPS) $(BUILD)/clocks $(BUILD)/equiv $(UNITS) $(BUILD)/query
+
+# release 2.0: release 1.3's function at a core clock of 0.8333 ns, a new
+# layout in release 1.3's outline and pins; release 1.3's patches, then those
+# of eco/2.0/, on a copy of the design, and the flow's stages under build/r20
+R20 := $(BUILD)/r20
+R20_SRC := $(R20)/src
+R20_PATCHES := $(R13_PATCHES) $(sort $(wildcard eco/2.0/*.patch))
+# the design's files and the REVISION bit that release 2.0 adds
+R20_RTL_FILES := $(addprefix $(R20_SRC)/,rtl/mdet_revision_bit.sv $(RTL_FILES))
+R20_SOURCES := $(R20_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+R20_SDC := constraints/func_2_0.sdc
+$(STAMPS)/r20-src: FORCE
+	@$(call digest,$(R20_SOURCES))
+
+$(R20_SRC)/design.json: $(STAMPS)/r20-src
+	rm -rf $(R20_SRC) && mkdir -p $(R20_SRC)
+	cp -r rtl model tb sim design.json $(R20_SRC)/
+	for patch in $(R20_PATCHES); do patch -s -p1 -d $(R20_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R20_SRC)/\1/#' $(R20_SRC)/design.json
+
+r20-src: $(R20_SRC)/design.json
+
+# a stage of the release 2.0 flow, as in: make r20-place
+R20_FLOW = $(MAKE) --no-print-directory BUILD=$(R20) RTL_FILES='$(R20_RTL_FILES)' FLOW_SDC=$(R20_SDC) \
+  FLOW_SPARES=flow/spares.tcl FLOW_SETTINGS=flow/settings_2_0.tcl
+.PHONY: r20-placed-groups r20-src r20-trial r20-synth r20-floorplan r20-gplace r20-place r20-cts r20-groute r20-route r20-gds
+r20-synth r20-floorplan r20-gplace r20-place r20-cts r20-groute r20-route r20-gds: r20-%: r20-src
+	+$(R20_FLOW) $*
+
+# the trial: release 1.3's rtl synthesized and placed at 0.8333 ns
+R20_TRIAL := $(BUILD)/r20_trial
+r20-trial: r13-src
+	+$(MAKE) --no-print-directory BUILD=$(R20_TRIAL) RTL_FILES='$(R13_RTL_FILES)' FLOW_SDC=$(R20_SDC) place
+
+# worst placed path of each group of the data flow at SS, as: make r20-placed-groups PLACED_BUILD=build/r20_trial
+PLACED_BUILD ?= $(R20)
+r20-placed-groups:
+	rm -rf $(PLACED_BUILD)/groups && mkdir -p $(PLACED_BUILD)/groups
+	STAGE_DIR=$(PLACED_BUILD)/groups STAGE_DB=$(PLACED_BUILD)/place/$(DESIGN_TOP).odb REPORT_PLACED=1 FLOW_SDC=$(R20_SDC) \
+	  $(call layout,flow/report_groups.tcl,$(PLACED_BUILD)/groups)
+	sed -n '/^group timing$$/,$$p' $(PLACED_BUILD)/groups/stage.log

@@ -20,13 +20,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# the timer sees the extraction only once it is read back
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/$design.spef
-read_spef $stage_dir/$design.spef
+# a placed database is timed on estimated wires and ideal clocks, as in
+# its stage; a routed one on the extraction, which the timer sees only
+# once it is read back
+if {[info exists ::env(REPORT_PLACED)]} {
+  read_constraints $::env(FLOW_SDC)
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $stage_dir/$design.spef
+  read_spef $stage_dir/$design.spef
 
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+}
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
