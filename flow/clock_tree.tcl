@@ -98,6 +98,9 @@ puts [format "clock tree: registers of clk at %.1f ps (slow) and %.1f ps (fast) 
 # macro closest to the registers' mean arrival. The wire takes a larger share
 # of the arrival at the fast corner, so the worse of the two corners decides.
 set joined 0
+set joined_leaves {}
+set joined_feeds {}
+set spread [expr {[info exists clock_sram_spread] && $clock_sram_spread}]
 foreach entry $macro_clocks {
   lassign $entry inst root_name
   set root [$block findNet $root_name]
@@ -120,6 +123,7 @@ foreach entry $macro_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
   foreach net $leaves {
+    if {$spread && $net in $joined_leaves} continue
     lassign [[driver_of $net] getAvgXY] found leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -155,6 +159,21 @@ foreach entry $macro_clocks {
   $pin connect $leaf
   set sram_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"]
 
+  # with the spread setting, each SRAM takes a leaf and a feed that no other
+  # SRAM has, because several buffers on one feed make its register leaves late
+  lappend joined_leaves $best
+  if {$spread} {
+    set unused {}
+    foreach feed $feeds {
+      if {$feed ni $joined_feeds} {
+        lappend unused $feed
+      }
+    }
+    if {[llength $unused]} {
+      set feeds $unused
+    }
+  }
+
   set choice ""
   foreach feed $feeds {
     foreach master [lsort -unique [list [[$leaf_buffer getMaster] getName] {*}$clock_sram_buffers]] {
@@ -179,6 +198,7 @@ foreach entry $macro_clocks {
     flow_fail "clock tree: no arrival at [$inst getName] for any feed"
   }
   lassign $choice gap feed master arrivals
+  lappend joined_feeds $feed
   $buffer swapMaster [[ord::get_db] findMaster $master]
   $buffer_input connect $feed
   puts [format "clock tree: %s on its own %s beside %s, %.1f um away, fed from %s, %.1f ps (slow) %.1f ps (fast)" \

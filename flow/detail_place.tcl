@@ -1,5 +1,11 @@
 source flow/setup.tcl
 
+# release 2.0 places its spare clusters in this stage, and its REVISION
+# cells keep their form through the repairs
+if {[info exists ::env(FLOW_SPARES)]} {
+  set_dont_touch [get_cells {u_regfile.g_revision*}]
+}
+
 estimate_parasitics -placement
 buffer_ports
 repair_design
@@ -15,6 +21,9 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement
+if {[info exists ::env(FLOW_SPARES)]} {
+  source $::env(FLOW_SPARES)
+}
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def

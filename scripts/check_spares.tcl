@@ -95,8 +95,12 @@ foreach inst [$block getInsts] {
   }
   if {$master in $filler_cells || $master eq $tap_cell} continue
   incr placed
+  # the ties that a layout stage added (releases 1.2 and 1.3), or those that
+  # the rtl instantiates (release 2.0)
   if {[regexp {^revision_b([0-9]{2})_(hi|lo)$} $name -> bit side]} {
     dict set revision_ties $bit $side $inst
+  } elseif {[regexp {^u_regfile\.g_revision\\?\[([0-9]+)\\?\]\.u_bit\.u_(hi|lo)$} $name -> bit side]} {
+    dict set revision_ties [format %02d $bit] $side $inst
   } elseif {[string match spare_* $name]} {
     if {[regexp {^spare_([^_]+)_.+$} $name -> cluster] && [cell_type $master] ne ""} {
       lappend spares $inst
