@@ -32,6 +32,7 @@ XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_MODELS ?= $(RTL_CELL_MODELS)
 XCHECK_BENCH ?= $(BENCH_FILES)
 XCHECK_FLAGS ?=
+XCHECK_PERIOD ?= 0.8888
 XCHECK_RUNS := core_reset fabric_reset registers
 XCHECK_DIR = $(SIM_BUILD)/xcheck
 
@@ -40,7 +41,7 @@ xcheck:
 	@passed=0; failed=0; \
 	for run in $(XCHECK_RUNS); do \
 	  $(SIM_TOOL) sim --top mdet_tb $(XCHECK_FLAGS) --threads $(SIM_THREADS) --seed 1 $(XCHECK_MODELS) $(SRAM_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) \
-	    +test=$$run +period_ns=0.8888 > $(XCHECK_DIR)/$$run.log 2>&1; \
+	    +test=$$run +period_ns=$(XCHECK_PERIOD) > $(XCHECK_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(XCHECK_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(XCHECK_DIR)/$$run.log; then \
 	    passed=$$((passed + 1)); echo "$$run: pass"; \
@@ -50,3 +51,21 @@ xcheck:
 	done; \
 	echo "xcheck: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# port traces of every bench run of one design copy, one dump a run
+# The kit's cell models are given as libraries after the models of sim/, so
+# they only supply the cells that sim/ lacks (the ties and AO21 of release 2.0).
+TRACE_JOBS := 3
+TRACE_MODELS = $(RTL_CELL_MODELS) $(SRAM_MODELS)
+
+# $(1) design copy, $(2) output folder, $(3) core period in ns
+bench_traces = rm -rf $(2) && mkdir -p $(2) && \
+  { printf '%s\n' $(addprefix $(1)/,$(TRACE_MODELS)); \
+    $(foreach model,$(SCAN_CELL_MODELS),echo '-v $(model)';) \
+    tclsh scripts/design_files.tcl $(1)/design.json files | tr ' ' '\n'; \
+    tclsh scripts/design_files.tcl $(1)/design.json bench_files | tr ' ' '\n'; } > $(2)/files.f && \
+  tclsh scripts/design_files.tcl $(1)/design.json plusargs | awk '{ printf "%02d %s\n", NR, $$0 }' > $(2)/runs.txt && \
+  sed 's|^|$(2) |' $(2)/runs.txt | xargs -P $(TRACE_JOBS) -L 1 sh -c 'folder=$$0 run=$$1; shift; \
+    $(SIM_TOOL) sim -f $$folder/files.f --top $$(tclsh scripts/design_files.tcl $(1)/design.json bench_top) \
+      --threads $(SIM_THREADS) --seed 1 -nospecify -vcd $$folder/$$run.vcd "$$@" +period_ns=$(3) > $$folder/$$run.log 2>&1; \
+    echo "$(notdir $(2)) $$run: $$(grep -m 1 -E "^BENCH (PASS|FAIL)" $$folder/$$run.log || echo "no bench result")"' | sort
