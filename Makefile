@@ -154,7 +154,7 @@ $(FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/gds
 	tail -2 $(FINAL)/gds.log
 
 VIEWS_INPUTS := $(FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl flow/extract.tcl \
-  flow/cover_lef.tcl flow/pin_access.tcl
+  flow/cover_lef.tcl flow/pin_access.tcl $(VIEWS_INPUTS_EXTRA)
 $(STAMPS)/views: $(FINAL)/$(DESIGN_TOP).gds FORCE
 	@$(call digest,$(VIEWS_INPUTS))
 
@@ -187,14 +187,14 @@ define write_views
 	  { echo '# $(view_header)'; cat $(2)/$$corner/$(DESIGN_TOP)_budget_$$corner.sdc; } > $(2)/$(DESIGN_TOP)_budget_$$corner.sdc; \
 	  grep '^budget reference' $(2)/$$corner/stage.log; \
 	done
-	for mode in func shift; do \
-	  { echo '# $(view_header), a copy of constraints/'$$mode'.sdc'; cat constraints/$$mode.sdc; } > $(2)/$(DESIGN_TOP)_$$mode.sdc; \
-	done
+	{ echo '# $(view_header), a copy of $(FLOW_SDC)'; cat $(FLOW_SDC); } > $(2)/$(DESIGN_TOP)_func.sdc
+	{ echo '# $(view_header), a copy of constraints/shift.sdc'; cat constraints/shift.sdc; } > $(2)/$(DESIGN_TOP)_shift.sdc
 	cd $(2) && sha256sum $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP)_slow.spef $(DESIGN_TOP)_fast.spef | tee SHA256SUMS
 endef
 
+VIEWS_TARGET ?= views
 $(VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/views
-	$(call write_views,$(FINAL),$(VIEWS),views)
+	$(call write_views,$(FINAL),$(VIEWS),$(VIEWS_TARGET))
 
 # the built views in a parent of one instance, against the port slacks of the sign-off run
 .PHONY: check-views
@@ -496,7 +496,8 @@ define compare_releases
 	for release in $(1) $(2); do for corner in slow fast; do \
 	  db=$$( [ $$release = $(1) ] && echo $(3) || echo $(4) ); \
 	  rm -rf $(5)/$$release-$$corner && mkdir -p $(5)/$$release-$$corner; \
-	  STAGE_DIR=$(5)/$$release-$$corner STAGE_DB=$$db/$(DESIGN_TOP).odb REPORT_CORNER=$$corner \
+	  sdc=$$( [ $$release = $(1) ] && echo $(or $(6),$(FLOW_SDC)) || echo $(or $(7),$(FLOW_SDC)) ); \
+	  STAGE_DIR=$(5)/$$release-$$corner STAGE_DB=$$db/$(DESIGN_TOP).odb REPORT_CORNER=$$corner FLOW_SDC=$$sdc \
 	    $(call layout,flow/report_release.tcl,$(5)/$$release-$$corner) || exit 1; \
 	  grep '^release group ' $(5)/$$release-$$corner/stage.log | sed 's/^release group //' > $(5)/$$release-$$corner.txt; \
 	done; done
@@ -781,9 +782,63 @@ r20-src: $(R20_SRC)/design.json
 # a stage of the release 2.0 flow, as in: make r20-place
 R20_FLOW = $(MAKE) --no-print-directory BUILD=$(R20) RTL_FILES='$(R20_RTL_FILES)' FLOW_SDC=$(R20_SDC) \
   FLOW_SPARES=flow/spares.tcl FLOW_SETTINGS=flow/settings_2_0.tcl
-.PHONY: r20-placed-groups r20-src r20-trial r20-synth r20-floorplan r20-gplace r20-place r20-cts r20-groute r20-route r20-gds
+.PHONY: r20-placed-groups r20-equiv r20-views r20-scan r20-xcheck r20-signoff release-2.0 r20-report r20-picture r20-src r20-trial r20-synth r20-floorplan r20-gplace r20-place r20-cts r20-groute r20-route r20-gds
 r20-synth r20-floorplan r20-gplace r20-place r20-cts r20-groute r20-route r20-gds: r20-%: r20-src
 	+$(R20_FLOW) $*
+
+R20_FINAL := $(R20)/final
+$(R20_FINAL)/$(DESIGN_TOP).gds: r20-gds
+
+# the final netlist against the patched rtl
+r20-equiv: $(R20_FINAL)/$(DESIGN_TOP).gds
+	$(call equivalence,$(R20_FINAL)/$(DESIGN_TOP).v,$(R20)/equiv,$(R20)/synth,$(R20_RTL_FILES))
+
+# the views time the inputs of a gate one by one, as in release 1.3
+r20-views: r20-gds
+	+$(R20_FLOW) VIEW_SEPARATE_INPUTS=1 VIEWS_INPUTS_EXTRA=$(ROUTER_HOOKS)/views.tcl VIEWS_TARGET=r20-views views
+
+r20-scan: r20-gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R20_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R20)/gplace/chains.txt \
+	  SIM_BUILD=$(R20)/sim
+
+R20_BENCH_FILES = $(addprefix $(R20_SRC)/,$(BENCH_FILES))
+r20-xcheck: r20-gds
+	mkdir -p $(R20)/sim
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R20_FINAL)/$(DESIGN_TOP).v > $(R20)/sim/xcheck_netlist.v
+	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R20)/sim XCHECK_RTL=$(R20)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
+	  XCHECK_MODELS='$(addprefix -v ,$(SCAN_CELL_MODELS))' XCHECK_BENCH='$(R20_BENCH_FILES)' XCHECK_PERIOD=0.8333
+
+# release 2.0: the layout, its views and proof, the sign-off of its
+# configuration with the checks of our own, then its release bars
+R20_CHECKS := CHECK_LAYOUT=$(R20_FINAL) BUMPS=$(R20)/bumps CLOCKS=$(R20)/clocks
+r20-signoff: r20-views r20-equiv r13-gds
+	status=0; signoff run signoff/$(DESIGN_TOP)_r20.toml || status=1; \
+	$(MAKE) --no-print-directory check-views CHECK_VIEW_DIR=$(R20)/views CHECK_VIEWS=$(R20)/check_views \
+	  SIGNOFF_TIMING=$(BUILD)/signoff/$(DESIGN_TOP)_r20/timing FLOW_SETTINGS=flow/settings_2_0.tcl || status=1; \
+	$(MAKE) --no-print-directory check-clocks check-bumps $(R20_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECK_LAYOUT=$(R20_FINAL) SPARES=$(R20)/spares REVISION_BITS=0x0200 || status=1; \
+	$(MAKE) --no-print-directory r20-scan || status=1; \
+	$(MAKE) --no-print-directory r20-xcheck || status=1; \
+	tclsh scripts/vt_share.tcl $(R20_FINAL)/$(DESIGN_TOP).v || status=1; \
+	$(MAKE) --no-print-directory r20-traces || status=1; \
+	exit $$status
+
+release-2.0:
+	status=0; $(MAKE) --no-print-directory r20-signoff || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_r20.toml --release --out $(BUILD)/signoff_r20_release || status=1; \
+	exit $$status
+
+# every path group at SS and FF, release 1.3 against release 2.0
+r20-report: r20-gds r13-gds
+	$(call compare_releases,1.3,2.0,$(R13_FINAL),$(R20_FINAL),$(R20)/report,constraints/func.sdc,$(R20_SDC))
+
+# the release 2.0 layout, with the top mesh blended in
+r20-picture: r20-gds
+	mkdir -p $(R20)/pictures
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(R20_FINAL)/$(DESIGN_TOP).def STAGE_IMAGE=$(R20)/pictures/layout.png \
+	  GRID_IMAGE=$(R20)/pictures/layout_grid.png openroad -no_init -no_splash -exit flow/picture.tcl > $(R20)/pictures/layout.log 2>&1
+	convert $(R20)/pictures/layout.png $(R20)/pictures/layout_grid.png -compose blend -define compose:args=30 -composite \
+	  -resize 640x +dither -colors 48 -set comment 'made by make r20-picture from the release 2.0 layout' doc/layout_2_0.png
 
 # the trial: release 1.3's rtl synthesized and placed at 0.8333 ns
 R20_TRIAL := $(BUILD)/r20_trial
@@ -797,3 +852,17 @@ r20-placed-groups:
 	STAGE_DIR=$(PLACED_BUILD)/groups STAGE_DB=$(PLACED_BUILD)/place/$(DESIGN_TOP).odb REPORT_PLACED=1 FLOW_SDC=$(R20_SDC) \
 	  $(call layout,flow/report_groups.tcl,$(PLACED_BUILD)/groups)
 	sed -n '/^group timing$$/,$$p' $(PLACED_BUILD)/groups/stage.log
+
+# release 1.3 against release 2.0 at the ports, over every bench run at the
+# core period of release 2.0. TRACES_SHIFT=1 delays the stream trace of 2.0 by
+# one clk cycle, which the comparison must report.
+R20_TRACES := $(R20)/traces
+R20_PERIOD := 0.8333
+TRACES_SHIFT ?= 0
+.PHONY: r20-traces
+r20-traces: r13-src r20-src
+	$(call bench_traces,$(R13_SRC),$(R20_TRACES)/1.3,$(R20_PERIOD))
+	$(call bench_traces,$(R20_SRC),$(R20_TRACES)/2.0,$(R20_PERIOD))
+	python3 scripts/compare_traces.py --delay-cycles $(TRACES_SHIFT) $(R20_TRACES)/1.3 $(R20_TRACES)/2.0 \
+	  > $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; \
+	  status=$$?; cat $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; exit $$status

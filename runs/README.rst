@@ -50,6 +50,10 @@ ECO 1.3, first timing   sign-off timing +16.2    0        -51.9     0        0  
 ECO 1.3, c02 and c11    sign-off        +16.2    0        +6.4      0        0   13,543     Release 1.3 ECO
 ECO 1.3, c49 and c06    sign-off        +16.2    0        +6.5      0        0   13,543     Release 1.3 ECO
 Release 1.3 run         sign-off        +16.2    0        +6.5      0        0   13,543     Release 1.3 run
+Release 2.0 trial       placement       +10.9    0        -4.2                   12,975     Release 2.0 trial
+Release 2.0, placed     placement       +9.9     0        -4.4                   13,056     Release 2.0, first
+Release 2.0, tree       clock tree      -11.1    -172.7   +1.3                   13,429     Release 2.0, first
+Release 2.0, first      sign-off        +14.1    0        +6.8      0        0   13,662     Release 2.0, first
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been

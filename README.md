@@ -135,6 +135,29 @@ Rows that differ from release 1.2:
 | Views in a parent | within 5 ps per group | 32 of 32, worst 1.6 ps | `make check-views` |
 | Power on the workload | none | 74.14 mW at TT | sign-off, power |
 
+## Release 2.0, in progress
+
+Release 2.0 is to be release 1.3's function with the core clock at
+0.8333 ns (1.2 GHz), in release 1.3's outline, pins and top grid, with the
+same cycles at every port. It is not released. Its patches are in eco/2.0/
+(REVISION 0x00000200 from tie pairs that the RTL instantiates, the core
+clock of the design description at 0.8333 ns), its constraints in
+constraints/func_2_0.sdc, its configuration in signoff/mdet_r20.toml, and
+`make r20-gds` builds its layout under build/r20 with spare clusters placed
+before routing.
+
+Release 1.3's RTL placed at 0.8333 ns with +10.9 ps and 24.0% SLVT, so no
+pipeline stage was moved (runs/, record Release 2.0 trial). The first
+layout, from commit 8655c15, gave +14.1 ps of setup and +6.8 ps of hold in
+the sign-off at 0.8333 ns, and passed slack, clocks, equiv, crossings, DRC,
+LVS, power (79.73 mW) and drop (1.94%). Open (record Release 2.0, first
+layout and sign-off): two runs of the locked bench fail at the faster clock
+(config_sweep with done_batches and polling, fabric_reset with
+done_fabric_reset), and coverage, mutants and gate simulation with them;
+the pins and their order differ from release 1.3 (frozen); the views, scan
+shift, four-state runs, port-trace comparison, mutant draws of seeds 2 to 4
+and the release bars were not run; CI does not yet run release 2.0's checks.
+
 ## Status
 
 Release 1.0 is built from commit d0813df, release 1.1 from commit 328c3da,
