@@ -58,12 +58,31 @@ Failed:
   no fabric reset cleared DONE -7 hclk edges after the edge that sets it).
   Both runs pass for release 1.3 at 0.8888 ns. coverage, mutants and
   gatesim fail on the same two runs, since each needs the bench to pass
-  first. The cause is not yet known.
+  first. Release 1.3's own RTL and bench fail both runs in the same cycles
+  at 0.8333 ns, and release 2.0's pass both at 0.8888 ns, so the period
+  decides, not the RTL. The first check compares a start one cycle after
+  the last read with period_ns and no tolerance, while the bench's clock,
+  at 1 ps precision, runs at 0.834 ns. The second sweeps a completion over
+  32 core cycles, 25.85 ns at 0.8333 ns, which is under the 26 ns that it
+  needs to meet all 15 relations to a fabric reset. Both stand in
+  signoff/pending. A bench patch that widened either check would loosen the
+  locked bench, which release 2.0's bench patch may not do.
 - frozen: pins and pin_order differ from release 1.3 (504 and 471
   changes), because the pin placement of the floorplan follows the new
   netlist. Outline, ports and the layers M8, V8 and M9 were kept.
 - record: runs/signoff.csv has no row for mdet_r20 yet.
 
+Port traces (``make r20-traces``, 11 s): releases 1.3 and 2.0 at one core
+period of 0.8333 ns, every run of the bench list, compared cycle by cycle
+from the simulator's dumps. The stream ports were equal in every cycle of
+all 12 runs, and REVISION reads differed only in their read data. The
+comparison still fails on two differences: bit 9 of hrdata is unknown in
+hclk cycle 2 of every run, before the fabric reset has reached the read
+data register (release 2.0's AND-OR gate passes the unknown reset, where
+release 1.3's if statement gave 0 in four-state simulation), and in run 11
+the bench writes its own REVISION value to REVISION on hwdata. With the 2.0
+dump delayed by one cycle, all 12 runs fail on the stream ports as well.
+
 Not run yet: the views and their check, scan shift and the four-state runs
-on the 2.0 netlist, the port-trace comparison with release 1.3, the mutant
+on the 2.0 netlist, the mutant
 draws of seeds 2 to 4, and ``--release``.

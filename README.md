@@ -153,9 +153,14 @@ the sign-off at 0.8333 ns, and passed slack, clocks, equiv, crossings, DRC,
 LVS, power (79.73 mW) and drop (1.94%). Open (record Release 2.0, first
 layout and sign-off): two runs of the locked bench fail at the faster clock
 (config_sweep with done_batches and polling, fabric_reset with
-done_fabric_reset), and coverage, mutants and gate simulation with them;
+done_fabric_reset), and coverage, mutants and gate simulation with them,
+because the bench's timing checks assume a period of 0.888 ns or more
+(signoff/pending); the port-trace comparison with release 1.3
+(`make r20-traces`) finds the stream ports equal in all 12 runs and fails on
+an unknown hrdata bit before the fabric reset and on the bench's own
+REVISION write data;
 the pins and their order differ from release 1.3 (frozen); the views, scan
-shift, four-state runs, port-trace comparison, mutant draws of seeds 2 to 4
+shift, four-state runs, mutant draws of seeds 2 to 4
 and the release bars were not run; CI does not yet run release 2.0's checks.
 
 ## Status
