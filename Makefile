@@ -64,7 +64,7 @@ $(SYNTH)/$(DESIGN_TOP).v: $(STAMPS)/synth
 	grep -E 'FLOW-040|FLOW-046' $(SYNTH)/synth.log
 
 FLOORPLAN_INPUTS := $(SYNTH)/$(DESIGN_TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_replace.tcl \
-  flow/macros.tcl flow/pins.tcl flow/power.tcl
+  flow/macros.tcl flow/pins.tcl flow/power.tcl flow/pins_frozen.tcl flow/pins_1_3.txt
 $(STAMPS)/floorplan: $(SYNTH)/$(DESIGN_TOP).v FORCE
 	@$(call digest,$(FLOORPLAN_INPUTS))
 
@@ -821,7 +821,16 @@ r20-signoff: r20-views r20-equiv r13-gds
 	$(MAKE) --no-print-directory r20-xcheck || status=1; \
 	tclsh scripts/vt_share.tcl $(R20_FINAL)/$(DESIGN_TOP).v || status=1; \
 	$(MAKE) --no-print-directory r20-traces || status=1; \
+	$(R20_PIN_LIST) --check flow/pins_1_3.txt || status=1; \
 	exit $$status
+
+# release 1.3's signal pins, which the release 2.0 floorplan places unchanged:
+# make r20-pin-list writes the committed list, r20-signoff compares it with
+# release 1.3's final layout
+R20_PIN_LIST = python3 scripts/pin_list.py $(R13_FINAL)/$(DESIGN_TOP).def --source "release 1.3's final DEF (make r20-pin-list)"
+.PHONY: r20-pin-list
+r20-pin-list: r13-gds
+	$(R20_PIN_LIST) --out flow/pins_1_3.txt
 
 release-2.0:
 	status=0; $(MAKE) --no-print-directory r20-signoff || status=1; \
@@ -863,6 +872,6 @@ TRACES_SHIFT ?= 0
 r20-traces: r13-src r20-src
 	$(call bench_traces,$(R13_SRC),$(R20_TRACES)/1.3,$(R20_PERIOD))
 	$(call bench_traces,$(R20_SRC),$(R20_TRACES)/2.0,$(R20_PERIOD))
-	python3 scripts/compare_traces.py --delay-cycles $(TRACES_SHIFT) $(R20_TRACES)/1.3 $(R20_TRACES)/2.0 \
+	python3 scripts/compare_traces.py --delay-cycles $(TRACES_SHIFT) --revision-write 0x103 0x200 $(R20_TRACES)/1.3 $(R20_TRACES)/2.0 \
 	  > $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; \
 	  status=$$?; cat $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; exit $$status

@@ -11,7 +11,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/scan_replace.tcl
 source flow/macros.tcl
 check_macros
-source flow/pins.tcl
+# a release that keeps an earlier release's pins names their list in its settings
+if {[info exists pin_list]} {
+  source flow/pins_frozen.tcl
+} else {
+  source flow/pins.tcl
+}
 
 # rows stop a halo short of each macro, which keeps cells off its pins
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

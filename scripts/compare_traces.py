@@ -135,10 +135,13 @@ def revision_phases(bus_samples):
     return exempt, reads
 
 
-def compare_samples(kind, ports, reference, candidate, exempt_port=None, exempt=()):
+def compare_samples(kind, ports, reference, candidate, exempt_port=None, exempt=(), stimulus=None):
+    """stimulus: (port, reference value, candidate value) of a bench input that
+    differs by design: such a difference is counted apart and fails nothing"""
     first = None
     cycles = 0
     counts = {}
+    stimulus_cycles = 0
     for cycle in range(min(len(reference), len(candidate))):
         time, expected = reference[cycle]
         _, got = candidate[cycle]
@@ -147,6 +150,13 @@ def compare_samples(kind, ports, reference, candidate, exempt_port=None, exempt=
         differing = [position for position in range(len(ports)) if expected[position] != got[position]]
         if cycle in exempt:
             differing = [position for position in differing if ports[position] != exempt_port]
+        if stimulus is not None:
+            port, reference_value, candidate_value = stimulus
+            kept = [position for position in differing
+                    if not (ports[position] == port and expected[position] == reference_value
+                            and got[position] == candidate_value)]
+            stimulus_cycles += len(kept) < len(differing)
+            differing = kept
         if not differing:
             continue
         cycles += 1
@@ -164,11 +174,11 @@ def compare_samples(kind, ports, reference, candidate, exempt_port=None, exempt=
         if first is None:
             first = "%s cycles candidate %d reference %d" % (kind, len(candidate), len(reference))
     ports_text = ", ".join("%s %d" % (name, count) for name, count in counts.items())
-    return cycles, first, ports_text
+    return cycles, first, ports_text, stimulus_cycles
 
 
 def compare_run(job):
-    run, reference_file, candidate_file, scope, delay = job
+    run, reference_file, candidate_file, scope, delay, revisions = job
     try:
         reference_stream, reference_bus = read_trace(reference_file, scope)
     except (TraceError, OSError, ValueError) as error:
@@ -186,10 +196,19 @@ def compare_run(job):
     data = BUS_PORTS.index("hrdata")
     revision_differs = sum(1 for cycle in exempt if cycle < min(len(reference_bus), len(candidate_bus))
                            and reference_bus[cycle][1][data] != candidate_bus[cycle][1][data])
-    stream_cycles, stream_first, stream_ports = compare_samples("clk", STREAM_PORTS, reference_stream, candidate_stream)
-    bus_cycles, bus_first, bus_ports = compare_samples("hclk", BUS_PORTS, reference_bus, candidate_bus, "hrdata", exempt)
+    stream_cycles, stream_first, stream_ports, _ = compare_samples("clk", STREAM_PORTS, reference_stream,
+                                                                   candidate_stream)
+    # the bench writes its expected REVISION to the read-only register, so
+    # hwdata carries each release's own value from that write on
+    stimulus = None
+    if revisions is not None:
+        stimulus = ("hwdata",) + tuple(format(value, "032b") for value in revisions)
+    bus_cycles, bus_first, bus_ports, stimulus_cycles = compare_samples(
+        "hclk", BUS_PORTS, reference_bus, candidate_bus, "hrdata", exempt, stimulus)
     summary = "%d clk and %d hclk cycles, %d REVISION reads with hrdata different in %d" % (
         len(reference_stream), len(reference_bus), reads, revision_differs)
+    if revisions is not None:
+        summary += ", hwdata 0x%x against 0x%x in %d" % (revisions[1], revisions[0], stimulus_cycles)
     if stream_cycles == 0 and bus_cycles == 0:
         return True, "equal, " + summary
     details = []
@@ -217,6 +236,10 @@ def main():
     parser.add_argument("--scope", default="mdet_tb.dut", help="instance whose ports are compared")
     parser.add_argument("--delay-cycles", type=int, default=0, help="clk cycles added at the start of the candidate")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--revision-write", nargs=2, metavar=("REFERENCE", "CANDIDATE"),
+                        type=lambda text: int(text, 0),
+                        help="the REVISION values that each bench writes to the read-only register: hwdata "
+                             "cycles that differ by exactly these two values are counted apart")
     options = parser.parse_args()
 
     try:
@@ -233,7 +256,7 @@ def main():
         return 1
 
     jobs = [(run, os.path.join(options.reference, run + ".vcd"), os.path.join(options.candidate, run + ".vcd"),
-             options.scope, options.delay_cycles) for run, _ in runs]
+             options.scope, options.delay_cycles, options.revision_write) for run, _ in runs]
     with multiprocessing.Pool(max(1, options.jobs)) as pool:
         results = pool.map(compare_run, jobs)
 

@@ -1,5 +1,5 @@
---- a/rtl/mdet_regfile.sv	2026-12-24 09:36:02.215708990 +0000
-+++ b/rtl/mdet_regfile.sv	2026-12-24 09:36:02.220166804 +0000
+--- a/rtl/mdet_regfile.sv
++++ b/rtl/mdet_regfile.sv
 @@ -50,9 +50,15 @@
    logic        error;
    logic        perform;
@@ -29,15 +29,29 @@
      end
    end
  
-@@ -152,14 +157,27 @@
+@@ -152,15 +157,38 @@
      end
    end
  
+-  always_ff @(posedge hclk) begin
 +  // read data: the value of the register read in the data phase, else zero;
 +  // bits 15 to 0 of REVISION each from a tie cell of its own, through an
 +  // AND-OR gate at the data pin of the bit's read data register, so that a
 +  // change of metal and vias alone can set each bit
-+  assign read_load = perform && !request_write && !hreset;
++  // written as release 1.3's read data register was, a reset first, so that
++  // a simulation before the first fabric reset loads zero as release 1.3 does
++  always_comb begin
+     if (hreset) begin
+-      hrdata <= 32'd0;
++      read_load = 1'b0;
+     end else if (perform && !request_write) begin
+-      hrdata <= read_value;
++      read_load = 1'b1;
+     end else begin
+-      hrdata <= 32'd0;
++      read_load = 1'b0;
+     end
+   end
 +  assign revision_read = read_load && select_revision;
 +
 +  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_revision
@@ -52,20 +66,14 @@
 +
 +  assign read_next[31:16] = read_load ? read_value[31:16] : 16'd0;
 +
-   always_ff @(posedge hclk) begin
--    if (hreset) begin
--      hrdata <= 32'd0;
--    end else if (perform && !request_write) begin
--      hrdata <= read_value;
--    end else begin
--      hrdata <= 32'd0;
--    end
++  always_ff @(posedge hclk) begin
 +    hrdata <= read_next;
-   end
++  end
  
    // batch completion
---- a/rtl/mdet_revision_bit.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/mdet_revision_bit.sv	2026-12-24 09:38:47.925346934 +0000
+   // a completion in the cycle of the read that clears DONE wins, so that the
+--- a/rtl/mdet_revision_bit.sv
++++ b/rtl/mdet_revision_bit.sv
 @@ -0,0 +1,36 @@
 +// one bit of REVISION, settable by metal: the tie of the bit's value drives
 +// an AND-OR gate at the data pin of the bit's read data register, and a tie
