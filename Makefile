@@ -261,6 +261,7 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(GPLACE)/$(DESIGN_TOP).v
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory r20-ci
 
 # release 1.1: the patches of eco/ applied to a copy of the design
 R11 := $(BUILD)/r11
@@ -823,6 +824,34 @@ r20-signoff: r20-views r20-equiv r13-gds
 	$(MAKE) --no-print-directory r20-traces || status=1; \
 	$(R20_PIN_LIST) --check flow/pins_1_3.txt || status=1; \
 	exit $$status
+
+# release 2.0 in continuous integration: its configuration's lock, design,
+# bench, coverage and mutants, its flow through global placement with the
+# floorplan and threshold checks, the proof of the placed netlist and the
+# early sign-off of the placed layout
+.PHONY: r20-ci
+r20-ci: r20-src
+	signoff run signoff/$(DESIGN_TOP)_r20.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_r20
+	+$(R20_FLOW) ci-flow
+	+$(R20_FLOW) equiv
+	signoff run signoff/$(DESIGN_TOP)_r20.toml --early $(R20)/gplace/$(DESIGN_TOP).def --out $(BUILD)/signoff_early_r20
+
+# release 2.0's rtl and bench at release 1.3's core period (0.8888 ns), a
+# stand-in for the coverage and the mutant draws that the two bench runs
+# failing at 0.8333 ns stop in the sign-off: the configuration and the design
+# description differ from release 2.0's only in that period and their name,
+# as in: make r20-bench-0888 MUTANT_SEED=2
+R20_0888 := $(R20)/at_0888
+MUTANT_SEED ?=
+.PHONY: r20-bench-0888
+r20-bench-0888: r20-src
+	rm -rf $(R20_0888)/config && mkdir -p $(R20_0888)/config
+	sed -e 's/"\(period\|target\)_ns": 0.8333/"\1_ns": 0.8888/' $(R20_SRC)/design.json > $(R20_0888)/config/design.json
+	grep -c '"period_ns": 0.8888' $(R20_0888)/config/design.json | grep -qx 1
+	sed -e 's#^design = .*#design = "$(R20_0888)/config/design.json"#' signoff/$(DESIGN_TOP)_r20.toml \
+	  > $(R20_0888)/config/$(DESIGN_TOP)_r20_0888.toml
+	signoff run $(R20_0888)/config/$(DESIGN_TOP)_r20_0888.toml --only bench,coverage,mutants \
+	  $(if $(MUTANT_SEED),--seed $(MUTANT_SEED)) --out $(R20_0888)/seed$(or $(MUTANT_SEED),1)
 
 # release 1.3's signal pins, which the release 2.0 floorplan places unchanged:
 # make r20-pin-list writes the committed list, r20-signoff compares it with

@@ -132,3 +132,32 @@ from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets with the clocks"
 
+# the hand-off views of release 2.0 (make r20-views), committed under views/2.0
+
+[[rebuilt]]
+committed = "views/2.0/mdet.lef"
+built = "build/r20/views/mdet.lef"
+
+[[rebuilt]]
+committed = "views/2.0/mdet_slow.lib"
+built = "build/r20/views/mdet_slow.lib"
+
+[[rebuilt]]
+committed = "views/2.0/mdet_fast.lib"
+built = "build/r20/views/mdet_fast.lib"
+
+[[rebuilt]]
+committed = "views/2.0/mdet_func.sdc"
+built = "build/r20/views/mdet_func.sdc"
+
+[[rebuilt]]
+committed = "views/2.0/mdet_shift.sdc"
+built = "build/r20/views/mdet_shift.sdc"
+
+[[rebuilt]]
+committed = "views/2.0/mdet_budget_slow.sdc"
+built = "build/r20/views/mdet_budget_slow.sdc"
+
+[[rebuilt]]
+committed = "views/2.0/mdet_budget_fast.sdc"
+built = "build/r20/views/mdet_budget_fast.sdc"

@@ -1,5 +1,5 @@
---- a/design.json	2026-12-24 09:36:02.217925359 +0000
-+++ b/design.json	2026-12-24 09:36:02.393273934 +0000
+--- a/design.json
++++ b/design.json
 @@ -8,6 +8,7 @@
      "rtl/mdet_buffer_256x128.sv",
      "rtl/mdet_buffer_256x64.sv",
@@ -19,3 +19,15 @@
      },
      {
        "port": "hclk",
+@@ -85,9 +86,9 @@
+   ],
+   "platform": "asap7",
+   "flow": {
+-    "config": "flow/settings.tcl",
++    "config": "flow/settings_2_0.tcl",
+     "sdc": [
+-      "constraints/func.sdc"
++      "constraints/func_2_0.sdc"
+     ]
+   },
+   "goal": {
