@@ -226,6 +226,7 @@ signoff:
 	$(MAKE) --no-print-directory r11-signoff || status=1; \
 	$(MAKE) --no-print-directory r12-signoff || status=1; \
 	$(MAKE) --no-print-directory r13-signoff || status=1; \
+	$(MAKE) --no-print-directory r20-signoff || status=1; \
 	exit $$status
 
 # release 1.0: the whole sign-off on its layout, then the checks of our own
@@ -245,9 +246,11 @@ release:
 	exit $$status
 
 # the test command of continuous integration: function checks of the sign-off
-# command for release 1.0 and for the patched copies of releases 1.1 and 1.2, the flow
+# command for release 1.0 and for the patched copies of releases 1.1 to 1.3, the flow
 # through global placement with its checks, equivalence of that netlist, the
-# early sign-off run, scan shift on it and the four-state check
+# early sign-off run, scan shift on it and the four-state check; then release
+# 2.0's function checks, its flow through global placement with the floorplan
+# and threshold checks, its proof and its early sign-off run (r20-ci)
 ci:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory r11-src

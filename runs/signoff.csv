@@ -72,3 +72,22 @@ mdet_r13,setup_slack_ns,0.016238
 mdet_r13,synth_cells,41351
 mdet_r13,timed_endpoints,33012
 mdet_r13,wire_length_um,315979
+mdet_r20,bench_batch_cycles,1798
+mdet_r20,bench_latency_cycles,20
+mdet_r20,bench_re_per_kcycle,500
+mdet_r20,bench_sign1_batch_cycles,1798
+mdet_r20,bench_sign1_latency_cycles,20
+mdet_r20,bench_sign1_re_per_kcycle,500
+mdet_r20,cell_area_um2,7175.63
+mdet_r20,core_area_um2,27436.6
+mdet_r20,die_area_um2,28926.1
+mdet_r20,excepted_endpoints,60
+mdet_r20,exceptions,10
+mdet_r20,hold_slack_ns,0.006326
+mdet_r20,max_delays_ns,0.8333
+mdet_r20,period_ns,0.8333
+mdet_r20,power_mw,77.6404
+mdet_r20,setup_slack_ns,0.015085
+mdet_r20,synth_cells,41122
+mdet_r20,timed_endpoints,33012
+mdet_r20,wire_length_um,301686
