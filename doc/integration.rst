@@ -366,6 +366,52 @@ the LEF or the Liberty files, so the chip must set its own. The spares have no
 counterpart in the RTL, and an equivalence check of the netlist must take them
 as unmatched cells with no load.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new synthesis and layout of release 1.3's function with the
+core clock at 1.2 GHz (0.8333 ns), made to drop into release 1.3's place.
+``make r20-views`` builds its views into ``build/r20/views``, and the
+committed copies lie under ``views/2.0/``. Figures below are from the
+record run of its configuration (runs, record Release 2.0, pin-compatible
+layout and sign-off).
+
+What stays as in release 1.3:
+
+- the outline, 213.84 um by 135.27 um, and the 547 signal pins, each on
+  release 1.3's layer and box; the LEF equals release 1.3's but for its
+  first line, so the pins, cut-outs, obstructions and supply straps are the
+  same;
+- the supply straps on M8 and M9, and the bump sites over them;
+- the cycles at every port: the two releases' port traces compare equal in
+  every bench run, but for the read data of REVISION;
+- the port budgets, the scan protocol (32 chains at 100 MHz, ``scan_en`` and
+  ``test_mode``), the reset rules and the registers, but for REVISION, which
+  reads 0x00000200.
+
+What differs:
+
+- Timing views. ``clk`` runs at 0.8333 ns in the block's SDC, the budget SDC
+  and the Liberty files, and the parent must give ``clk`` that period. The
+  budget SDCs carry new reference and pin latencies of the new clock tree
+  (mean ``clk`` arrival at the registers 220.8 ps at SS and 131.6 ps at FF),
+  so the parent's input and output delays at the instance change by a few
+  ps to tens of ps. Each corner's Liberty was written in a session of its
+  own. In the project's parent of one instance the views met the flat
+  sign-off's port slacks within 1.8 ps in all 32 comparisons.
+- Power. 77.64 mW on the workload at TT against 74.14 mW for release 1.3
+  (+4.7%); the workload ends in 9,008.9 ns instead of about 9,601 ns, so it
+  takes 699.5 nJ against about 711.8 nJ. The static drop is 1.93% (13.5 mV)
+  with the SRAMs at 2.5 mW each. SLVT is 21.5% of 49,919 placed cells
+  (13.4% in release 1.3), which raises leakage to 1.16 mW.
+- The netlist, the cells and their places, the clock tree and the scan
+  chains are new. The spares are 962 cells in 50 complete clusters
+  (``spare_cNN_*``), none in use, every standard cell within 19.01 um of a
+  complete cluster. The REVISION ties are ``u_regfile.g_revision[N].u_bit.u_hi``
+  and ``u_lo`` with their gate ``u_gate`` (N = 0 to 15) instead of
+  ``revision_bNN_*``, and the rules of section Spare cells apply to them
+  and to the spares alike.
+
 Not checked
 -----------
 

@@ -175,7 +175,9 @@ The registers are 32-bit words at word-aligned byte addresses of ``haddr``.
 Accesses of another size, unaligned accesses, accesses to an unlisted address
 and writes to a read-only register get an ERROR response and change nothing.
 Outside the data phase of a transfer to the block, ``hreadyout`` is high and
-``hresp`` is OKAY, in reset too. IDLE and BUSY transfers get a zero-wait OKAY
+``hresp`` is OKAY, in reset too. ``hrdata`` is zero in every cycle but the
+last of an OKAY read of the block, from the first fabric reset on (the
+bench checks this from release 2.0). IDLE and BUSY transfers get a zero-wait OKAY
 response. Every NONSEQ or SEQ
 transfer gets one wait state, because a write's response depends on its data,
 and an ERROR response takes the usual two cycles. Writing 0 to COMMIT has no
@@ -194,8 +196,9 @@ Address Name      Access Reset        Fields
 0x010   STATUS    RO     see below    bit 0 PENDING, bit 1 CONFIGURED, bit 2 BUSY,
                                       bit 3 CORE_RESET, bit 4 DONE (from release 1.3)
 0x014   REVISION  RO     by release   constant, 0x00000101 in release 1.1,
-                                      0x00000102 in release 1.2 and 0x00000103 in
-                                      release 1.3 (absent in 1.0)
+                                      0x00000102 in release 1.2, 0x00000103 in
+                                      release 1.3 and 0x00000200 in release 2.0
+                                      (absent in 1.0)
 ======= ========= ====== ============ =====================================================
 
 In release 1.0, CONFIG has no SIGN bit (bit 12 reads as zero and ignores
@@ -209,7 +212,12 @@ Release Read of 0x014            Bits that a metal change can set
 1.1     0x00000101 with OKAY     none
 1.2     0x00000102 with OKAY     15 to 0
 1.3     0x00000103 with OKAY     15 to 0
+2.0     0x00000200 with OKAY     15 to 0
 ======= ======================== ==================================
+
+Release 2.0 is release 1.3 with the core clock at 1.2 GHz (0.8333 ns). Its
+ports, pins, registers and cycles at every port are release 1.3's; only the
+value of REVISION differs.
 
 In every value, bits 15 to 8 hold the major and bits 7 to 0 the minor release
 number. From release 1.2, each of bits 15 to 0 is set in the layout by a tie

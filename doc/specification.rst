@@ -414,6 +414,30 @@ the reset's third ``clk`` edge has raised its request and been sampled by
 then, and is always reported. A later one may be lost, or may still be
 reported when the fabric sampled its request before the clear.
 
+Release 2.0 at 1.2 GHz
+----------------------
+
+Release 2.0 runs release 1.3's function with the core clock at 0.8333 ns
+(1.2 GHz), in release 1.3's outline, pins, top grid and bump sites. The
+pipeline table of the section Pipeline and latency holds unchanged: no
+register boundary moved, since release 1.3's RTL placed at the new period
+with +10.9 ps of setup slack after placement repair (runs, record Release
+2.0 trial), and the latency stays 20 cycles, the throughput one RE every two
+cycles and a batch of 256 REs at three passes 1,798 cycles. Every port moves
+in the same cycles as in release 1.3.
+
+Its RTL differs from release 1.3's in the register file only. REVISION reads
+0x00000200. Each of bits 15 to 0 comes from a tie pair that the RTL
+instantiates (``u_regfile.g_revision[N].u_bit``, module
+``mdet_revision_bit``): a high tie ``u_hi``, a low tie ``u_lo`` and an
+AND-OR gate ``u_gate`` whose first input is the REVISION read, whose tie
+input takes the tie of the bit's value, and whose third input is the rest of
+the bit's read data; the gate drives the bit's read data register. All three
+cells are dont_touch, so the open tie stays beside the gate and a later
+metal change can set the bit, as in release 1.2's layout. Bits 31 to 16 read
+as zero. The read data register loads in the data phase of an OKAY read and
+is zero in every other cycle, as in release 1.3.
+
 Back-pressure
 -------------
 
@@ -433,7 +457,7 @@ Clocks, resets and modes
 =========== ============= =========================================================
 Name        Kind          Value
 =========== ============= =========================================================
-``clk``     core clock    1.125 GHz, period 0.8888 ns
+``clk``     core clock    1.125 GHz, period 0.8888 ns (release 2.0: 1.2 GHz, 0.8333 ns)
 ``hclk``    fabric clock  500 MHz, asynchronous to ``clk``
 ``rst_n``   core reset    active low, asynchronous, synchronized in the core
 ``hresetn`` fabric reset  active low, asynchronous, synchronized in the fabric
@@ -726,7 +750,7 @@ only and are derated by 10%, so timing that depends on them is an estimate.
 ====== ======== =============== ========= ===================================
 Clock  Mode     Period (ns)     Source    Notes
 ====== ======== =============== ========= ===================================
-clk    func     0.8888          ``clk``   core clock
+clk    func     0.8888          ``clk``   core clock; 0.8333 in release 2.0
 hclk   func     2.0             ``hclk``  fabric clock, asynchronous to clk
 clk    shift    10.0            ``clk``   from the tester, in phase with hclk
 hclk   shift    10.0            ``hclk``  from the tester

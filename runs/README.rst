@@ -54,6 +54,9 @@ Release 2.0 trial       placement       +10.9    0        -4.2                  
 Release 2.0, placed     placement       +9.9     0        -4.4                   13,056     Release 2.0, first
 Release 2.0, tree       clock tree      -11.1    -172.7   +1.3                   13,429     Release 2.0, first
 Release 2.0, first      sign-off        +14.1    0        +6.8      0        0   13,662     Release 2.0, first
+Release 2.0, 1.3 pins   placement       +14.5    0        -2.4                   13,100     Release 2.0, pin-compatible
+Release 2.0, 1.3 pins   global route    +9.4     0        +6.3      0            13,581     Release 2.0, pin-compatible
+Release 2.0, record     sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0, pin-compatible
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been
@@ -78,3 +81,11 @@ layout checks on the next layout and failed at hold in ``shift`` only. ECO
 1.3, c02 and c11 held, with 6.4 ps at the worst path, but left 1,428 cells
 without a complete spare cluster within 20 um, and was replaced (record
 Release 1.3 ECO).
+
+Release 2.0, first is the first layout of release 2.0, whose pins were
+placed from its own netlist; frozen failed on pins and pin order. Release
+2.0, 1.3 pins is the layout with each signal pin where release 1.3 has it,
+and Release 2.0, record the whole sign-off of that layout with ``--record``,
+which left open only the bench, coverage, mutants and gate simulation, on
+two runs of the locked bench that fail at 0.8333 ns (record Release 2.0,
+pin-compatible layout and sign-off).
