@@ -397,3 +397,124 @@ Known limits
   section Spare cells).
 - The released views of releases 1.0 to 1.2 keep their miss of the views
   check. They stand in ``signoff/pending``.
+
+Silver-MDET release 2.0
+=======================
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.3: the same function,
+ports and cycles, with the core clock at 0.8333 ns at SS (0.63 V, 100 C)
+with 5% OCV and 27 ps of setup uncertainty. It is a new synthesis and
+layout, made to drop into release 1.3's place in the SoC: the outline, the
+547 signal pins, the supply straps on M8 and M9 and the bump sites are
+release 1.3's. The layout, the views and the figures below were made by one
+run of ``make release-2.0`` on a clean clone of commit 00a01ca, with an empty
+build folder (runs record Release 2.0 run); another clean clone of that
+commit ran ``make signoff`` over all five releases. Release 2.0 is not
+signed off: two runs of the locked testbench fail at the faster clock on
+timing checks of the bench's own (section Known limits), so the whole
+sign-off ends SIGNOFF OPEN and the release bars fail.
+
+What changed
+------------
+
+- The core clock: 0.8333 ns in the constraints (constraints/func_2_0.sdc,
+  the released constraints with the new period, each bound that takes the
+  period restated) and in the design description of the 2.0 copy, so that
+  the bench, the gate simulation and the power run use it.
+- No pipeline stage moved. Release 1.3's RTL placed at 0.8333 ns with
+  +10.9 ps of setup slack after placement repair (runs record Release 2.0
+  trial), so the pipeline table, the latency of 20 cycles and every port's
+  cycles stay as they are.
+- REVISION reads 0x00000200. Bits 15 to 0 each come from a tie pair that the
+  RTL instantiates (``u_regfile.g_revision[N].u_bit``), placed by the flow
+  before routing, so a later metal change can set them.
+- The read data register's load is written as release 1.3's, a reset first,
+  so that the RTL of both releases loads zero before the first fabric reset.
+- Spare clusters to release 1.2's rules, placed by the flow before routing:
+  962 spares in 50 complete clusters, 1.93% of 49,919 placed cells, every
+  standard cell within 19.01 um of a complete cluster.
+- Each SRAM clock pin on a register leaf and a feed of its own
+  (``clock_sram_spread`` of flow/settings_2_0.tcl); releases 1.0 to 1.3 do
+  not set it.
+- The bench patch of release 2.0 sets the expected REVISION to 0x00000200
+  and adds one check: hrdata is zero in every cycle but the last of an OKAY
+  read, as release 1.3 drives it.
+
+Delivered
+---------
+
+The views of release 2.0 are committed under ``views/2.0/`` and built by
+``make r20-views`` in ``build/r20/views``, with GDS, final netlist and SPEF.
+Each corner's Liberty was written in a session of its own. The LEF equals
+release 1.3's but for its first line. Their checksums::
+
+  0989ce80b20fbb66e8e52d95a8e81a5fa9c6eb435da0ece1cd84ae236e843afa  mdet.gds
+  eea035916689e3da4c630b4128acdd6fbff80e2f3bd8c0c61da4f4dbb9f87fc0  mdet.v
+  1d69dd91c2d715277bc230562c76c5c5cf8cb004aeee54ec98c3f6b522c0bd50  mdet_slow.spef
+  1d69dd91c2d715277bc230562c76c5c5cf8cb004aeee54ec98c3f6b522c0bd50  mdet_fast.spef
+
+The layout rebuilt on the working machine from commit 988ecd8 gave the same
+GDS.
+
+Targets and measured figures
+----------------------------
+
+=============================================== ============================ ====================================
+Target                                          Limit                        Release 2.0 run
+=============================================== ============================ ====================================
+Core clock, setup at SS, 5% OCV, 27 ps          0.8333 ns, slack at least 0  +15.1 ps (goal period_ns at most
+uncertainty                                                                  0.8334 met)
+Hold at SS and FF, both modes                   slack at least 0             +6.3 ps (FF), +17.4 ps (SS)
+Fabric clock                                    2.0 ns                       met
+Outline, pins, pin order, M8, V8, M9            release 1.3's                kept (frozen; pin list; LEF)
+Cycles at every port                            release 1.3's                12 of 12 bench runs equal (port
+                                                                             traces, hrdata of REVISION reads
+                                                                             aside)
+Throughput, latency, ``batch_cycles``, both     495, 24, 1,831               500, 20, 1,798 under both
+conventions                                                                  conventions, RTL and final netlist
+Bench runs at 0.8333 ns                         all pass                     10 of 12 runs (see Known limits)
+REVISION                                        0x00000200                   0x0200 from the ties
+Spares                                          about 2%, within 20 um       1.93%, 19.01 um
+Scan shift, 32 chains                           100 MHz, balanced            32 chains passed, longest 246
+Port registers from the mean arrival            at most 30 ps                14.0 ps
+Static drop per rail                            at most 2.5%                 1.93%
+SLVT share                                      at most 35%                  21.5% of 49,919 placed cells
+DRC and LVS                                     no class beyond a stock      pass
+                                                block's
+Equivalence with the RTL                        proved                       sign-off's equiv and the project's
+                                                                             proof
+Coverage, lines and branches                    90%                          not judged at 0.8333 ns; 100% and
+                                                                             100% at 0.8888 ns
+Mutants, all and control                        26 of 30, 14 of 20           not judged at 0.8333 ns; at 0.8888
+                                                                             ns 29 of 30 in all four draws, 17 to
+                                                                             20 of 20
+Views in a parent against flat timing           within 5 ps                  32 of 32 groups, worst 1.8 ps
+=============================================== ============================ ====================================
+
+Power on the workload is 77.64 mW at TT against 74.14 mW for release 1.3
+(+4.7%). The workload ends in 9,008.9 ns instead of about 9,601 ns, so it
+takes 699.5 nJ against about 711.8 nJ. Leakage is 1.16 mW. Timing on paths
+through the SRAMs, their power and the drop rest on typical-only views and
+are estimates.
+
+Known limits
+------------
+
+- Two runs of the locked testbench fail at 0.8333 ns, on timing checks of
+  the bench's own, and fail the same way on release 1.3's RTL at that
+  period: ``+test=config_sweep,done_batches +seed=1 +poll_status`` compares
+  a one-cycle gap, which the bench's clock at 1 ps precision makes
+  0.834 ns, with the period of 0.8333 ns without tolerance;
+  ``+test=fabric_reset,done_fabric_reset`` sweeps a completion over 32 core
+  cycles (25.85 ns) and needs 26 ns to reach all 15 relations to a fabric
+  reset. The bench, coverage, mutant and gate-simulation checks stay open on
+  them (``signoff/pending``), and ``--release`` fails.
+- Coverage and the mutant draws were run only at release 1.3's period
+  (``make r20-bench-0888``), where every bench run passes. The survivors
+  change no output that the interface allows (runs record Release 2.0,
+  pin-compatible layout and sign-off).
+- The port-trace comparison counts apart, and fails nothing on, the hwdata
+  of the bench's own write of its expected REVISION to the read-only
+  register (0x200 against 0x103 in 27 cycles of one run).
+- Timing groups across the width lost 30 to 160 ps of margin to the shorter
+  period and keep 56 ps or more at SS; the centre keeps 11 to 40 ps.

@@ -57,6 +57,7 @@ Release 2.0, first      sign-off        +14.1    0        +6.8      0        0  
 Release 2.0, 1.3 pins   placement       +14.5    0        -2.4                   13,100     Release 2.0, pin-compatible
 Release 2.0, 1.3 pins   global route    +9.4     0        +6.3      0            13,581     Release 2.0, pin-compatible
 Release 2.0, record     sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0, pin-compatible
+Release 2.0 run         sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0 run
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been

@@ -158,7 +158,7 @@ bench, both at 0.8333 ns, dumps the ports of the block in the simulator,
 and compares them cycle by cycle (scripts/compare_traces.py): the stream
 ports in full at every rising edge of ``clk``, the AHB-Lite ports at every
 rising edge of ``hclk``, with hrdata left out only in the data phase of a
-REVISION read. All 12 runs compare equal, 9 and 6 REVISION reads with hrdata
+REVISION read. All 12 runs compare equal, 6 and 9 REVISION reads with hrdata
 different in runs 10 and 11.
 
 One difference is counted apart and fails nothing: the bench writes its own

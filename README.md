@@ -13,9 +13,9 @@ every two cycles, and every RE's extrinsic LLRs leave the east edge exactly
 
 The picture is made by `make layout-picture` from the final layout, with
 the M8 and M9 mesh drawn over the placed cells. The release notes of
-releases 1.0 to 1.3 are in doc/release_notes.rst.
+releases 1.0 to 2.0 are in doc/release_notes.rst.
 
-Four releases are built from this repository, each by its own target.
+Five releases are built from this repository, each by its own target.
 Release 1.0 (`make release`) is the layout of the frozen RTL and scripts.
 Release 1.1 (`make release-1.1`) adds a selectable LLR sign convention
 (CONFIG bit 12, SIGN) and the REVISION register as a functional ECO on
@@ -33,9 +33,13 @@ Release 1.3 (`make release-1.3`) is the first metal-only change: on release
 sticky DONE flag for the end of each batch, crossing into the fabric in a
 four-phase handshake, and REVISION reads 0x00000103. No cell is added, moved
 or resized, and only M2 to M7 and V1 to V6 change. Its patches are in
-eco/1.3/, its stage is flow/metal_eco.tcl (doc/eco_1_3.rst). `make signoff`
-rebuilds all four from a clean checkout and signs each off in its own
-configuration.
+eco/1.3/, its stage is flow/metal_eco.tcl (doc/eco_1_3.rst). Release 2.0
+(`make release-2.0`) is release 1.3's function with the core clock at
+1.2 GHz (0.8333 ns): a new synthesis and layout in release 1.3's outline,
+with its pins, top mesh and bump sites, and the same cycles at every port.
+Its patches are in eco/2.0/, its constraints in constraints/func_2_0.sdc and
+its flow settings in flow/settings_2_0.tcl. `make signoff` rebuilds all
+five from a clean checkout and signs each off in its own configuration.
 
 ## Targets and results
 
@@ -135,55 +139,98 @@ Rows that differ from release 1.2:
 | Views in a parent | within 5 ps per group | 32 of 32, worst 1.6 ps | `make check-views` |
 | Power on the workload | none | 74.14 mW at TT | sign-off, power |
 
-## Release 2.0, in progress
+## Release 2.0
 
-Release 2.0 is to be release 1.3's function with the core clock at
-0.8333 ns (1.2 GHz), in release 1.3's outline, pins and top grid, with the
-same cycles at every port. It is not released. Its patches are in eco/2.0/
-(REVISION 0x00000200 from tie pairs that the RTL instantiates, the core
-clock of the design description at 0.8333 ns), its constraints in
-constraints/func_2_0.sdc, its configuration in signoff/mdet_r20.toml, and
-`make r20-gds` builds its layout under build/r20 with spare clusters placed
-before routing.
+![Routed layout of release 2.0: the SRAMs in release 1.3's places, the cells placed and routed again at 1.2 GHz](doc/layout_2_0.png)
 
-Release 1.3's RTL placed at 0.8333 ns with +10.9 ps and 24.0% SLVT, so no
-pipeline stage was moved (runs/, record Release 2.0 trial). The first
-layout, from commit 8655c15, gave +14.1 ps of setup and +6.8 ps of hold in
-the sign-off at 0.8333 ns, and passed slack, clocks, equiv, crossings, DRC,
-LVS, power (79.73 mW) and drop (1.94%). Open (record Release 2.0, first
-layout and sign-off): two runs of the locked bench fail at the faster clock
-(config_sweep with done_batches and polling, fabric_reset with
-done_fabric_reset), and coverage, mutants and gate simulation with them,
-because the bench's timing checks assume a period of 0.888 ns or more
-(signoff/pending); the port-trace comparison with release 1.3
-(`make r20-traces`) finds the stream ports equal in all 12 runs and fails on
-an unknown hrdata bit before the fabric reset and on the bench's own
-REVISION write data;
-the pins and their order differ from release 1.3 (frozen); the views, scan
-shift, four-state runs, mutant draws of seeds 2 to 4
-and the release bars were not run; CI does not yet run release 2.0's checks.
+The picture is made by `make r20-picture` from the release 2.0 layout.
+Release 2.0 is built from commit 00a01ca by `make release-2.0` on a clean
+clone with an empty build folder (runs/, record Release 2.0 run), and its
+layout equals the one built on the working machine from commit 988ecd8
+(runs/, record Release 2.0, pin-compatible layout and sign-off). Release
+1.3's RTL placed at 0.8333 ns with +10.9 ps after placement repair, so no
+pipeline stage moved (runs/, record Release 2.0 trial). **Release 2.0 is not
+signed off**: the whole sign-off of signoff/mdet_r20.toml gave SIGNOFF OPEN
+with 28 checks passed and bench, coverage, mutants and gatesim open on two
+runs of the locked bench, and the run with the release bars failed on them.
+
+| Target | Limit | Result | Check |
+|---|---|---|---|
+| Core clock, setup at SS | 0.8333 ns, slack at least 0 | +15.1 ps; goal period_ns at most 0.8334 met | sign-off, slack and goals |
+| Hold at SS and FF, both modes | slack at least 0 | +6.3 ps (FF), +17.4 ps (SS) | sign-off, slack |
+| Outline, pins, pin order, M8, V8, M9 | release 1.3's | kept; LEF equal to release 1.3's but its first line | sign-off, frozen; pin list in `make r20-signoff` |
+| Cycles at every port | release 1.3's | stream ports equal in all 12 bench runs, AHB-Lite ports equal but for REVISION read data; one added cycle fails all 12 | `make r20-traces` |
+| Bench runs at 0.8333 ns | all pass | 10 of 12 runs pass (open, see below) | sign-off, bench |
+| Throughput, latency, batch cycles, both conventions | 495, 24, 1,831 | 500, 20, 1,798, RTL and final netlist | sign-off, bench and gatesim |
+| REVISION | 0x00000200 from tie pairs | 0x0200 from the ties | `make check-spares REVISION_BITS=0x0200`; bench |
+| Spares | about 2%, every cell within 20 um | 962 in 50 clusters, 1.93% of 49,919 cells, 19.01 um; fails with 0x0103 | `make check-spares` |
+| Equivalence | proved | sign-off's equiv and the project's proof | sign-off; `make r20-equiv` |
+| Scan shift, four-state | 32 chains; no unknown | 32 passed, longest 246; 3 passed | `make r20-scan`, `make r20-xcheck` |
+| Port registers, drop, SLVT | 30 ps, 2.5%, 35% | 14.0 ps, 1.93%, 21.5% | sign-off; threshold check |
+| Coverage, mutants | 90%; 85% and 70% | not judged at 0.8333 ns; at 0.8888 ns 100%/100%, and 29 of 30 with 17 to 20 of 20 in the default draw and seeds 2 to 4 | `make r20-bench-0888 [MUTANT_SEED=N]` |
+| Views in a parent | within 5 ps per group | 32 of 32, worst 1.8 ps | `make check-views` |
+| Power on the workload | none | 77.64 mW at TT (release 1.3: 74.14 mW), 699.5 nJ | sign-off, power |
+
+Open for release 2.0:
+
+- Two runs of the locked bench fail at 0.8333 ns on checks of the bench's
+  own, and release 1.3's RTL fails them the same way at that period:
+  `+test=config_sweep,done_batches +seed=1 +poll_status` compares a
+  one-cycle gap, 0.834 ns with the bench's clock at 1 ps precision, with
+  the period of 0.8333 ns and no tolerance; `+test=fabric_reset,done_fabric_reset`
+  sweeps a completion over 32 core cycles (25.85 ns), under the 26 ns it
+  needs for all 15 relations to a fabric reset. Bench, coverage, mutants
+  and gatesim stay open on them (signoff/pending), so neither the whole
+  sign-off nor `--release` passes.
+- Coverage and mutants were judged only at release 1.3's period, by a copy
+  of the configuration (`make r20-bench-0888`); this is no sign-off. The
+  survivors change no output that the interface allows: the low tie of a
+  REVISION bit stuck at 0, and the survivors of releases 1.0 and 1.1 at the
+  same places. A survivor of seed 3 (read data loaded outside reads) got
+  the one check that the 2.0 bench patch adds.
+- The port-trace comparison counts apart the hwdata of the bench's own
+  write of its expected REVISION to the read-only register (0x200 against
+  0x103 in 27 cycles of run 11), which the bench patch must change; read to
+  the letter (hrdata only exempt), the comparison fails on that stimulus.
 
 ## Status
 
 Release 1.0 is built from commit d0813df, release 1.1 from commit 328c3da,
-release 1.2 from commit 24489fe and release 1.3 from commit e7c79c2. One run
-of `make signoff` on a clean clone of commit e7c79c2 rebuilt releases 1.0,
-1.1 and 1.2 with their recorded GDS, netlist and SPEF checksums and release
-1.3 with those of its release notes, and gave SIGNOFF PASS in each of the
-four configurations, frozen and equiv included (runs/, record Release 1.3
-run). `make release-1.3` on another clean clone of that commit gave SIGNOFF
-PASS in the whole sign-off and with the release bars, with nothing open, and
-every check of the project passed on the 1.3 layout. In releases 1.0 to 1.2
-the project's own checks passed except the check of the views in a parent,
-which misses at one group in each of those releases, whose views stay as
-they were released. `make signoff`, `make release`, `make release-1.1` and
-`make release-1.2` therefore exit with a failure, and that miss stands in
+release 1.2 from commit 24489fe, release 1.3 from commit e7c79c2 and
+release 2.0 from commit 00a01ca. One run of `make signoff` on a clean clone
+of commit 00a01ca rebuilt releases 1.0 to 1.3 with the GDS, netlist and
+SPEF checksums of their release notes and gave SIGNOFF PASS in each of
+their four configurations, frozen and equiv included, and SIGNOFF OPEN for
+release 2.0 (28 checks passed; bench, coverage, mutants and gatesim open on
+two runs of the locked bench) (runs/, record Release 2.0 run). `make
+release-2.0` on another clean clone of that commit gave the same SIGNOFF
+OPEN in the whole sign-off, every project check on the 2.0 layout passed,
+and the release bars failed on those open items. `make release-1.3` gave
+SIGNOFF PASS with nothing open on a clean clone of commit e7c79c2 (runs/,
+record Release 1.3 run). In releases 1.0 to 1.2 the project's own checks
+passed except the check of the views in a parent, which misses at one group
+in each of those releases, whose views stay as they were released. `make
+signoff`, `make release`, `make release-1.1`, `make release-1.2` and `make
+release-2.0` therefore exit with a failure, and those misses stand in
 signoff/pending.
 
 RTL freeze is declared at commit fd4d54f. The frozen RTL, model, testbench,
-constraints and layout scripts have not changed since; releases 1.1 to 1.3
-change them only by the patches in eco/, eco/1.2/ and eco/1.3/ and their ECO
-stages. The view script gained a setting that only release 1.3's views use.
+constraints and layout scripts have not changed since; releases 1.1 to 2.0
+change them only by the patches in eco/, eco/1.2/, eco/1.3/ and eco/2.0/,
+their ECO stages and release 2.0's constraints and settings. The view script
+gained a setting that only release 1.3's and 2.0's views use, and the
+floorplan, placement and clock tree scripts gained settings that only
+release 2.0 sets (its pin list, its spare clusters and its SRAM clock
+leaves); releases 1.0 to 1.3 rebuild with their recorded checksums.
+
+Closed for release 2.0: the trial at 0.8333 ns and the decision to move no
+stage; the layout in release 1.3's outline with its pins, mesh and bump
+sites (frozen passes); spare clusters and REVISION ties placed by the flow,
+with the spare check passing and seen to fail on 0x0103; equivalence,
+scan shift, four-state and views checks on the 2.0 netlist and views; the
+port-trace comparison with release 1.3, seen to fail with one added cycle;
+views/2.0 under [[rebuilt]] and the integration notes' section Release 2.0;
+CI of the 2.0 configuration. Open: see the section Release 2.0.
 
 Closed for release 1.3: STATUS.DONE through a four-phase handshake, specified
 in the interface and the specification and reviewed at resets, reads meeting
@@ -233,9 +280,10 @@ Open and known weak points:
 - After release 1.3, 53 standard cells have no complete spare cluster within
   20 um, since c00, c01, c06 and c49 are partly used.
 - Completions in the last 8 `hclk` and 8 `clk` cycles before a core reset
-  may be lost, as the specification states; the bench shows them reported
-  from 11 cycles on, and a fault that lost them between those bounds would
-  pass.
+  takes effect may be lost, as the specification states. The bench excuses
+  exactly that window, 23.1 ns at 0.8888 ns (about 11.6 `hclk` cycles) and
+  22.7 ns at 0.8333 ns, and requires every earlier completion to be
+  reported.
 - The ECO netlists are proved equal to the patched RTL in two proofs (RTL
   against its synthesis, then that netlist against the ECO's), since one
   direct proof of release 1.1 ran out of its budget without an answer.
@@ -245,7 +293,8 @@ Open and known weak points:
   1.1 to 1.3; in draws of seeds 2, 3 and 4 on release 1.1 the release 1.0
   survivors remain, each shown to change no output that the interface allows
   (runs/, records Mutant survivors and back-pressure timing, Release 1.1
-  bench). Draws of other seeds were not run on releases 1.2 and 1.3.
+  bench). Draws of other seeds were not run on releases 1.2 and 1.3; those of
+  release 2.0 ran at 0.8888 ns only (section Release 2.0).
 - The SRAMs have typical timing views and no layout, so their paths, power
   and the drop are estimates, and the GDS holds them as empty cells.
 - The views have not been read in the SoC's own floorplan.
@@ -265,15 +314,19 @@ checks, for release 1.0 and for the patched copies of releases 1.1 to 1.3,
 the flow through global placement with its floorplan and threshold checks,
 the proof that the placed netlist equals the RTL, the early sign-off run on
 the placed DEF, the scan shift simulation on that netlist and the four-state
-reset check. It took 459 s on a clean clone of commit 76e8c1a (runs/,
-record Release 1.3 run).
+reset check; then, for release 2.0, its configuration's lock, design, bench,
+coverage and mutant checks (open on the two bench runs, see the section
+Release 2.0), its flow through global placement with the floorplan and
+threshold checks, the proof of its placed netlist and its early sign-off
+run. It took 556 s on a clean clone of commit 13d3683 (runs/, record Release
+2.0 run).
 
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `groute`, `route`, `gds` | the flow, one stage at a time, each saved as a database and a DEF under build/ |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, final netlist, SPEF at both corners, SDC of each mode, parent budgets |
 | `make check-views` | a parent of one instance built from the views alone, against the sign-off's port slacks |
-| `make signoff` | rebuilds releases 1.0 to 1.3 to GDS and views, and runs the whole sign-off of each configuration with the project's own checks on each layout; fails if any fails |
+| `make signoff` | rebuilds releases 1.0 to 2.0 to GDS and views, and runs the whole sign-off of each configuration with the project's own checks on each layout; fails if any fails |
 | `make signoff-1.0`, `make release` | release 1.0 alone: its whole sign-off and checks, then its release bars |
 | `make r11-src`, `r11-synth`, `r11-eco`, `r11-gds`, `r11-views`, `r11-equiv` | release 1.1: patched copy, its synthesis, the ECO stage on release 1.0's final database, GDS, views, equivalence |
 | `make r11-signoff`, `make release-1.1` | the ECO configuration's sign-off with the project's own checks on the ECO layout, then its release bars |
@@ -284,6 +337,12 @@ record Release 1.3 run).
 | `make r13-src`, `r13-synth`, `r13-eco`, `r13-gds`, `r13-views`, `r13-equiv` | release 1.3: patched copy, its synthesis, the metal-only stage on release 1.2's final database, GDS, views, equivalence |
 | `make r13-signoff`, `make release-1.3` | the 1.3 configuration's sign-off with the project's own checks (spare check and mask comparison included) on its layout, then its release bars |
 | `make r13-report`, `make r13-picture` | every group of the path report at SS and FF on releases 1.2 and 1.3, and the picture of the spares in use and the nets routed again |
+| `make r20-src`, `r20-synth`, ..., `r20-gds`, `r20-views`, `r20-equiv` | release 2.0: patched copy, its flow stage by stage to GDS under build/r20, views, equivalence |
+| `make r20-signoff`, `make release-2.0` | the 2.0 configuration's sign-off with the project's checks (views, clocks, bump sites, spares, scan, four-state, threshold share, port traces, pin list), then its release bars |
+| `make r20-trial`, `make r20-placed-groups` | release 1.3's RTL placed at 0.8333 ns, and the worst placed path of each group |
+| `make r20-report`, `make r20-picture`, `make r20-traces` | every group at SS and FF on releases 1.3 and 2.0, the 2.0 picture, and the port traces of both releases compared |
+| `make r20-bench-0888 [MUTANT_SEED=N]` | bench, coverage and a mutant draw of release 2.0 at 0.8888 ns, a stand-in that is no sign-off |
+| `make r20-ci`, `make r20-pin-list` | release 2.0's part of `make ci`; the pin list written from release 1.3's final DEF |
 | `make check-spares CHECK_LAYOUT=...` | the spare clusters and REVISION ties of a final layout against the rules of release 1.2, with the spares in use and the inventory after a change |
 | `make check-masks MASKS_OLD=... MASKS_NEW=...` | the layers whose geometry differs between two GDS files; fails if a base layer differs |
 | `make report-groups` | worst routed path of each group of the data flow, and congestion by region |
@@ -294,10 +353,10 @@ A stage runs again only when the content of its inputs changes. Make build/ a
 link to a folder outside the checkout before the first run.
 
 The installed sign-off command `signoff` is needed (version 1.6d made the
-record Release 1.3 run); it is the project's
+records Release 1.3 run and Release 2.0 run); it is the project's
 sign-off, and its configurations are signoff/mdet.toml (release 1.0),
-signoff/mdet_eco.toml (1.1), signoff/mdet_r12.toml (1.2) and
-signoff/mdet_r13.toml (1.3), each with the
+signoff/mdet_eco.toml (1.1), signoff/mdet_r12.toml (1.2),
+signoff/mdet_r13.toml (1.3) and signoff/mdet_r20.toml (2.0), each with the
 locked limits signoff/mdet.limits.toml. The synthesis, layout, equivalence and simulation
 tools, their versions and the steps each runs are listed in tools/README.rst.
 OpenROAD, KLayout (with its Python module, for the mask comparison),
@@ -308,13 +367,13 @@ Verilator, ImageMagick, Python 3 and Tcl are used as installed.
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, design review table, integration notes, release notes |
-| views/ | committed hand-off views of release 1.0, and of releases 1.1 to 1.3 under views/1.1/, views/1.2/ and views/1.3/ |
-| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches, under eco/1.2/ and eco/1.3/ those of releases 1.2 and 1.3, and under eco/1.3/faults/ the fault that release 1.3's sign-off plants |
+| views/ | committed hand-off views of release 1.0, and of releases 1.1 to 2.0 under views/1.1/, views/1.2/, views/1.3/ and views/2.0/ |
+| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches, under eco/1.2/, eco/1.3/ and eco/2.0/ those of releases 1.2, 1.3 and 2.0, and under eco/1.3/faults/ and eco/2.0/faults/ the fault that each sign-off plants |
 | rtl/ | SystemVerilog of the macro, one module per file |
 | sim/ | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | model/ | bit-exact reference model, and the generator of its tables |
 | tb/ | self-checking testbench and the scan shift bench |
-| constraints/ | SDC of the modes func and shift |
+| constraints/ | SDC of the modes func and shift, and func_2_0.sdc of release 2.0 |
 | flow/ | layout scripts: floorplan, grid, placement, scan, clock tree, routing, ECOs, views |
 | scripts/ | the project's own checks (floorplan, threshold share, clocks, bump sites, views, spares, masks) |
 | signoff/ | sign-off configuration and locked limits |
