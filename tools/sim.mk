@@ -58,7 +58,8 @@ xcheck:
 TRACE_JOBS := 3
 TRACE_MODELS = $(RTL_CELL_MODELS) $(SRAM_MODELS)
 
-# $(1) design copy, $(2) output folder, $(3) core period in ns
+# $(1) design copy, $(2) output folder, $(3) core period in ns, $(4) plusargs
+# added to every run (optional)
 bench_traces = rm -rf $(2) && mkdir -p $(2) && \
   { printf '%s\n' $(addprefix $(1)/,$(TRACE_MODELS)); \
     $(foreach model,$(SCAN_CELL_MODELS),echo '-v $(model)';) \
@@ -67,5 +68,5 @@ bench_traces = rm -rf $(2) && mkdir -p $(2) && \
   tclsh scripts/design_files.tcl $(1)/design.json plusargs | awk '{ printf "%02d %s\n", NR, $$0 }' > $(2)/runs.txt && \
   sed 's|^|$(2) |' $(2)/runs.txt | xargs -P $(TRACE_JOBS) -L 1 sh -c 'folder=$$0 run=$$1; shift; \
     $(SIM_TOOL) sim -f $$folder/files.f --top $$(tclsh scripts/design_files.tcl $(1)/design.json bench_top) \
-      --threads $(SIM_THREADS) --seed 1 -nospecify -vcd $$folder/$$run.vcd "$$@" +period_ns=$(3) > $$folder/$$run.log 2>&1; \
+      --threads $(SIM_THREADS) --seed 1 -nospecify -vcd $$folder/$$run.vcd "$$@" +period_ns=$(3) $(4) > $$folder/$$run.log 2>&1; \
     echo "$(notdir $(2)) $$run: $$(grep -m 1 -E "^BENCH (PASS|FAIL)" $$folder/$$run.log || echo "no bench result")"' | sort
