@@ -839,11 +839,11 @@ r20-ci: r20-src
 	+$(R20_FLOW) equiv
 	signoff run signoff/$(DESIGN_TOP)_r20.toml --early $(R20)/gplace/$(DESIGN_TOP).def --out $(BUILD)/signoff_early_r20
 
-# release 2.0's rtl and bench at release 1.3's core period (0.8888 ns), a
-# stand-in for the coverage and the mutant draws that the two bench runs
-# failing at 0.8333 ns stop in the sign-off: the configuration and the design
-# description differ from release 2.0's only in that period and their name,
-# as in: make r20-bench-0888 MUTANT_SEED=2
+# release 2.0's rtl and bench at release 1.3's core period (0.8888 ns): the
+# configuration and the design description differ from release 2.0's only in
+# that period and their name. It stood in for coverage and mutants while two
+# bench runs failed at 0.8333 ns; release 2.0's figures are those of its own
+# sign-off at 0.8333 ns. As in: make r20-bench-0888 MUTANT_SEED=2
 R20_0888 := $(R20)/at_0888
 MUTANT_SEED ?=
 .PHONY: r20-bench-0888
@@ -895,14 +895,21 @@ r20-placed-groups:
 	sed -n '/^group timing$$/,$$p' $(PLACED_BUILD)/groups/stage.log
 
 # release 1.3 against release 2.0 at the ports, over every bench run at the
-# core period of release 2.0. TRACES_SHIFT=1 delays the stream trace of 2.0 by
-# one clk cycle, which the comparison must report.
+# core period of release 2.0. Both run under release 2.0's bench: release 1.3's
+# rtl with the expected REVISION 0x00000103 (+revision=00000103), which is all
+# that the two benches differ in. TRACES_SHIFT=1 delays the stream trace of 2.0
+# by one clk cycle, which the comparison must report.
 R20_TRACES := $(R20)/traces
+R20_TRACES_13 := $(R20_TRACES)/rtl_1_3
 R20_PERIOD := 0.8333
 TRACES_SHIFT ?= 0
 .PHONY: r20-traces
 r20-traces: r13-src r20-src
-	$(call bench_traces,$(R13_SRC),$(R20_TRACES)/1.3,$(R20_PERIOD))
+	rm -rf $(R20_TRACES_13) && mkdir -p $(R20_TRACES_13) && cp -r $(R13_SRC)/sim $(R20_TRACES_13)/
+	sed -e 's#"$(R13_SRC)/\(tb\|model\)/#"$(R20_SRC)/\1/#' $(R13_SRC)/design.json > $(R20_TRACES_13)/design.json
+	test "$$(tclsh scripts/design_files.tcl $(R20_TRACES_13)/design.json bench_files)" = \
+	  "$$(tclsh scripts/design_files.tcl $(R20_SRC)/design.json bench_files)"
+	$(call bench_traces,$(R20_TRACES_13),$(R20_TRACES)/1.3,$(R20_PERIOD),+revision=00000103)
 	$(call bench_traces,$(R20_SRC),$(R20_TRACES)/2.0,$(R20_PERIOD))
 	python3 scripts/compare_traces.py --delay-cycles $(TRACES_SHIFT) --revision-write 0x103 0x200 $(R20_TRACES)/1.3 $(R20_TRACES)/2.0 \
 	  > $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; \

@@ -112,14 +112,16 @@ def read_trace(file_name, scope):
     return stream_samples, bus_samples
 
 
-# hrdata is left out in the data phase of every legal REVISION read, from the
-# cycle after its address phase up to the cycle in which hready is high again
-def revision_phases(bus_samples):
+# The data phase of every transfer to REVISION of the given direction (hwrite
+# "0" for reads, "1" for writes), from the cycle after its address phase up to
+# the cycle in which hready is high again. hrdata is left out in the data
+# phase of every read; hwdata may differ in the data phase of every write.
+def revision_phases(bus_samples, hwrite="0"):
     index = {name: position for position, name in enumerate(BUS_PORTS)}
     exempt = set()
     reads = 0
     for cycle, (_, values) in enumerate(bus_samples):
-        if values[index["hsel"]] != "1" or values[index["hready"]] != "1" or values[index["hwrite"]] != "0":
+        if values[index["hsel"]] != "1" or values[index["hready"]] != "1" or values[index["hwrite"]] != hwrite:
             continue
         if values[index["htrans"]][0] != "1" or values[index["hsize"]] != "010":
             continue
@@ -135,9 +137,11 @@ def revision_phases(bus_samples):
     return exempt, reads
 
 
-def compare_samples(kind, ports, reference, candidate, exempt_port=None, exempt=(), stimulus=None):
+def compare_samples(kind, ports, reference, candidate, exempt_port=None, exempt=(), stimulus=None,
+                    stimulus_cycles_allowed=()):
     """stimulus: (port, reference value, candidate value) of a bench input that
-    differs by design: such a difference is counted apart and fails nothing"""
+    differs by design: such a difference, in a cycle of stimulus_cycles_allowed,
+    is counted apart and fails nothing"""
     first = None
     cycles = 0
     counts = {}
@@ -153,7 +157,8 @@ def compare_samples(kind, ports, reference, candidate, exempt_port=None, exempt=
         if stimulus is not None:
             port, reference_value, candidate_value = stimulus
             kept = [position for position in differing
-                    if not (ports[position] == port and expected[position] == reference_value
+                    if not (cycle in stimulus_cycles_allowed and ports[position] == port
+                            and expected[position] == reference_value
                             and got[position] == candidate_value)]
             stimulus_cycles += len(kept) < len(differing)
             differing = kept
@@ -199,12 +204,14 @@ def compare_run(job):
     stream_cycles, stream_first, stream_ports, _ = compare_samples("clk", STREAM_PORTS, reference_stream,
                                                                    candidate_stream)
     # the bench writes its expected REVISION to the read-only register, so
-    # hwdata carries each release's own value from that write on
+    # hwdata carries each release's own value in the data phase of that write
     stimulus = None
+    writes = set()
     if revisions is not None:
         stimulus = ("hwdata",) + tuple(format(value, "032b") for value in revisions)
+        writes, _ = revision_phases(reference_bus, "1")
     bus_cycles, bus_first, bus_ports, stimulus_cycles = compare_samples(
-        "hclk", BUS_PORTS, reference_bus, candidate_bus, "hrdata", exempt, stimulus)
+        "hclk", BUS_PORTS, reference_bus, candidate_bus, "hrdata", exempt, stimulus, writes)
     summary = "%d clk and %d hclk cycles, %d REVISION reads with hrdata different in %d" % (
         len(reference_stream), len(reference_bus), reads, revision_differs)
     if revisions is not None:
@@ -239,7 +246,8 @@ def main():
     parser.add_argument("--revision-write", nargs=2, metavar=("REFERENCE", "CANDIDATE"),
                         type=lambda text: int(text, 0),
                         help="the REVISION values that each bench writes to the read-only register: hwdata "
-                             "cycles that differ by exactly these two values are counted apart")
+                             "that differs by exactly these two values in the data phase of a write to "
+                             "REVISION is counted apart")
     options = parser.parse_args()
 
     try:

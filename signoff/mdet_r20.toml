@@ -95,6 +95,18 @@ reason = "the registers hold no field at these write-data bits, and NONSEQ and S
 patch = "eco/2.0/faults/done_from_busy.patch"
 fails = "bench"
 
+# the corrected check that back-to-back batches follow each other at once:
+# the bench's source starts each batch one core cycle after the block allows,
+# after its predecessor's last read, and that run stops on the check
+[[fault]]
+patch = "eco/2.0/faults/late_start_source.patch"
+fails = "bench:run/test=config_sweep,done_batches,seed=1,poll_status"
+
+# the same late start made by the block: the check of in_ready stops every run
+[[fault]]
+patch = "eco/2.0/faults/late_start_rtl.patch"
+fails = "bench"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
