@@ -13,7 +13,8 @@ each reset. Row 25 was found in the design of release 1.3's crossing, rows 26
 to 31 in a review of the release 1.3 change (the specification's section
 Batch completion, the interface's registers and resets, and the RTL patch)
 that worked each reset, reads meeting completions and back-to-back batches
-cycle by cycle, row 32 by its testbench and row 33 at sign-off.
+cycle by cycle, row 32 by its testbench and row 33 at sign-off. Row 34 was
+found in release 2.0's sign-off at its shorter core period.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +343,21 @@ cycle by cycle, row 32 by its testbench and row 33 at sign-off.
      - medium
      - Spare buffers and inverter pairs of three clusters delay that net.
      - sign-off slack, hold in ``shift`` at SS, TT and FF
+   * - 34
+     - At release 2.0's core period of 0.8333 ns two bench runs failed, and
+       release 1.3's RTL failed them the same way. The bench's clock, at
+       1 ps precision, runs at 0.834 ns, so a batch that started in the
+       cycle after its predecessor's last read failed the "at once" check
+       against 0.8333 ns (``config_sweep,done_batches +poll_status``); and
+       the 32 delays of the fabric-reset sweep spanned 25.85 ns, which
+       reached relations +7 to -6 only (``fabric_reset,done_fabric_reset``).
+     - medium
+     - The 2.0 bench patch compares measured times with the period that
+       the bench's clock produces, checked at every ``clk`` edge and
+       compared in whole picoseconds, and sizes the sweep from the two
+       clock periods (36 delays at 0.8333 ns, 34 at 0.8888 ns); the other
+       comparisons with the period take the same form.
+     - the fault ``late_start_source`` stops ``config_sweep,done_batches``
+       on the "at once" check, and ``late_start_rtl`` stops every run on
+       the ``in_ready`` check; the sweep covers +7 to -7 at 0.8333 ns and
+       +7 to -8 at 0.8888 ns (runs, record Release 2.0 bench correction)

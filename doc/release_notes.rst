@@ -406,13 +406,13 @@ ports and cycles, with the core clock at 0.8333 ns at SS (0.63 V, 100 C)
 with 5% OCV and 27 ps of setup uncertainty. It is a new synthesis and
 layout, made to drop into release 1.3's place in the SoC: the outline, the
 547 signal pins, the supply straps on M8 and M9 and the bump sites are
-release 1.3's. The layout, the views and the figures below were made by one
-run of ``make release-2.0`` on a clean clone of commit 00a01ca, with an empty
-build folder (runs record Release 2.0 run); another clean clone of that
-commit ran ``make signoff`` over all five releases. Release 2.0 is not
-signed off: two runs of the locked testbench fail at the faster clock on
-timing checks of the bench's own (section Known limits), so the whole
-sign-off ends SIGNOFF OPEN and the release bars fail.
+release 1.3's. Release 2.0 is released from commit e60c5aa. The layout,
+the views and the figures below were made by one run of ``make
+release-2.0`` on a clean clone of that commit, with an empty build folder
+(runs record Release 2.0 run): the whole sign-off of its configuration gave
+SIGNOFF PASS with 32 checks passed, and so did the run with the release
+bars, with nothing open. Another clean clone of that commit ran ``make
+signoff`` over all five releases.
 
 What changed
 ------------
@@ -437,8 +437,19 @@ What changed
   (``clock_sram_spread`` of flow/settings_2_0.tcl); releases 1.0 to 1.3 do
   not set it.
 - The bench patch of release 2.0 sets the expected REVISION to 0x00000200
-  and adds one check: hrdata is zero in every cycle but the last of an OKAY
-  read, as release 1.3 drives it.
+  (another value with ``+revision=<hex>``, which the port traces use for
+  release 1.3's RTL) and adds one check: hrdata is zero in every cycle but
+  the last of an OKAY read, as release 1.3 drives it.
+- The bench patch also corrects how the bench measures time at a shorter
+  core period (runs record Release 2.0 bench correction). Its clock runs
+  at period_ns / 2 rounded to 1 ps, twice: 0.834 ns at 0.8333 ns. Measured
+  times are compared with that period, checked at every ``clk`` edge, in
+  whole picoseconds, where the released bench compared them with period_ns
+  and failed the check that back-to-back batches follow at once. The
+  fabric-reset sweep takes its number of delays from both clock periods
+  (36 at 0.8333 ns, 34 at 0.8888 ns, at least 32), so it reaches every
+  relation from +7 to -7 ``hclk`` edges; with 32 it reached -6 at
+  0.8333 ns.
 
 Delivered
 ---------
@@ -454,7 +465,8 @@ release 1.3's but for its first line. Their checksums::
   1d69dd91c2d715277bc230562c76c5c5cf8cb004aeee54ec98c3f6b522c0bd50  mdet_fast.spef
 
 The layout rebuilt on the working machine from commit 988ecd8 gave the same
-GDS.
+GDS, and so did the run of ``make release-2.0`` on commit 00a01ca, before
+the bench corrections, which change no input of synthesis or layout.
 
 Targets and measured figures
 ----------------------------
@@ -472,7 +484,7 @@ Cycles at every port                            release 1.3's                12 
                                                                              aside)
 Throughput, latency, ``batch_cycles``, both     495, 24, 1,831               500, 20, 1,798 under both
 conventions                                                                  conventions, RTL and final netlist
-Bench runs at 0.8333 ns                         all pass                     10 of 12 runs (see Known limits)
+Bench runs at 0.8333 ns                         all pass                     12 of 12 runs, RTL and both netlists
 REVISION                                        0x00000200                   0x0200 from the ties
 Spares                                          about 2%, within 20 um       1.93%, 19.01 um
 Scan shift, 32 chains                           100 MHz, balanced            32 chains passed, longest 246
@@ -483,11 +495,11 @@ DRC and LVS                                     no class beyond a stock      pas
                                                 block's
 Equivalence with the RTL                        proved                       sign-off's equiv and the project's
                                                                              proof
-Coverage, lines and branches                    90%                          not judged at 0.8333 ns; 100% and
-                                                                             100% at 0.8888 ns
-Mutants, all and control                        26 of 30, 14 of 20           not judged at 0.8333 ns; at 0.8888
-                                                                             ns 29 of 30 in all four draws, 17 to
-                                                                             20 of 20
+Coverage, lines and branches                    90%                          100% of 784 and 100% of 368
+Mutants, all and control                        26 of 30, 14 of 20           29 of 30 and 20 of 20 (default
+                                                                             draw); 29 of 30 and 17, 19 and 19
+                                                                             of 20 (seeds 2, 3, 4)
+Planted faults                                  caught                       3 of 3
 Views in a parent against flat timing           within 5 ps                  32 of 32 groups, worst 1.8 ps
 =============================================== ============================ ====================================
 
@@ -500,21 +512,12 @@ are estimates.
 Known limits
 ------------
 
-- Two runs of the locked testbench fail at 0.8333 ns, on timing checks of
-  the bench's own, and fail the same way on release 1.3's RTL at that
-  period: ``+test=config_sweep,done_batches +seed=1 +poll_status`` compares
-  a one-cycle gap, which the bench's clock at 1 ps precision makes
-  0.834 ns, with the period of 0.8333 ns without tolerance;
-  ``+test=fabric_reset,done_fabric_reset`` sweeps a completion over 32 core
-  cycles (25.85 ns) and needs 26 ns to reach all 15 relations to a fabric
-  reset. The bench, coverage, mutant and gate-simulation checks stay open on
-  them (``signoff/pending``), and ``--release`` fails.
-- Coverage and the mutant draws were run only at release 1.3's period
-  (``make r20-bench-0888``), where every bench run passes. The survivors
-  change no output that the interface allows (runs record Release 2.0,
-  pin-compatible layout and sign-off).
-- The port-trace comparison counts apart, and fails nothing on, the hwdata
-  of the bench's own write of its expected REVISION to the read-only
-  register (0x200 against 0x103 in 27 cycles of one run).
+- The mutant survivors change no output that the interface allows: the low
+  tie of a REVISION bit stuck at 0, and the survivors of releases 1.0 and
+  1.1 at the same places (runs record Release 2.0 bench correction).
+- Release 1.3's RTL and release 2.0's were compared at the ports under the
+  same 2.0 bench, release 1.3's with its own expected REVISION: all 12 runs
+  equal, with hrdata aside in reads of REVISION and hwdata aside in the
+  bench's writes of its expected REVISION to that read-only register.
 - Timing groups across the width lost 30 to 160 ps of margin to the shorter
   period and keep 56 ps or more at SS; the centre keeps 11 to 40 ps.

@@ -57,7 +57,9 @@ Release 2.0, first      sign-off        +14.1    0        +6.8      0        0  
 Release 2.0, 1.3 pins   placement       +14.5    0        -2.4                   13,100     Release 2.0, pin-compatible
 Release 2.0, 1.3 pins   global route    +9.4     0        +6.3      0            13,581     Release 2.0, pin-compatible
 Release 2.0, record     sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0, pin-compatible
-Release 2.0 run         sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0 run
+Release 2.0 run 00a01ca sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0 run
+Release 2.0 bench fix   sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0 bench
+Release 2.0 run e60c5aa sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0 run
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been
@@ -89,4 +91,9 @@ placed from its own netlist; frozen failed on pins and pin order. Release
 and Release 2.0, record the whole sign-off of that layout with ``--record``,
 which left open only the bench, coverage, mutants and gate simulation, on
 two runs of the locked bench that fail at 0.8333 ns (record Release 2.0,
-pin-compatible layout and sign-off).
+pin-compatible layout and sign-off). Release 2.0 run 00a01ca is the release
+run with those two runs failing. Release 2.0 bench fix is the whole sign-off
+with the 2.0 bench patch's corrections, SIGNOFF PASS on the same layout
+(record Release 2.0 bench correction), and Release 2.0 run e60c5aa the
+release run of the corrected bench, SIGNOFF PASS with the release bars
+(record Release 2.0 run).

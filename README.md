@@ -144,75 +144,68 @@ Rows that differ from release 1.2:
 ![Routed layout of release 2.0: the SRAMs in release 1.3's places, the cells placed and routed again at 1.2 GHz](doc/layout_2_0.png)
 
 The picture is made by `make r20-picture` from the release 2.0 layout.
-Release 2.0 is built from commit 00a01ca by `make release-2.0` on a clean
+Release 2.0 is built from commit e60c5aa by `make release-2.0` on a clean
 clone with an empty build folder (runs/, record Release 2.0 run), and its
 layout equals the one built on the working machine from commit 988ecd8
 (runs/, record Release 2.0, pin-compatible layout and sign-off). Release
 1.3's RTL placed at 0.8333 ns with +10.9 ps after placement repair, so no
-pipeline stage moved (runs/, record Release 2.0 trial). **Release 2.0 is not
-signed off**: the whole sign-off of signoff/mdet_r20.toml gave SIGNOFF OPEN
-with 28 checks passed and bench, coverage, mutants and gatesim open on two
-runs of the locked bench, and the run with the release bars failed on them.
+pipeline stage moved (runs/, record Release 2.0 trial). **Release 2.0 is
+signed off**: the whole sign-off of signoff/mdet_r20.toml gave SIGNOFF PASS
+with 32 checks passed (antenna and levels not applicable), and so did the
+run with the release bars, with nothing open. Its bench patch corrects how
+the bench measures time at the shorter period: measured times are compared
+with the period the bench's clock produces (0.834 ns at 1 ps precision)
+rather than 0.8333 ns, and the fabric-reset sweep takes its length from
+both clock periods (runs/, record Release 2.0 bench correction).
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
 | Core clock, setup at SS | 0.8333 ns, slack at least 0 | +15.1 ps; goal period_ns at most 0.8334 met | sign-off, slack and goals |
 | Hold at SS and FF, both modes | slack at least 0 | +6.3 ps (FF), +17.4 ps (SS) | sign-off, slack |
 | Outline, pins, pin order, M8, V8, M9 | release 1.3's | kept; LEF equal to release 1.3's but its first line | sign-off, frozen; pin list in `make r20-signoff` |
-| Cycles at every port | release 1.3's | stream ports equal in all 12 bench runs, AHB-Lite ports equal but for REVISION read data; one added cycle fails all 12 | `make r20-traces` |
-| Bench runs at 0.8333 ns | all pass | 10 of 12 runs pass (open, see below) | sign-off, bench |
+| Cycles at every port | release 1.3's | both RTLs under the 2.0 bench (1.3's with `+revision=00000103`): stream ports equal in all 12 runs, AHB-Lite ports equal but for REVISION read data and the bench's REVISION write data; one added cycle fails all 12 | `make r20-traces` |
+| Bench runs at 0.8333 ns | all pass | 12 of 12 on the RTL, 24 of 24 on the synthesized and final netlists | sign-off, bench and gatesim |
+| Planted faults | caught | 3 of 3; a batch started one cycle late fails the "at once" check (bench's source) and the `in_ready` check (block) | sign-off, faults |
 | Throughput, latency, batch cycles, both conventions | 495, 24, 1,831 | 500, 20, 1,798, RTL and final netlist | sign-off, bench and gatesim |
 | REVISION | 0x00000200 from tie pairs | 0x0200 from the ties | `make check-spares REVISION_BITS=0x0200`; bench |
 | Spares | about 2%, every cell within 20 um | 962 in 50 clusters, 1.93% of 49,919 cells, 19.01 um; fails with 0x0103 | `make check-spares` |
 | Equivalence | proved | sign-off's equiv and the project's proof | sign-off; `make r20-equiv` |
 | Scan shift, four-state | 32 chains; no unknown | 32 passed, longest 246; 3 passed | `make r20-scan`, `make r20-xcheck` |
 | Port registers, drop, SLVT | 30 ps, 2.5%, 35% | 14.0 ps, 1.93%, 21.5% | sign-off; threshold check |
-| Coverage, mutants | 90%; 85% and 70% | not judged at 0.8333 ns; at 0.8888 ns 100%/100%, and 29 of 30 with 17 to 20 of 20 in the default draw and seeds 2 to 4 | `make r20-bench-0888 [MUTANT_SEED=N]` |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off, coverage |
+| Mutants | 85% and 70% in control | 29 of 30 and 20 of 20 (default draw); 29 of 30 and 17, 19, 19 of 20 (seeds 2, 3, 4) | sign-off, mutants; `--only mutants --seed N` |
 | Views in a parent | within 5 ps per group | 32 of 32, worst 1.8 ps | `make check-views` |
 | Power on the workload | none | 77.64 mW at TT (release 1.3: 74.14 mW), 699.5 nJ | sign-off, power |
 
-Open for release 2.0:
+Known for release 2.0:
 
-- Two runs of the locked bench fail at 0.8333 ns on checks of the bench's
-  own, and release 1.3's RTL fails them the same way at that period:
-  `+test=config_sweep,done_batches +seed=1 +poll_status` compares a
-  one-cycle gap, 0.834 ns with the bench's clock at 1 ps precision, with
-  the period of 0.8333 ns and no tolerance; `+test=fabric_reset,done_fabric_reset`
-  sweeps a completion over 32 core cycles (25.85 ns), under the 26 ns it
-  needs for all 15 relations to a fabric reset. Bench, coverage, mutants
-  and gatesim stay open on them (signoff/pending), so neither the whole
-  sign-off nor `--release` passes.
-- Coverage and mutants were judged only at release 1.3's period, by a copy
-  of the configuration (`make r20-bench-0888`); this is no sign-off. The
-  survivors change no output that the interface allows: the low tie of a
-  REVISION bit stuck at 0, and the survivors of releases 1.0 and 1.1 at the
-  same places. A survivor of seed 3 (read data loaded outside reads) got
-  the one check that the 2.0 bench patch adds.
-- The port-trace comparison counts apart the hwdata of the bench's own
-  write of its expected REVISION to the read-only register (0x200 against
-  0x103 in 27 cycles of run 11), which the bench patch must change; read to
-  the letter (hrdata only exempt), the comparison fails on that stimulus.
+- The mutant survivors change no output that the interface allows: the low
+  tie of a REVISION bit stuck at 0 (default draw and seed 4), and the
+  survivors of releases 1.0 and 1.1 at the same places (seeds 2, 3, 4)
+  (runs/, record Release 2.0 bench correction).
+- The sweep of `done_fabric_reset` spans 14 `hclk` periods with a core cycle
+  to spare at any core period; that it starts at relation +7 was seen at
+  0.8333 and 0.8888 ns only, and the bench's check of every relation from
+  -7 to +7 would fail a period at which it does not.
 
 ## Status
 
 Release 1.0 is built from commit d0813df, release 1.1 from commit 328c3da,
 release 1.2 from commit 24489fe, release 1.3 from commit e7c79c2 and
-release 2.0 from commit 00a01ca. One run of `make signoff` on a clean clone
-of commit 00a01ca rebuilt releases 1.0 to 1.3 with the GDS, netlist and
+release 2.0 from commit e60c5aa. One run of `make signoff` on a clean clone
+of commit e60c5aa rebuilt releases 1.0 to 1.3 with the GDS, netlist and
 SPEF checksums of their release notes and gave SIGNOFF PASS in each of
-their four configurations, frozen and equiv included, and SIGNOFF OPEN for
-release 2.0 (28 checks passed; bench, coverage, mutants and gatesim open on
-two runs of the locked bench) (runs/, record Release 2.0 run). `make
-release-2.0` on another clean clone of that commit gave the same SIGNOFF
-OPEN in the whole sign-off, every project check on the 2.0 layout passed,
-and the release bars failed on those open items. `make release-1.3` gave
-SIGNOFF PASS with nothing open on a clean clone of commit e7c79c2 (runs/,
-record Release 1.3 run). In releases 1.0 to 1.2 the project's own checks
-passed except the check of the views in a parent, which misses at one group
-in each of those releases, whose views stay as they were released. `make
-signoff`, `make release`, `make release-1.1`, `make release-1.2` and `make
-release-2.0` therefore exit with a failure, and those misses stand in
-signoff/pending.
+the five configurations, frozen and equiv included (runs/, record Release
+2.0 run). `make release-2.0` on another clean clone of that commit gave
+SIGNOFF PASS in the whole sign-off and in the run with the release bars,
+every project check on the 2.0 layout passing, and exited with success.
+`make release-1.3` gave SIGNOFF PASS with nothing open on a clean clone of
+commit e7c79c2 (runs/, record Release 1.3 run). In releases 1.0 to 1.2 the
+project's own checks passed except the check of the views in a parent,
+which misses at one group in each of those releases, whose views stay as
+they were released. `make signoff`, `make release`, `make release-1.1` and
+`make release-1.2` therefore exit with a failure, and those misses stand in
+signoff/pending, the only rows there.
 
 RTL freeze is declared at commit fd4d54f. The frozen RTL, model, testbench,
 constraints and layout scripts have not changed since; releases 1.1 to 2.0
@@ -228,9 +221,13 @@ stage; the layout in release 1.3's outline with its pins, mesh and bump
 sites (frozen passes); spare clusters and REVISION ties placed by the flow,
 with the spare check passing and seen to fail on 0x0103; equivalence,
 scan shift, four-state and views checks on the 2.0 netlist and views; the
-port-trace comparison with release 1.3, seen to fail with one added cycle;
-views/2.0 under [[rebuilt]] and the integration notes' section Release 2.0;
-CI of the 2.0 configuration. Open: see the section Release 2.0.
+port-trace comparison with release 1.3 under one bench, seen to fail with
+one added cycle; views/2.0 under [[rebuilt]] and the integration notes'
+section Release 2.0; CI of the 2.0 configuration; the bench's measurement of
+time at the shorter period, corrected in the 2.0 bench patch and tested by
+two planted faults (doc/design_review.rst, row 34); the whole sign-off and
+the release bars at 0.8333 ns, SIGNOFF PASS. Nothing of release 2.0 is
+open.
 
 Closed for release 1.3: STATUS.DONE through a four-phase handshake, specified
 in the interface and the specification and reviewed at resets, reads meeting
@@ -294,7 +291,7 @@ Open and known weak points:
   survivors remain, each shown to change no output that the interface allows
   (runs/, records Mutant survivors and back-pressure timing, Release 1.1
   bench). Draws of other seeds were not run on releases 1.2 and 1.3; those of
-  release 2.0 ran at 0.8888 ns only (section Release 2.0).
+  release 2.0 ran at 0.8333 ns, with the same survivors (section Release 2.0).
 - The SRAMs have typical timing views and no layout, so their paths, power
   and the drop are estimates, and the GDS holds them as empty cells.
 - The views have not been read in the SoC's own floorplan.
@@ -315,11 +312,10 @@ the flow through global placement with its floorplan and threshold checks,
 the proof that the placed netlist equals the RTL, the early sign-off run on
 the placed DEF, the scan shift simulation on that netlist and the four-state
 reset check; then, for release 2.0, its configuration's lock, design, bench,
-coverage and mutant checks (open on the two bench runs, see the section
-Release 2.0), its flow through global placement with the floorplan and
-threshold checks, the proof of its placed netlist and its early sign-off
-run. It took 556 s on a clean clone of commit 13d3683 (runs/, record Release
-2.0 run).
+coverage and mutant checks, its flow through global placement with the
+floorplan and threshold checks, the proof of its placed netlist and its
+early sign-off run. It took 600 s on a clean clone of commit e60c5aa (runs/,
+record Release 2.0 run).
 
 | Command | What it does |
 |---|---|
@@ -341,7 +337,7 @@ run. It took 556 s on a clean clone of commit 13d3683 (runs/, record Release
 | `make r20-signoff`, `make release-2.0` | the 2.0 configuration's sign-off with the project's checks (views, clocks, bump sites, spares, scan, four-state, threshold share, port traces, pin list), then its release bars |
 | `make r20-trial`, `make r20-placed-groups` | release 1.3's RTL placed at 0.8333 ns, and the worst placed path of each group |
 | `make r20-report`, `make r20-picture`, `make r20-traces` | every group at SS and FF on releases 1.3 and 2.0, the 2.0 picture, and the port traces of both releases compared |
-| `make r20-bench-0888 [MUTANT_SEED=N]` | bench, coverage and a mutant draw of release 2.0 at 0.8888 ns, a stand-in that is no sign-off |
+| `make r20-bench-0888 [MUTANT_SEED=N]` | bench, coverage and a mutant draw of release 2.0's RTL and bench at 0.8888 ns, release 1.3's period; no sign-off |
 | `make r20-ci`, `make r20-pin-list` | release 2.0's part of `make ci`; the pin list written from release 1.3's final DEF |
 | `make check-spares CHECK_LAYOUT=...` | the spare clusters and REVISION ties of a final layout against the rules of release 1.2, with the spares in use and the inventory after a change |
 | `make check-masks MASKS_OLD=... MASKS_NEW=...` | the layers whose geometry differs between two GDS files; fails if a base layer differs |
