@@ -151,7 +151,9 @@ after its predecessor's last read. Both were run with all 12 bench runs at
 
   The other 11 runs pass: none of them asks batches to follow at once. The
   fault's entry names that run's item, and the sign-off's faults check
-  passed with it.
+  passed with it; in the release run (record Release 2.0 run) it reported::
+
+    caught by bench:run/test=config_sweep,done_batches,seed=1,poll_status: BENCH FAIL config_sweep,done_batches: bench: batch 41 did not follow batch 40 at once (cycle 8705, hclk cycle 3630)
 - ``eco/2.0/faults/late_start_rtl.patch`` makes the block do the same: a
   batch of more than one pass no longer accepts the next batch's first beat
   in the cycle of its last read. Every one of the 12 runs stops earlier, on
