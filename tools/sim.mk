@@ -33,6 +33,7 @@ XCHECK_MODELS ?= $(RTL_CELL_MODELS)
 XCHECK_BENCH ?= $(BENCH_FILES)
 XCHECK_FLAGS ?=
 XCHECK_PERIOD ?= 0.8888
+XCHECK_PLUSARGS ?=
 XCHECK_RUNS := core_reset fabric_reset registers
 XCHECK_DIR = $(SIM_BUILD)/xcheck
 
@@ -41,7 +42,7 @@ xcheck:
 	@passed=0; failed=0; \
 	for run in $(XCHECK_RUNS); do \
 	  $(SIM_TOOL) sim --top mdet_tb $(XCHECK_FLAGS) --threads $(SIM_THREADS) --seed 1 $(XCHECK_MODELS) $(SRAM_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) \
-	    +test=$$run +period_ns=$(XCHECK_PERIOD) > $(XCHECK_DIR)/$$run.log 2>&1; \
+	    +test=$$run +period_ns=$(XCHECK_PERIOD) $(XCHECK_PLUSARGS) > $(XCHECK_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(XCHECK_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(XCHECK_DIR)/$$run.log; then \
 	    passed=$$((passed + 1)); echo "$$run: pass"; \
@@ -70,3 +71,17 @@ bench_traces = rm -rf $(2) && mkdir -p $(2) && \
     $(SIM_TOOL) sim -f $$folder/files.f --top $$(tclsh scripts/design_files.tcl $(1)/design.json bench_top) \
       --threads $(SIM_THREADS) --seed 1 -nospecify -vcd $$folder/$$run.vcd "$$@" +period_ns=$(3) $(4) > $$folder/$$run.log 2>&1; \
     echo "$(notdir $(2)) $$run: $$(grep -m 1 -E "^BENCH (PASS|FAIL)" $$folder/$$run.log || echo "no bench result")"' | sort
+
+# the workload run of one design copy with the whole design dumped, for the
+# router's pricing of power and the count of register clock edges: $(1)
+# design copy, $(2) the VCD, $(3) core period in ns, $(4) options of the dump
+SIM_DUMP_ARRAYS := +vcd_arrays
+workload_vcd = mkdir -p $(dir $(2)) && \
+  { printf '%s\n' $(addprefix $(1)/,$(TRACE_MODELS)); \
+    $(foreach model,$(SCAN_CELL_MODELS),echo '-v $(model)';) \
+    tclsh scripts/design_files.tcl $(1)/design.json files | tr ' ' '\n'; \
+    tclsh scripts/design_files.tcl $(1)/design.json bench_files | tr ' ' '\n'; } > $(2).f && \
+  $(SIM_TOOL) sim -f $(2).f --top $$(tclsh scripts/design_files.tcl $(1)/design.json bench_top) --threads $(SIM_THREADS) \
+    --seed 1 -nospecify -vcd $(2).new $(4) $$(tclsh scripts/design_files.tcl $(1)/design.json plusargs | head -1) \
+    +period_ns=$(3) > $(2).log 2>&1 && grep -q '^BENCH PASS' $(2).log && mv $(2).new $(2) || \
+  { tail -5 $(2).log; exit 1; }
