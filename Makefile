@@ -914,3 +914,16 @@ r20-traces: r13-src r20-src
 	python3 scripts/compare_traces.py --delay-cycles $(TRACES_SHIFT) --revision-write 0x103 0x200 $(R20_TRACES)/1.3 $(R20_TRACES)/2.0 \
 	  > $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; \
 	  status=$$?; cat $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; exit $$status
+
+# where release 2.0's power goes on the workload: power by kind and unit
+# from its sign-off's table of instances, and the clock edges of every
+# register group in the workload run of its rtl
+R20_POWER := $(R20)/power
+.PHONY: r20-power
+r20-power: r20-gds
+	rm -rf $(R20_POWER) && mkdir -p $(R20_POWER)
+	python3 scripts/power_breakdown.py $(R20_FINAL)/$(DESIGN_TOP).v $(BUILD)/signoff/$(DESIGN_TOP)_r20/power/instances.tsv \
+	  --depth 4 --out $(R20_POWER)/breakdown.tsv
+	$(call workload_vcd,$(R20_SRC),$(R20_POWER)/workload.vcd,$(R20_PERIOD),$(SIM_DUMP_ARRAYS))
+	python3 scripts/register_activity.py --netlist $(R20)/synth/$(DESIGN_TOP).v --vcd $(R20_POWER)/workload.vcd \
+	  --output $(R20_POWER)/registers.tsv
