@@ -43,7 +43,7 @@ ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
-FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(sort $(FLOW_SETTINGS) flow/settings.tcl) $(FLOW_SDC) tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/tree_constraints.tcl $(sort $(FLOW_SETTINGS) flow/settings.tcl) $(FLOW_SDC) tools/tools.mk $(FLOW_EXTRA_INPUTS)
 
 .PHONY: all ci release signoff-1.0 r13-src r13-synth r13-eco r13-gds r13-equiv r13-views r13-scan r13-xcheck r13-signoff release-1.3 check-masks r13-report r13-picture r12-report r12-picture release-1.2 r12-signoff r12-equiv r12-views r12-scan r12-xcheck check-spares r12-src r12-synth r12-eco r12-gds r11-picture r11-report release-1.1 r11-signoff r11-scan r11-xcheck r11-views r11-src r11-synth r11-eco r11-gds r11-equiv layout-picture synth floorplan gplace place cts groute route gds views signoff check-clocks check-bumps ci-flow equiv early \
   check-floorplan check-vt cell-counts picture query clean FORCE
@@ -227,6 +227,7 @@ signoff:
 	$(MAKE) --no-print-directory r12-signoff || status=1; \
 	$(MAKE) --no-print-directory r13-signoff || status=1; \
 	$(MAKE) --no-print-directory r20-signoff || status=1; \
+	$(MAKE) --no-print-directory r21-signoff || status=1; \
 	exit $$status
 
 # release 1.0: the whole sign-off on its layout, then the checks of our own
@@ -249,8 +250,9 @@ release:
 # command for release 1.0 and for the patched copies of releases 1.1 to 1.3, the flow
 # through global placement with its checks, equivalence of that netlist, the
 # early sign-off run, scan shift on it and the four-state check; then release
-# 2.0's function checks, its flow through global placement with the floorplan
-# and threshold checks, its proof and its early sign-off run (r20-ci)
+# 2.0's and 2.1's function checks, their flows through global placement with
+# the floorplan and threshold checks, their proofs and early sign-off runs
+# (r20-ci, r21-ci)
 ci:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory r11-src
@@ -265,6 +267,7 @@ ci:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(GPLACE)/$(DESIGN_TOP).v
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory r20-ci
+	$(MAKE) --no-print-directory r21-ci
 
 # release 1.1: the patches of eco/ applied to a copy of the design
 R11 := $(BUILD)/r11
@@ -914,6 +917,139 @@ r20-traces: r13-src r20-src
 	python3 scripts/compare_traces.py --delay-cycles $(TRACES_SHIFT) --revision-write 0x103 0x200 $(R20_TRACES)/1.3 $(R20_TRACES)/2.0 \
 	  > $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; \
 	  status=$$?; cat $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; exit $$status
+
+# release 2.1: release 2.0's function, clock, outline, pins and top grid with
+# less power; release 2.0's patches, then those of eco/2.1/, on a copy of the
+# design, and the flow's stages under build/r21
+R21 := $(BUILD)/r21
+R21_SRC := $(R21)/src
+R21_PATCHES := $(R20_PATCHES) $(sort $(wildcard eco/2.1/*.patch))
+R21_RTL_FILES := $(addprefix $(R21_SRC)/,rtl/mdet_revision_bit.sv $(RTL_FILES))
+R21_SOURCES := $(R21_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+$(STAMPS)/r21-src: FORCE
+	@$(call digest,$(R21_SOURCES))
+
+$(R21_SRC)/design.json: $(STAMPS)/r21-src
+	rm -rf $(R21_SRC) && mkdir -p $(R21_SRC)
+	cp -r rtl model tb sim design.json $(R21_SRC)/
+	for patch in $(R21_PATCHES); do patch -s -p1 -d $(R21_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R21_SRC)/\1/#' $(R21_SRC)/design.json
+
+r21-src: $(R21_SRC)/design.json
+
+# the workload run of the 2.1 rtl, whose ports the router plays to price power
+R21_WORKLOAD := $(R21)/workload
+R21_WORKLOAD_VCD := $(R21_WORKLOAD)/workload.vcd
+$(R21_WORKLOAD_VCD): $(R21_SRC)/design.json
+	$(call workload_vcd,$(R21_SRC),$@,$(R20_PERIOD))
+
+# a stage of the release 2.1 flow, as in: make r21-place
+R21_FLOW = $(MAKE) --no-print-directory BUILD=$(R21) RTL_FILES='$(R21_RTL_FILES)' FLOW_SDC=$(R20_SDC) \
+  FLOW_SPARES=flow/spares.tcl FLOW_SETTINGS=flow/settings_2_1.tcl FLOW_EXTRA_INPUTS=$(R21_WORKLOAD_VCD) \
+  POWER_TEST_VCD=$(R21_WORKLOAD_VCD)
+.PHONY: r21-equiv r21-views r21-scan r21-xcheck r21-signoff release-2.1 r21-report r21-picture r21-src r21-ci r21-traces \
+  r21-pin-check r21-power r21-synth r21-floorplan r21-gplace r21-place r21-cts r21-groute r21-route r21-gds
+r21-synth r21-floorplan r21-gplace r21-place r21-cts r21-groute r21-route r21-gds: r21-%: r21-src $(R21_WORKLOAD_VCD)
+	+$(R21_FLOW) $*
+
+R21_FINAL := $(R21)/final
+$(R21_FINAL)/$(DESIGN_TOP).gds: r21-gds
+
+# the final netlist against the patched rtl
+r21-equiv: $(R21_FINAL)/$(DESIGN_TOP).gds
+	$(call equivalence,$(R21_FINAL)/$(DESIGN_TOP).v,$(R21)/equiv,$(R21)/synth,$(R21_RTL_FILES))
+
+r21-views: r21-gds
+	+$(R21_FLOW) VIEW_SEPARATE_INPUTS=1 VIEWS_INPUTS_EXTRA=$(ROUTER_HOOKS)/views.tcl VIEWS_TARGET=r21-views views
+
+r21-scan: r21-gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R21_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R21)/gplace/chains.txt \
+	  SIM_BUILD=$(R21)/sim
+
+R21_BENCH_FILES = $(addprefix $(R21_SRC)/,$(BENCH_FILES))
+r21-xcheck: r21-gds
+	mkdir -p $(R21)/sim
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R21_FINAL)/$(DESIGN_TOP).v > $(R21)/sim/xcheck_netlist.v
+	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R21)/sim XCHECK_RTL=$(R21)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
+	  XCHECK_MODELS='$(addprefix -v ,$(SCAN_CELL_MODELS))' XCHECK_BENCH='$(R21_BENCH_FILES)' XCHECK_PERIOD=0.8333 \
+	  XCHECK_PLUSARGS=+revision=00000201
+
+# release 2.0's signal pins, from its final layout, against those of 2.1;
+# R21_PIN_MOVE=1 moves one pin of a copy of the 2.1 layout, which must fail
+R21_PINS := $(R21)/pins
+R21_PIN_MOVE ?= 0
+r21-pin-check: r21-gds r20-gds
+	rm -rf $(R21_PINS) && mkdir -p $(R21_PINS)
+	python3 scripts/pin_list.py $(R20_FINAL)/$(DESIGN_TOP).def --source "release 2.0's final DEF" --out $(R21_PINS)/pins_2_0.txt
+	if [ "$(R21_PIN_MOVE)" = 1 ]; then \
+	  python3 scripts/move_pin.py $(R21_FINAL)/$(DESIGN_TOP).def $(R21_PINS)/moved.def; layout=$(R21_PINS)/moved.def; \
+	else layout=$(R21_FINAL)/$(DESIGN_TOP).def; fi; \
+	python3 scripts/pin_list.py $$layout --source "release 2.0's final DEF" --check $(R21_PINS)/pins_2_0.txt
+
+# the sign-off's power figures of releases 2.0 and 2.1 side by side
+r21-power:
+	python3 scripts/power_figures.py $(BUILD)/signoff/$(DESIGN_TOP)_r20/report.json $(BUILD)/signoff/$(DESIGN_TOP)_r21/report.json
+
+# release 2.1: the layout, its views and proof, the sign-off of its
+# configuration with the checks of our own, then its release bars
+R21_CHECKS := CHECK_LAYOUT=$(R21_FINAL) BUMPS=$(R21)/bumps CLOCKS=$(R21)/clocks
+r21-signoff: r21-views r21-equiv r20-gds
+	status=0; signoff run signoff/$(DESIGN_TOP)_r21.toml || status=1; \
+	$(MAKE) --no-print-directory check-views CHECK_VIEW_DIR=$(R21)/views CHECK_VIEWS=$(R21)/check_views \
+	  SIGNOFF_TIMING=$(BUILD)/signoff/$(DESIGN_TOP)_r21/timing FLOW_SETTINGS=flow/settings_2_1.tcl || status=1; \
+	$(MAKE) --no-print-directory check-clocks check-bumps $(R21_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECK_LAYOUT=$(R21_FINAL) SPARES=$(R21)/spares REVISION_BITS=0x0201 || status=1; \
+	$(MAKE) --no-print-directory r21-scan || status=1; \
+	$(MAKE) --no-print-directory r21-xcheck || status=1; \
+	tclsh scripts/vt_share.tcl $(R21_FINAL)/$(DESIGN_TOP).v || status=1; \
+	$(MAKE) --no-print-directory r21-traces || status=1; \
+	$(MAKE) --no-print-directory r21-pin-check || status=1; \
+	$(MAKE) --no-print-directory r21-power || status=1; \
+	exit $$status
+
+release-2.1:
+	status=0; $(MAKE) --no-print-directory r21-signoff || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_r21.toml --release --out $(BUILD)/signoff_r21_release || status=1; \
+	exit $$status
+
+# release 2.1 in continuous integration: its configuration's lock, design,
+# bench, coverage and mutants, its flow through global placement with the
+# floorplan and threshold checks, the proof of the placed netlist and the
+# early sign-off of the placed layout
+r21-ci: r21-src $(R21_WORKLOAD_VCD)
+	signoff run signoff/$(DESIGN_TOP)_r21.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_r21
+	+$(R21_FLOW) ci-flow
+	+$(R21_FLOW) equiv
+	signoff run signoff/$(DESIGN_TOP)_r21.toml --early $(R21)/gplace/$(DESIGN_TOP).def --out $(BUILD)/signoff_early_r21
+
+# every path group at SS and FF, release 2.0 against release 2.1
+r21-report: r21-gds r20-gds
+	$(call compare_releases,2.0,2.1,$(R20_FINAL),$(R21_FINAL),$(R21)/report,$(R20_SDC),$(R20_SDC))
+
+# the release 2.1 layout, with the top mesh blended in
+r21-picture: r21-gds
+	mkdir -p $(R21)/pictures
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(R21_FINAL)/$(DESIGN_TOP).def STAGE_IMAGE=$(R21)/pictures/layout.png \
+	  GRID_IMAGE=$(R21)/pictures/layout_grid.png openroad -no_init -no_splash -exit flow/picture.tcl > $(R21)/pictures/layout.log 2>&1
+	convert $(R21)/pictures/layout.png $(R21)/pictures/layout_grid.png -compose blend -define compose:args=30 -composite \
+	  -resize 640x +dither -colors 48 -set comment 'made by make r21-picture from the release 2.1 layout' doc/layout_2_1.png
+
+# release 2.0 against release 2.1 at the ports, over every bench run at
+# 0.8333 ns. Both run under release 2.0's bench and its runs, release 2.1's
+# rtl with its own expected REVISION (+revision=00000201), which is all that
+# release 2.1's design description adds to them.
+R21_TRACES := $(R21)/traces
+R21_TRACES_21 := $(R21_TRACES)/rtl_2_1
+r21-traces: r20-src r21-src
+	rm -rf $(R21_TRACES_21) && mkdir -p $(R21_TRACES_21) && cp -r $(R21_SRC)/sim $(R21_TRACES_21)/
+	sed -e 's#"$(R20_SRC)/\(rtl\|sim\)/#"$(R21_SRC)/\1/#' $(R20_SRC)/design.json > $(R21_TRACES_21)/design.json
+	test "$$(tclsh scripts/design_files.tcl $(R21_TRACES_21)/design.json files)" = \
+	  "$$(tclsh scripts/design_files.tcl $(R21_SRC)/design.json files)"
+	$(call bench_traces,$(R20_SRC),$(R21_TRACES)/2.0,$(R20_PERIOD))
+	$(call bench_traces,$(R21_TRACES_21),$(R21_TRACES)/2.1,$(R20_PERIOD),+revision=00000201)
+	python3 scripts/compare_traces.py --delay-cycles $(TRACES_SHIFT) --revision-write 0x200 0x201 $(R21_TRACES)/2.0 $(R21_TRACES)/2.1 \
+	  > $(R21_TRACES)/compare_shift$(TRACES_SHIFT).txt; \
+	  status=$$?; cat $(R21_TRACES)/compare_shift$(TRACES_SHIFT).txt; exit $$status
 
 # where release 2.0's power goes on the workload: power by kind and unit
 # from its sign-off's table of instances, and the clock edges of every

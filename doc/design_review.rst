@@ -361,3 +361,119 @@ found in release 2.0's sign-off at its shorter core period.
        on the "at once" check, and ``late_start_rtl`` stops every run on
        the ``in_ready`` check; the sweep covers +7 to -7 at 0.8333 ns and
        +7 to -8 at 0.8888 ns (runs, record Release 2.0 bench correction)
+   * - 35
+     - A goal of release 2.1 on ``power_mw`` against release 2.0's total
+       could be met by the SRAMs alone, since the kit's views charge 13 fJ
+       for every toggle of an SRAM input (0.23 mW on the workload) and
+       nothing for the logic around them.
+     - medium
+     - The goal is on the standard cells' power, ``power_mw`` less
+       ``macro_power_mw`` of the same run, at most 27.44 mW, and
+       ``macro_power_mw`` is shown beside release 2.0's.
+     - sign-off goals of signoff/mdet_r21.toml; ``make r21-power``
+   * - 36
+     - The share of clock edges at which a register's input equals its
+       output counts chance bit matches as removable, as in the LLR output
+       register, which loads only on beats.
+     - low
+     - Edges are counted per register group at its own gated clock, and
+       only edges at which the whole word keeps its value count as
+       removable; the unchanged bits of changing words are given apart.
+     - ``make r20-power`` (runs, record Release 2.0 power)
+   * - 37
+     - A power estimate of a placement has no clock tree, and one that takes
+       the clock's activity from the constraints counts a gated clock at its
+       full rate.
+     - medium
+     - Ideas are judged after the clock tree, by the sign-off's power check
+       on a routed layout, and the project's estimates take every net's
+       activity, clock nets included, from a simulation of the netlist.
+     - sign-off power with its own ``--out`` (runs, record Release 2.1
+       power)
+   * - 38
+     - The standard cells leak about 0.13 mW, so threshold swaps or leakage
+       recovery cannot give back a tenth of their power.
+     - low
+     - The saving is sought in dynamic power: registers clocked without new
+       data, the clock network and switching logic.
+     - runs, record Release 2.0 power, leakage by threshold voltage
+   * - 39
+     - If the power goal is missed after three attempts and stays pending,
+       the release bars would fail on it and the release would look like a
+       failure of every check.
+     - low
+     - The goal keeps its bound, stands in signoff/pending with its best
+       figure and cause, and release 2.1 is then SIGNOFF OPEN on that row
+       alone.
+     - the sign-off's verdict of ``make release-2.1``
+   * - 40
+     - The slot rings of release 2.1 add registers: 1,021 flip-flops in each
+       lane where release 2.0 has 912 on the same paths, and synthesis of a
+       first draft ended 40 ps further from the clock before repair
+       (-163 against -123 ps).
+     - medium
+     - The 2.1 layout is placed and routed in release 2.0's outline and
+       judged at placement before routing, and the enables of the new
+       clock gates are timed to the gates' clock pins, which lie about
+       160 ps earlier in the tree than the flip-flops.
+     - placed and routed timing of the 2.1 flow; sign-off slack
+   * - 41
+     - The slot reads are AND-OR selects whose outputs follow the moving
+       pointer in every cycle, in the decoder's turnaround and while idle,
+       so they switch without a load.
+     - low
+     - Each read select is qualified by the valid bit of the stage that
+       reads it (``valid[4]``, ``valid[5]``, ``valid[10]``, ``valid[12]``),
+       so an idle read stays at zero. A register reads only with that bit
+       high, so no load changes.
+     - bench runs and port traces against release 2.0
+   * - 42
+     - The release 2.0 bench expects REVISION 0x00000200, so ``registers``
+       and ``reset_access`` would fail on release 2.1's RTL, and the plan
+       named no test for the ports' cycles.
+     - low
+     - Release 2.1's design description gives every bench run
+       ``+revision=00000201``, and the port traces of releases 2.0 and 2.1
+       are compared under the same bench.
+     - bench runs of signoff/mdet_r21.toml; ``make r21-traces``
+   * - 43
+     - A flag that marks a zero a-priori register could start at 1 beside a
+       nonzero register if it had no reset, and the first REs of pass 1
+       would then take stale LLRs. A random start of the bank-to-layer
+       reorder without that reset failed the workload ("LLR mismatch at
+       batch 0 RE 1 pass 1") for two of six seeds.
+     - medium
+     - Every zero flag is cleared by the core reset (the reorder takes a
+       reset input for it), so the first load after a reset is never
+       skipped.
+     - bench runs; the four-state runs
+   * - 44
+     - The planted fault of a dropped slot load edited the slot gate's
+       enable as the first part of the change wrote it, and no longer
+       applied after the zero skip.
+     - medium
+     - The fault is aimed at the final enable.
+     - sign-off faults of signoff/mdet_r21.toml
+   * - 45
+     - The demapper's a-priori registers shared the stage clocks of the
+       metric steps and the minimum search, so they could not skip a load
+       of their own.
+     - low
+     - The lane gates their clocks apart (``u_apriori_step_gate``,
+       ``u_apriori_late_gate``) and passes them to the demapper.
+     - bench runs
+   * - 46
+     - Removing one of the skip terms only clocks a register more often than
+       needed, so it changes no output and a mutant of it survives every
+       run.
+     - low
+     - Such a survivor gets a written argument in the mutants record; the
+       skipped edges show in the power of the sign-off.
+     - sign-off mutants; runs, record Release 2.1 power
+   * - 47
+     - The enables of the new clock gates were only estimated against the
+       gates' earlier clock (about 110 ps before the flip-flops at SS).
+     - low
+     - Their gating checks are read after the clock tree and in the
+       sign-off's timing.
+     - sign-off slack, clock gating checks of the 2.1 layout

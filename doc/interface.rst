@@ -197,8 +197,8 @@ Address Name      Access Reset        Fields
                                       bit 3 CORE_RESET, bit 4 DONE (from release 1.3)
 0x014   REVISION  RO     by release   constant, 0x00000101 in release 1.1,
                                       0x00000102 in release 1.2, 0x00000103 in
-                                      release 1.3 and 0x00000200 in release 2.0
-                                      (absent in 1.0)
+                                      release 1.3, 0x00000200 in release 2.0 and
+                                      0x00000201 in release 2.1 (absent in 1.0)
 ======= ========= ====== ============ =====================================================
 
 In release 1.0, CONFIG has no SIGN bit (bit 12 reads as zero and ignores
@@ -213,11 +213,13 @@ Release Read of 0x014            Bits that a metal change can set
 1.2     0x00000102 with OKAY     15 to 0
 1.3     0x00000103 with OKAY     15 to 0
 2.0     0x00000200 with OKAY     15 to 0
+2.1     0x00000201 with OKAY     15 to 0
 ======= ======================== ==================================
 
 Release 2.0 is release 1.3 with the core clock at 1.2 GHz (0.8333 ns). Its
 ports, pins, registers and cycles at every port are release 1.3's; only the
-value of REVISION differs.
+value of REVISION differs. Release 2.1 is release 2.0 with less power, and
+the same holds for it against release 2.0.
 
 In every value, bits 15 to 8 hold the major and bits 7 to 0 the minor release
 number. From release 1.2, each of bits 15 to 0 is set in the layout by a tie

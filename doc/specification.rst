@@ -438,6 +438,46 @@ metal change can set the bit, as in release 1.2's layout. Bits 31 to 16 read
 as zero. The read data register loads in the data phase of an OKAY read and
 is zero in every other cycle, as in release 1.3.
 
+Release 2.1 power
+-----------------
+
+Release 2.1 is release 2.0's function, clock, outline, pins and cycles with
+less power in the lanes. Two register chains of each lane only delayed
+data: the layer's a-priori LLRs (48 bits) passed through eleven registers
+from stage 3 to the demapper's extrinsic stage, and its gains, symbol and
+noise (96 bits) through four, while logic read only two and two of them.
+In release 2.1 each chain is a ring of slots written once:
+
+================ ===== ========== ================================== =====================================
+Ring             Slots Bits       Written                            Read into
+================ ===== ========== ================================== =====================================
+A-priori         10    48 each    as the token enters stage 3        ``apriori_step`` (slot pointer + 2),
+                                                                     ``apriori_late`` (slot pointer)
+Carry            3     96 each    as the token enters stage 3        ``carry_5`` bits 63 to 16 (pointer + 1),
+                                                                     ``carry_6`` (pointer)
+================ ===== ========== ================================== =====================================
+
+Each slot has a clock gate of its own, opened by the stage-3 load and its
+bit of a one-hot pointer. The pointers advance with every edge that moves
+the lane's pipeline (``sideband_clock``, enable ``!stall || rst``), bubbles
+included, and are set to slot 0 by the core reset. A token that entered n
+such edges ago therefore sits n slots behind the pointer, and its slot is
+written again only after ten (three) edges, at the edge of its last read.
+Every register that logic reads keeps release 2.0's clock, enable and value
+at each load, and the read selects are held at zero while the reading stage
+takes no token.
+
+A-priori words that are zero skip their loads where the register already
+holds zero: the rows of pass 1 in the bank-to-layer reorder, the held
+second layer, each a-priori slot, ``apriori_step``, ``apriori_late``, the
+soft-symbol mapper's stage-a products and its mean. A flag beside each group
+records that its last load was zero, updates at every load and is cleared by
+the core reset, so the first load after a reset is never skipped. The mean
+of zero soft bits is zero for every modulation, so the mean follows the
+flag of stage a.
+
+REVISION reads 0x00000201, from release 2.0's tie pairs.
+
 Back-pressure
 -------------
 

@@ -37,3 +37,8 @@ set_dont_use $dont_use_cells
 if {[info exists ::env(STAGE_DB)]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# a release that recovers power has its workload priced in the stages it names
+if {[info exists power_area_per_power]} {
+  source $::env(ROUTER_HOOKS)/power_test.tcl
+}
