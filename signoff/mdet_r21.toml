@@ -107,7 +107,7 @@ fails = "bench"
 # after its predecessor's last read, and that run stops on the check
 [[fault]]
 patch = "eco/2.1/faults/late_start_source.patch"
-fails = "bench:run/test=config_sweep,done_batches,seed=1,poll_status"
+fails = "bench:run/test=config_sweep,done_batches,seed=1,poll_status,revision=00000201"
 
 # the same late start made by the block: the check of in_ready stops every run
 [[fault]]

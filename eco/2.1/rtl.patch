@@ -108,7 +108,7 @@
      .out_valid      (map_valid),
      .out_half       (map_half),
      .out_mean_i     (map_mean_i),
-@@ -159,25 +187,111 @@
+@@ -159,25 +187,120 @@
    logic [3:0] side_12;
    logic [3:0] side_13;
  
@@ -125,8 +125,8 @@
 +  // again before its last read.
 +  logic [9:0]   apriori_pointer;
 +  logic [2:0]   carry_pointer;
-+  logic [47:0]  apriori_slot [10];
-+  logic [95:0]  carry_slot [3];
++  logic [9:0][47:0] apriori_slot;
++  logic [2:0][95:0] carry_slot;
 +  logic [63:16] carry_5;
 +  logic [95:0]  carry_6;
    logic [47:0]  power_6;
@@ -147,26 +147,31 @@
 +  assign select_zero = select_apriori == '0;
 +
 +  for (genvar slot = 0; slot < 10; slot++) begin : g_apriori_slot
-+    logic slot_clock;
++    logic        slot_clock;
++    logic        zero;
++    logic [47:0] data;
 +
 +    always_ff @(posedge clk) begin
 +      if (rst) begin
-+        apriori_zero[slot] <= 1'b0;
++        zero <= 1'b0;
 +      end else if (load[3] && apriori_pointer[slot]) begin
-+        apriori_zero[slot] <= select_zero;
++        zero <= select_zero;
 +      end
 +    end
 +
 +    mdet_clock_gate u_slot_gate (
 +      .clk       (clk),
-+      .enable    (load[3] && apriori_pointer[slot] && !(select_zero && apriori_zero[slot])),
++      .enable    (load[3] && apriori_pointer[slot] && !(select_zero && zero)),
 +      .scan_en   (scan_en),
 +      .gated_clk (slot_clock)
 +    );
 +
 +    always_ff @(posedge slot_clock) begin
-+      apriori_slot[slot] <= clamp_apriori(select_apriori);
++      data <= clamp_apriori(select_apriori);
 +    end
++
++    assign apriori_zero[slot] = zero;
++    assign apriori_slot[slot] = data;
 +  end
 +
 +  for (genvar slot = 0; slot < 3; slot++) begin : g_carry_slot
@@ -179,9 +184,13 @@
 +      .gated_clk (slot_clock)
 +    );
 +
++    logic [95:0] data;
++
 +    always_ff @(posedge slot_clock) begin
-+      carry_slot[slot] <= {select_noise, select_symbol, select_gain};
++      data <= {select_noise, select_symbol, select_gain};
 +    end
++
++    assign carry_slot[slot] = data;
 +  end
 +
 +  // slot reads, held at zero while the reading stage takes no token
@@ -228,7 +237,7 @@
      side_5 <= side_4;
    end
  
-@@ -196,7 +310,7 @@
+@@ -196,7 +319,7 @@
    logic [7:0] swap_variance;
  
    always_ff @(posedge stage_clock[6]) begin
@@ -237,7 +246,7 @@
      side_6 <= side_5;
      power_6 <= {power[2][15:0], power[1][15:0], power[0][15:0]};
      swap_mean_i <= side_5[0] ? exchange_mean_i[LANE] : map_mean_i;
-@@ -236,20 +350,14 @@
+@@ -236,20 +359,14 @@
  
    logic [15:0] own_gain_7;
    logic [15:0] own_gain_8;
@@ -258,7 +267,7 @@
      side_8 <= side_7;
    end
  
-@@ -275,7 +383,6 @@
+@@ -275,7 +392,6 @@
    );
  
    always_ff @(posedge stage_clock[9]) begin
@@ -266,7 +275,7 @@
      side_9 <= side_8;
    end
  
-@@ -297,19 +404,55 @@
+@@ -297,19 +413,55 @@
    );
  
    always_ff @(posedge stage_clock[10]) begin

@@ -4,12 +4,12 @@ edges older and its later reads take them.
 
 --- a/build/r21/src/rtl/mdet_lane.sv
 +++ b/build/r21/src/rtl/mdet_lane.sv
-@@ -229,7 +229,7 @@
+@@ -231,7 +231,7 @@
  
      mdet_clock_gate u_slot_gate (
        .clk       (clk),
--      .enable    (load[3] && apriori_pointer[slot] && !(select_zero && apriori_zero[slot])),
-+      .enable    (load[3] && apriori_pointer[slot] && !(select_zero && apriori_zero[slot]) && !(slot == 4 && hold_valid)),
+-      .enable    (load[3] && apriori_pointer[slot] && !(select_zero && zero)),
++      .enable    (load[3] && apriori_pointer[slot] && !(select_zero && zero) && !(slot == 4 && hold_valid)),
        .scan_en   (scan_en),
        .gated_clk (slot_clock)
      );
