@@ -412,6 +412,41 @@ What differs:
   ``revision_bNN_*``, and the rules of section Spare cells apply to them
   and to the spares alike.
 
+Release 2.1
+-----------
+
+Release 2.1 is a new synthesis and layout of release 2.0's function with
+less power, made to drop into release 2.0's place. ``make r21-views``
+builds its views into ``build/r21/views``, and the committed copies lie
+under ``views/2.1/``. Figures are from the record run of its configuration
+(runs, record Release 2.1 run).
+
+What stays as in release 2.0:
+
+- the outline, the 547 signal pins on their layers and boxes, the pin order,
+  the supply straps on M8 and M9 and the bump sites; the LEF equals release
+  2.0's but for its first line;
+- the core clock of 0.8333 ns, the port budgets, the scan protocol and the
+  reset rules;
+- the cycles at every port: the port traces of the two releases compare
+  equal in every bench run, but for the read data of REVISION.
+
+What differs:
+
+- REVISION reads 0x00000201.
+- Timing views. The budget SDCs carry the reference and pin latencies of
+  the new clock tree, so the parent's input and output delays at the
+  instance change by a few ps.
+- Power. 75.73 mW on the workload at TT against 77.64 mW for release 2.0,
+  of which the standard cells take 28.54 mW against 30.49 mW and the SRAMs'
+  views 47.19 mW against 47.15 mW. The static drop is 1.92% and SLVT 18.9%
+  of 51,305 placed cells. The goal of 10% less standard-cell power was not
+  reached (6.4%).
+- The netlist, the cells, the clock tree and the scan chains are new (32
+  chains of 253 to 254 flip-flops). The spares are 962 cells in 50 complete
+  clusters, none in use, every standard cell within 18.90 um of a complete
+  cluster, and the REVISION ties keep release 2.0's names.
+
 Not checked
 -----------
 

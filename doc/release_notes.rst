@@ -521,3 +521,111 @@ Known limits
   bench's writes of its expected REVISION to that read-only register.
 - Timing groups across the width lost 30 to 160 ps of margin to the shorter
   period and keep 56 ps or more at SS; the centre keeps 11 to 40 ps.
+
+Silver-MDET release 2.1
+=======================
+
+Release 2.1 is release 2.0 with less power: the same function, ports,
+cycles, core clock of 0.8333 ns, outline, pins, supply straps on M8 and M9
+and bump sites, with a new synthesis and layout of a changed RTL. It is
+released from commit f55941d. **Release 2.1 is not signed off on power**:
+its standard cells take 28.54 mW on the workload at TT, 6.4% under release
+2.0's 30.49 mW, where the goal was at least 10% (27.44 mW). The whole
+sign-off of its configuration is SIGNOFF OPEN on that goal alone, which
+stands in signoff/pending after three attempts (runs record Release 2.1
+power); every other check passes. The figures below are from the record
+run on the working machine (runs record Release 2.1 run), whose layout
+the clean-clone runs of that record rebuilt.
+
+What changed
+------------
+
+- The lanes' a-priori delay line (eleven registers of 48 bits) is a ring
+  of ten write-once slots, and their gain, symbol and noise delay line
+  (four registers of 96 bits) a ring of three. ``apriori_step``,
+  ``apriori_late``, ``carry_5`` (the 48 bits that logic reads) and
+  ``carry_6`` keep release 2.0's clocks, enables and values at every load.
+- A-priori words that are zero skip their loads where the register already
+  holds zero: the bank-to-layer reorder's rows of pass 1, the held second
+  layer, the slots, ``apriori_step``, ``apriori_late`` and the soft-symbol
+  mapper's stage-a products and mean, each with a flag that the core reset
+  clears.
+- REVISION reads 0x00000201 from release 2.0's tie pairs.
+- The router prices the power of the workload run in its repairs on the
+  global routes and in the routed repairs (flow/settings_2_1.tcl).
+- The design description adds ``+revision=00000201`` to every bench run;
+  the bench and the bench patches are release 2.0's.
+
+Delivered
+---------
+
+The views of release 2.1 are committed under ``views/2.1/`` and built by
+``make r21-views`` in ``build/r21/views``, with GDS, final netlist and SPEF.
+The LEF equals release 2.0's but for its first line. Their checksums::
+
+  566f7ed2d54071d751bd38f2c4a2a7b878912fd1f3675ec3dc8c1a2c7afbf30a  mdet.gds
+  efa6ad51c2e24474c918594415298eb44ba1fc63c37d4dfe94d8be769562375e  mdet.v
+  569c3b3418c91b33eee3903facb57d803bd5a0a1f3445ebae589e0399e91dfdd  mdet_slow.spef
+  569c3b3418c91b33eee3903facb57d803bd5a0a1f3445ebae589e0399e91dfdd  mdet_fast.spef
+
+Targets and measured figures
+----------------------------
+
+=============================================== ============================ ====================================
+Target                                          Limit                        Release 2.1 run
+=============================================== ============================ ====================================
+Standard cells' power on the workload at TT     at most 27.44 mW             28.54 mW (open, pending)
+Core clock, setup at SS, 5% OCV, 27 ps          0.8333 ns, slack at least 0  +7.2 ps (goal period_ns at most
+uncertainty                                                                  0.8334 met)
+Hold at SS and FF, both modes                   slack at least 0             +6.7 ps (FF), +20.1 ps (SS)
+Outline, pins, pin order, M8, V8, M9            release 2.0's                kept (frozen; pin list; LEF)
+Cycles at every port                            release 2.0's                12 of 12 bench runs equal (port
+                                                                             traces, REVISION aside)
+Throughput, latency, ``batch_cycles``, both     495, 24, 1,831               500, 20, 1,798 under both
+conventions                                                                  conventions, RTL and final netlist
+Bench runs at 0.8333 ns                         all pass                     12 of 12 runs, RTL and both netlists
+REVISION                                        0x00000201                   0x0201 from the ties; fails 0x0200
+Spares                                          about 2%, within 20 um       962 in 50 clusters, 18.90 um
+Scan shift, 32 chains                           100 MHz, balanced            32 chains passed, longest 254
+Port registers from the mean arrival            at most 30 ps                10.2 ps
+Static drop per rail                            at most 2.5%                 1.92%
+SLVT share                                      at most 35%                  18.9% of 51,305 placed cells
+DRC and LVS                                     no class beyond a stock      pass
+                                                block's
+Equivalence with the RTL                        proved                       sign-off's equiv and the project's
+                                                                             proof
+Coverage, lines and branches                    90%                          100% and 100%
+Mutants, all and control                        85% and 70%                  29 of 30 and 20 of 20 (default
+                                                                             draw); 29, 28, 29 of 30 and 19,
+                                                                             18, 19 of 20 (seeds 2, 3, 4)
+Planted faults                                  caught                       4 of 4
+Views in a parent against flat timing           within 5 ps                  see below
+=============================================== ============================ ====================================
+
+Power on the workload is 75.73 mW at TT against 77.64 mW for release 2.0
+and 74.14 mW for release 1.3 (at 1.125 GHz). The SRAMs' views take
+47.19 mW against 47.15 mW in release 2.0 (``macro_power_mw``); the 0.04 mW
+come from the toggles of the SRAM input pins, which the views charge, as
+the nets that drive them were placed and routed again. The clocks,
+enables and accesses of the SRAMs are release 2.0's. The workload takes
+682.2 nJ against 699.5 nJ.
+
+======================== ============ ============ =======
+Standard cells (mW)      Release 2.0  Release 2.1  Change
+======================== ============ ============ =======
+Clock network            4.771        4.255        -10.8%
+Registers                12.846       10.971       -14.6%
+Combinational cells      12.873       13.318       +3.5%
+All standard cells       30.490       28.544       -6.4%
+======================== ============ ============ =======
+
+Known limits
+------------
+
+- The standard cells' power goal is missed by 1.10 mW (signoff/pending).
+- Gating an SRAM's clock is a saving that the kit's SRAM views cannot
+  measure, since they charge the same energy on every clock edge whatever
+  ``ce_in`` is; it was not made.
+- Mutant survivors that clock a register more often than needed change no
+  output; one survivor of the seed-3 draw and three of an earlier draw are
+  weak points of the locked bench (runs record Release 2.1 mutants).

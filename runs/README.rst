@@ -60,6 +60,10 @@ Release 2.0, record     sign-off        +15.1    0        +6.3      0        0  
 Release 2.0 run 00a01ca sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0 run
 Release 2.0 bench fix   sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0 bench
 Release 2.0 run e60c5aa sign-off        +15.1    0        +6.3      0        0   13,581     Release 2.0 run
+Release 2.1, rings      detailed route  +11.5    0        +6.7      0            13,957     Release 2.1 power
+Release 2.1, zero skip  detailed route  +8.8     0        +7.1      0            14,028     Release 2.1 power
+Release 2.1, priced     detailed route  +8.2     0        +5.7      0            13,842     Release 2.1 power
+Release 2.1, record     sign-off        +7.2     0        +6.7      0        0   13,897     Release 2.1 run
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been
@@ -97,3 +101,10 @@ with the 2.0 bench patch's corrections, SIGNOFF PASS on the same layout
 (record Release 2.0 bench correction), and Release 2.0 run e60c5aa the
 release run of the corrected bench, SIGNOFF PASS with the release bars
 (record Release 2.0 run).
+
+Release 2.1, rings, zero skip and priced are the three attempts on the
+standard cells' power, each with its own sign-off power check (28.93 to
+29.34 mW, record Release 2.1 power, where the other trials are listed);
+their WNS and hold are the flow's on extracted wires. Release 2.1, record
+is the whole sign-off of commit f55941d with ``--record``, SIGNOFF OPEN on
+the power goal alone (record Release 2.1 run).

@@ -28,7 +28,9 @@ x12     slot rings                      price power in placement                
 x13     slot rings                      the same at half the price                                           skew 30.2 ps routed
 x14     rings and zero skip             release 2.0                       4.489   11.023  13.829  29.340     attempt 2
 x15     rings and zero skip             hold margin 2 ps                  4.493   11.090  13.747  29.329     no gain
-x16     rings and zero skip             price power in route repairs      4.330   10.994  13.604  28.928     attempt 3, best
+x16     rings and zero skip             price power in route repairs      4.330   10.994  13.604  28.928     attempt 3
+2.1     the same, slots in generate     the same, no price before repairs 4.255   10.971  13.318  28.544     release 2.1
+        blocks
 ======= =============================== ================================= ======= ======= ======= ========== =========================
 
 Power is in mW from the sign-off's figures (``clock_power_mw``,
@@ -66,14 +68,22 @@ The clock tree's own size was tried through its roots and sink buffers
 SRAM clock pins, joined to register leaves by the flow, stayed behind by up
 to 45 ps, or registers near them ended late. None met the clock check.
 
+x16 set the price to 0 in the stages before the route repairs, to stop a
+price from placement reaching the tree. That 0 let global placement raise
+SLVT to 37.7% of the cells, over the threshold check's 35%, in the
+continuous integration's flow. Release 2.1 sets no price outside the route
+repairs, and its slots became registers of generate blocks, since the
+sign-off's reading of the RTL took the slot arrays for a memory. That
+layout (commit f55941d, record Release 2.1 run) gave 28.54 mW.
+
 What limits the power
 ---------------------
 
-The best layout, x16, is release 2.1: 28.93 mW, 5.1% under release 2.0 and
-1.49 mW over the goal. Of its standard cells' power, the flip-flops behind a
-gate take 10.6 mW, nearly all of it clock energy of loads that carry new
+Release 2.1 takes 28.54 mW, 6.4% under release 2.0 and 1.10 mW over the
+goal. Of its standard cells' power, the flip-flops behind a
+gate take 10.56 mW, nearly all of it clock energy of loads that carry new
 data (every lane stage in every busy cycle of the workload, whose four
-layers of 64-QAM use every register), the clock tree 4.3 mW, sized by the
+layers of 64-QAM use every register), the clock tree 4.05 mW, sized by the
 30 ps skew bound with the SRAMs on register leaves, and the lanes'
-arithmetic most of the 13.6 mW of logic. The goal therefore stays at
+arithmetic most of the 13.19 mW of logic. The goal therefore stays at
 27.44 mW and stands in signoff/pending with this figure.

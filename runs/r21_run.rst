@@ -1,0 +1,108 @@
+Release 2.1 run
+===============
+
+Release 2.1 is built from commit f55941d. Its layout was first signed off
+on the working machine with ``signoff run signoff/mdet_r21.toml --record``,
+which wrote the figures of runs/signoff.csv; the project's checks ran
+there one by one (``make check-clocks check-bumps``, ``check-spares`` with
+0x0201 and 0x0200, ``r21-scan``, ``r21-xcheck``, ``r21-traces``,
+``r21-pin-check``, ``r21-power``). Clean clones of the commit then ran
+``make release-2.1`` and ``make signoff`` with empty build folders, and
+continuous integration ran on a third.
+
+Record run
+----------
+
+::
+
+  OPEN  goals        5 of 6 items passed, 0 s
+          fail standard_cell_power_mw: 28.544 (at most 27.44) [open: ...]
+  PASS  faults       4 of 4 items passed, 141 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN mdet_r21 (not signed off): 30 passed; open: goals;
+    not applicable: antenna, levels, record
+
+Every other check passed: lock, rebuilt, size, structure, placement, bench
+(16), crossings, grid, parasitics, design, electrical, slack (45), corners,
+mutants, frozen, equiv, macros, coverage, LVS, routing, gatesim (24),
+power, DRC, constrained, clocks, exceptions, SDC, rtl and ir.
+
+=============================== ============ ============
+Figure                          Release 2.0  Release 2.1
+=============================== ============ ============
+Setup slack at SS (ps)          +15.1        +7.2
+Hold slack at FF / SS (ps)      +6.3 / +17.4 +6.7 / +20.1
+Port registers' spread (ps)     14.0         10.2
+Static drop                     1.93%        1.92%
+SLVT share of placed cells      21.5%        18.9%
+Placed cells                    49,919       51,305
+Registers                       7,858        8,107
+Power on the workload (mW)      77.64        75.73
+SRAMs' views (mW)               47.15        47.19
+Standard cells (mW)             30.49        28.54
+Energy of the workload (nJ)     699.5        682.2
+=============================== ============ ============
+
+Power by kind and unit
+----------------------
+
+From ``scripts/power_breakdown.py`` on each release's sign-off table
+(``make r20-power`` for release 2.0):
+
+=========================== =========== =========== =======
+Kind (mW)                   Release 2.0 Release 2.1 Change
+=========================== =========== =========== =======
+Clock tree buffers          4.626       4.051       -12.4%
+Clock gates                 0.145       0.204       +40.7%
+Flip-flops behind a gate    12.473      10.560      -15.3%
+Flip-flops without a gate   0.373       0.411       +10.2%
+Combinational cells         12.744      13.191      +3.5%
+Ties, spares, undriven      0.129       0.127
+Standard cells              30.490      28.544      -6.4%
+=========================== =========== =========== =======
+
+================================ =========== =========== =======
+Unit (mW, both lanes)            Release 2.0 Release 2.1 Change
+================================ =========== =========== =======
+Demappers                        8.72        8.55        -0.18
+Lanes, own registers and rings   6.84        5.11        -1.73
+Cancellation                     2.61        2.82        +0.20
+SRAM wrappers                    2.01        1.96        -0.06
+Scaling                          1.72        1.77        +0.04
+Reciprocal                       1.61        1.66        +0.05
+Soft-symbol mappers              1.44        1.36        -0.08
+Input port                       1.13        1.09        -0.04
+Detector (tags, output)          1.00        0.95        -0.05
+Layer-to-decoder reorder         0.64        0.71        +0.07
+LLR port                         0.66        0.63        -0.03
+A-priori port                    0.63        0.62        -0.02
+Bank-to-layer reorder            0.46        0.42        -0.04
+Layer exchange                   0.36        0.32        -0.04
+Pass control                     0.32        0.26        -0.06
+Others                           0.20        0.20        0.00
+================================ =========== =========== =======
+
+The lanes' own registers fell from 4.05 to 2.58 mW and their share of the
+tree from 1.53 to 0.99 mW; the rings' read selects and zero tests added
+0.19 mW of logic there. The demappers lost ``apriori_held`` and part of
+their a-priori loads. The new clock gates (96 against 60) add 0.06 mW.
+
+Project checks
+--------------
+
+- Clock skew PASS: ``clk`` 21.2 ps at SS and 15.4 ps at FF, SRAM pins
+  within 11.6 and 14.2 ps of the registers' mean; bump sites PASS.
+- Spares PASS with 0x0201 (962 in 50 clusters, worst reach 18.90 um, 16 of
+  16 REVISION bits from one tie); with 0x0200 the revision item fails.
+- Scan shift: 32 chains passed, longest 254; four-state: 3 passed.
+- Threshold share: 18.9% SLVT of 51,305 cells.
+- Port traces: 12 of 12 runs equal, REVISION aside; with the 2.1 traces
+  one cycle late all 12 differ, and with the REVISION values taken as
+  equal run 11 differs.
+- Pin list: release 2.1's 547 signal pins equal those written from release
+  2.0's final DEF; with one pin moved by 144 units the check fails
+  (``apr_data[0]``).
+- Equivalence of the final netlist with the RTL: EQUIVALENT. A proof of
+  release 2.1's RTL against release 2.0's was not run: the rings hold the
+  same data in other registers, so no register pairing exists, and the
+  port traces and the bench stand for it.

@@ -13,9 +13,9 @@ every two cycles, and every RE's extrinsic LLRs leave the east edge exactly
 
 The picture is made by `make layout-picture` from the final layout, with
 the M8 and M9 mesh drawn over the placed cells. The release notes of
-releases 1.0 to 2.0 are in doc/release_notes.rst.
+releases 1.0 to 2.1 are in doc/release_notes.rst.
 
-Five releases are built from this repository, each by its own target.
+Six releases are built from this repository, each by its own target.
 Release 1.0 (`make release`) is the layout of the frozen RTL and scripts.
 Release 1.1 (`make release-1.1`) adds a selectable LLR sign convention
 (CONFIG bit 12, SIGN) and the REVISION register as a functional ECO on
@@ -38,8 +38,13 @@ eco/1.3/, its stage is flow/metal_eco.tcl (doc/eco_1_3.rst). Release 2.0
 1.2 GHz (0.8333 ns): a new synthesis and layout in release 1.3's outline,
 with its pins, top mesh and bump sites, and the same cycles at every port.
 Its patches are in eco/2.0/, its constraints in constraints/func_2_0.sdc and
-its flow settings in flow/settings_2_0.tcl. `make signoff` rebuilds all
-five from a clean checkout and signs each off in its own configuration.
+its flow settings in flow/settings_2_0.tcl. Release 2.1 (`make release-2.1`)
+is release 2.0's function, clock, outline and pins with less power: the
+lanes' delay lines as rings of write-once slots, zero a-priori words
+skipping their loads, and the router pricing the workload's power in its
+route repairs; its patches are in eco/2.1/ and its settings in
+flow/settings_2_1.tcl. `make signoff` rebuilds all six from a clean checkout
+and signs each off in its own configuration.
 
 ## Targets and results
 
@@ -188,11 +193,56 @@ Known for release 2.0:
   0.8333 and 0.8888 ns only, and the bench's check of every relation from
   -7 to +7 would fail a period at which it does not.
 
+## Release 2.1
+
+![Routed layout of release 2.1: the SRAMs in release 2.0's places, the cells placed and routed again with the lanes' slot rings](doc/layout_2_1.png)
+
+The picture is made by `make r21-picture` from the release 2.1 layout.
+Release 2.1 is built from commit f55941d. **Release 2.1 is not signed off
+on power**: the whole sign-off of signoff/mdet_r21.toml gave SIGNOFF OPEN
+on the standard cells' power goal alone, with 30 checks passed (antenna,
+levels and, in the record run, record not applicable), and the goal stands
+in signoff/pending after three attempts (runs/, records Release 2.0 power
+and Release 2.1 power). The figures come from the record run of that
+configuration on the working machine (runs/, record Release 2.1 run).
+
+| Target | Limit | Result | Check |
+|---|---|---|---|
+| Standard cells' power on the workload at TT | at most 27.44 mW (10% under release 2.0) | 28.54 mW, 6.4% under 30.49 mW (open) | sign-off, goals; `make r21-power` |
+| Core clock, setup at SS | 0.8333 ns, slack at least 0 | +7.2 ps; goal period_ns at most 0.8334 met | sign-off, slack and goals |
+| Hold at SS and FF, both modes | slack at least 0 | +6.7 ps (FF), +20.1 ps (SS) | sign-off, slack |
+| Outline, pins, pin order, M8, V8, M9 | release 2.0's | kept; LEF equal to release 2.0's but its first line; pin list equal to release 2.0's DEF, fails with one pin moved | sign-off, frozen; `make r21-pin-check` |
+| Cycles at every port | release 2.0's | both RTLs under release 2.0's runs (2.1's with `+revision=00000201`): 12 of 12 equal, REVISION aside; one added cycle fails all 12 | `make r21-traces` |
+| Bench runs at 0.8333 ns | all pass | 12 of 12 on the RTL, 24 of 24 on the synthesized and final netlists | sign-off, bench and gatesim |
+| Planted faults | caught | 4 of 4, among them a slot load dropped behind its new clock gate | sign-off, faults |
+| Throughput, latency, batch cycles, both conventions | 495, 24, 1,831 | 500, 20, 1,798 | sign-off, bench and gatesim |
+| REVISION | 0x00000201 from tie pairs | 0x0201 from the ties; the spare check fails with 0x0200 | `make check-spares REVISION_BITS=0x0201` |
+| Spares | about 2%, every cell within 20 um | 962 in 50 clusters, 18.90 um | `make check-spares` |
+| Equivalence | proved | sign-off's equiv and the project's proof | sign-off; `make r21-equiv` |
+| Scan shift, four-state | 32 chains; no unknown | 32 passed, longest 254; 3 passed | `make r21-scan`, `make r21-xcheck` |
+| Port registers, drop, SLVT | 30 ps, 2.5%, 35% | 10.2 ps, 1.92%, 18.9% | sign-off; threshold check |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off, coverage |
+| Mutants | 85% and 70% in control | 29 of 30 and 20 of 20 (default draw); 29, 28, 29 of 30 and 19, 18, 19 of 20 (seeds 2, 3, 4) | sign-off, mutants; `--only mutants --seed N` |
+| Power on the workload | none | 75.73 mW at TT (release 2.0: 77.64 mW), 682.2 nJ; SRAMs' views 47.19 mW (47.15 mW) | sign-off, power |
+
+Known for release 2.1:
+
+- The power goal is missed by 1.10 mW. What remains is the clock energy of
+  lane registers that take new data in every busy cycle of the workload,
+  a clock tree held by the skew bound with the SRAMs on register leaves,
+  and the lanes' arithmetic (runs/, record Release 2.1 power).
+- Mutant survivors that clock a register more often than needed change no
+  output. Seed 3's survivor 28 (the upper modulation bit of lane 0's stage
+  12 stuck at 1) and three survivors of an earlier seed-3 draw in logic
+  that release 2.1 did not change were not shown to change no output; they
+  stand as weak points of the locked bench (runs/, record Release 2.1
+  mutants).
+
 ## Status
 
 Release 1.0 is built from commit d0813df, release 1.1 from commit 328c3da,
-release 1.2 from commit 24489fe, release 1.3 from commit e7c79c2 and
-release 2.0 from commit e60c5aa. One run of `make signoff` on a clean clone
+release 1.2 from commit 24489fe, release 1.3 from commit e7c79c2,
+release 2.0 from commit e60c5aa and release 2.1 from commit f55941d. One run of `make signoff` on a clean clone
 of commit e60c5aa rebuilt releases 1.0 to 1.3 with the GDS, netlist and
 SPEF checksums of their release notes and gave SIGNOFF PASS in each of
 the five configurations, frozen and equiv included (runs/, record Release
@@ -208,13 +258,25 @@ they were released. `make signoff`, `make release`, `make release-1.1` and
 signoff/pending, the only rows there.
 
 RTL freeze is declared at commit fd4d54f. The frozen RTL, model, testbench,
-constraints and layout scripts have not changed since; releases 1.1 to 2.0
-change them only by the patches in eco/, eco/1.2/, eco/1.3/ and eco/2.0/,
-their ECO stages and release 2.0's constraints and settings. The view script
-gained a setting that only release 1.3's and 2.0's views use, and the
-floorplan, placement and clock tree scripts gained settings that only
-release 2.0 sets (its pin list, its spare clusters and its SRAM clock
-leaves); releases 1.0 to 1.3 rebuild with their recorded checksums.
+constraints and layout scripts have not changed since; releases 1.1 to 2.1
+change them only by the patches in eco/, eco/1.2/, eco/1.3/, eco/2.0/ and
+eco/2.1/, their ECO stages and release 2.0's constraints and settings. The
+view script gained a setting that only release 1.3's and later views use,
+the floorplan, placement and clock tree scripts gained settings that only
+release 2.0 and 2.1 set (the pin list, the spare clusters and the SRAM clock
+leaves), and the common setup of the stages a setting that only release 2.1
+sets (the pricing of the workload's power); releases 1.0 to 2.0 rebuild
+with their recorded checksums.
+
+Closed for release 2.1: where release 2.0's power goes, by kind, unit and
+register group (runs/, record Release 2.0 power); the slot rings and the
+zero skips, reviewed before they were written (doc/design_review.rst, rows
+35 to 47); the layout in release 2.0's outline, pins, mesh and bump sites
+(frozen passes, pin list checked against release 2.0's DEF); REVISION
+0x00000201 from the ties; equivalence, scan shift, four-state and port
+traces; the faults, among them a dropped slot load; views/2.1 under
+[[rebuilt]]. Open for release 2.1: the standard cells' power goal (28.54
+against 27.44 mW) and the mutant survivors listed above.
 
 Closed for release 2.0: the trial at 0.8333 ns and the decision to move no
 stage; the layout in release 1.3's outline with its pins, mesh and bump
@@ -314,8 +376,7 @@ the placed DEF, the scan shift simulation on that netlist and the four-state
 reset check; then, for release 2.0, its configuration's lock, design, bench,
 coverage and mutant checks, its flow through global placement with the
 floorplan and threshold checks, the proof of its placed netlist and its
-early sign-off run. It took 600 s on a clean clone of commit e60c5aa (runs/,
-record Release 2.0 run).
+early sign-off run, and the same for release 2.1 (`make r21-ci`).
 
 | Command | What it does |
 |---|---|
@@ -339,6 +400,10 @@ record Release 2.0 run).
 | `make r20-report`, `make r20-picture`, `make r20-traces` | every group at SS and FF on releases 1.3 and 2.0, the 2.0 picture, and the port traces of both releases compared |
 | `make r20-bench-0888 [MUTANT_SEED=N]` | bench, coverage and a mutant draw of release 2.0's RTL and bench at 0.8888 ns, release 1.3's period; no sign-off |
 | `make r20-ci`, `make r20-pin-list` | release 2.0's part of `make ci`; the pin list written from release 1.3's final DEF |
+| `make r20-power` | release 2.0's power by kind and unit, and the clock edges of every register group on the workload |
+| `make r21-src`, `r21-synth`, ..., `r21-gds`, `r21-views`, `r21-equiv` | release 2.1: patched copy, the workload dump that prices power, its flow stage by stage to GDS under build/r21, views, equivalence |
+| `make r21-signoff`, `make release-2.1` | the 2.1 configuration's sign-off with the project's checks (views, clocks, bump sites, spares, scan, four-state, threshold share, port traces, pin list, power beside release 2.0's), then its release bars |
+| `make r21-traces`, `r21-pin-check`, `r21-power`, `r21-report`, `r21-picture`, `r21-ci` | port traces of releases 2.0 and 2.1 (`TRACES_SHIFT=1` must fail), the pin list against release 2.0's DEF (`R21_PIN_MOVE=1` must fail), power figures beside release 2.0's, groups, picture, and release 2.1's part of `make ci` |
 | `make check-spares CHECK_LAYOUT=...` | the spare clusters and REVISION ties of a final layout against the rules of release 1.2, with the spares in use and the inventory after a change |
 | `make check-masks MASKS_OLD=... MASKS_NEW=...` | the layers whose geometry differs between two GDS files; fails if a base layer differs |
 | `make report-groups` | worst routed path of each group of the data flow, and congestion by region |
@@ -352,7 +417,8 @@ The installed sign-off command `signoff` is needed (version 1.6d made the
 records Release 1.3 run and Release 2.0 run); it is the project's
 sign-off, and its configurations are signoff/mdet.toml (release 1.0),
 signoff/mdet_eco.toml (1.1), signoff/mdet_r12.toml (1.2),
-signoff/mdet_r13.toml (1.3) and signoff/mdet_r20.toml (2.0), each with the
+signoff/mdet_r13.toml (1.3), signoff/mdet_r20.toml (2.0) and
+signoff/mdet_r21.toml (2.1), each with the
 locked limits signoff/mdet.limits.toml. The synthesis, layout, equivalence and simulation
 tools, their versions and the steps each runs are listed in tools/README.rst.
 OpenROAD, KLayout (with its Python module, for the mask comparison),
@@ -363,8 +429,8 @@ Verilator, ImageMagick, Python 3 and Tcl are used as installed.
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, design review table, integration notes, release notes |
-| views/ | committed hand-off views of release 1.0, and of releases 1.1 to 2.0 under views/1.1/, views/1.2/, views/1.3/ and views/2.0/ |
-| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches, under eco/1.2/, eco/1.3/ and eco/2.0/ those of releases 1.2, 1.3 and 2.0, and under eco/1.3/faults/ and eco/2.0/faults/ the fault that each sign-off plants |
+| views/ | committed hand-off views of release 1.0, and of releases 1.1 to 2.1 under views/1.1/, views/1.2/, views/1.3/, views/2.0/ and views/2.1/ |
+| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches, under eco/1.2/, eco/1.3/, eco/2.0/ and eco/2.1/ those of releases 1.2 to 2.1, and under eco/1.3/faults/, eco/2.0/faults/ and eco/2.1/faults/ the faults that each sign-off plants |
 | rtl/ | SystemVerilog of the macro, one module per file |
 | sim/ | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | model/ | bit-exact reference model, and the generator of its tables |
