@@ -986,9 +986,13 @@ r21-pin-check: r21-gds r20-gds
 	else layout=$(R21_FINAL)/$(DESIGN_TOP).def; fi; \
 	python3 scripts/pin_list.py $$layout --source "release 2.0's final DEF" --check $(R21_PINS)/pins_2_0.txt
 
-# the sign-off's power figures of releases 2.0 and 2.1 side by side
-r21-power:
-	python3 scripts/power_figures.py $(BUILD)/signoff/$(DESIGN_TOP)_r20/report.json $(BUILD)/signoff/$(DESIGN_TOP)_r21/report.json
+# the sign-off's power figures of releases 2.0 and 2.1 side by side, release
+# 2.0's from a power check of its own layout in its own folder
+R21_POWER_BASE := $(R21)/power_r20
+r21-power: r20-gds
+	signoff run signoff/$(DESIGN_TOP)_r20.toml --only power --out $(R21_POWER_BASE) > $(R21)/power_r20.log 2>&1 || \
+	  { tail -5 $(R21)/power_r20.log; exit 1; }
+	python3 scripts/power_figures.py $(R21_POWER_BASE)/report.json $(BUILD)/signoff/$(DESIGN_TOP)_r21/report.json
 
 # release 2.1: the layout, its views and proof, the sign-off of its
 # configuration with the checks of our own, then its release bars

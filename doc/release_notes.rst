@@ -626,6 +626,7 @@ Known limits
 - Gating an SRAM's clock is a saving that the kit's SRAM views cannot
   measure, since they charge the same energy on every clock edge whatever
   ``ce_in`` is; it was not made.
-- Mutant survivors that clock a register more often than needed change no
-  output; one survivor of the seed-3 draw and three of an earlier draw are
-  weak points of the locked bench (runs record Release 2.1 mutants).
+- Every mutant survivor of the four draws changes no output, with its
+  argument; three survivors of an earlier seed-3 draw, in logic that
+  release 2.1 did not change, are weak points of the locked bench (runs
+  record Release 2.1 mutants).

@@ -20,7 +20,7 @@ seed 4    29 of 30     19 of 20         24, 105
 The default draw is that of the record run of release 2.1 (record Release
 2.1 run); the other draws ran on the same RTL. The bars (85% of all and
 70% of the control mutants) are met by every draw. The survivors fall in
-three kinds.
+four kinds.
 
 A register clocked more often than needed, which changes no output:
 
@@ -45,13 +45,17 @@ A mutated value equal to the written one, or one overwritten before use:
   times every output from lane 0 (``llr_valid[0]``), so tokens left in lane
   1 by a core reset only load registers that the next tokens overwrite.
 
-Not shown to change no output:
+A marking of unused LLR bits that the arithmetic already gives:
 
 - seed 3, 28: bit 2 of lane 0's ``side_12`` (the upper bit of the
-  modulation) stuck at 1, which marks every LLR bit as used in the
-  extrinsic stage of lane 0. No run failed; whether an output can differ
-  was not followed to the end, and the mutant stands as a weak point of the
-  locked bench.
+  modulation) stuck at 1, so lane 0's extrinsic stage takes every LLR bit
+  as used, and the detector's ``out_mod``, which nothing reads, changes.
+  For a bit that the modulation does not use, the bank-to-layer reorder
+  gives an a-priori LLR of 0 and the unused steps are 0, so the candidate
+  metrics pair up equal (QPSK: m0 to m3 equal and m4 to m7 equal; 16-QAM:
+  m0 = m1, m2 = m3, m4 = m5, m6 = m7), both minima of the bit are the same,
+  and the extrinsic LLR is (0 + 8) >> 4 = 0, which the mask would have
+  given.
 
 A first draw of seed 3, on the RTL before the slots moved into generate
 blocks (the same logic), left three more survivors in logic that release

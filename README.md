@@ -231,12 +231,10 @@ Known for release 2.1:
   lane registers that take new data in every busy cycle of the workload,
   a clock tree held by the skew bound with the SRAMs on register leaves,
   and the lanes' arithmetic (runs/, record Release 2.1 power).
-- Mutant survivors that clock a register more often than needed change no
-  output. Seed 3's survivor 28 (the upper modulation bit of lane 0's stage
-  12 stuck at 1) and three survivors of an earlier seed-3 draw in logic
-  that release 2.1 did not change were not shown to change no output; they
-  stand as weak points of the locked bench (runs/, record Release 2.1
-  mutants).
+- The mutant survivors of the four draws change no output, each with its
+  argument (runs/, record Release 2.1 mutants). Three survivors of an
+  earlier seed-3 draw, in logic that release 2.1 did not change, were not
+  shown to change no output and stand as weak points of the locked bench.
 
 ## Status
 
@@ -276,7 +274,7 @@ zero skips, reviewed before they were written (doc/design_review.rst, rows
 0x00000201 from the ties; equivalence, scan shift, four-state and port
 traces; the faults, among them a dropped slot load; views/2.1 under
 [[rebuilt]]. Open for release 2.1: the standard cells' power goal (28.54
-against 27.44 mW) and the mutant survivors listed above.
+against 27.44 mW) and the three weak points of the bench listed above.
 
 Closed for release 2.0: the trial at 0.8333 ns and the decision to move no
 stage; the layout in release 1.3's outline with its pins, mesh and bump
