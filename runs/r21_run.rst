@@ -6,9 +6,9 @@ on the working machine with ``signoff run signoff/mdet_r21.toml --record``,
 which wrote the figures of runs/signoff.csv; the project's checks ran
 there one by one (``make check-clocks check-bumps``, ``check-spares`` with
 0x0201 and 0x0200, ``r21-scan``, ``r21-xcheck``, ``r21-traces``,
-``r21-pin-check``, ``r21-power``). Clean clones of the commit then ran
-``make release-2.1`` and ``make signoff`` with empty build folders, and
-continuous integration ran on a third.
+``r21-pin-check``, ``r21-power``). Clean clones with empty build folders
+then ran ``make release-2.1``, ``make signoff`` and continuous integration;
+the section Clean clones below gives what each of them reached.
 
 Record run
 ----------
@@ -106,3 +106,47 @@ Project checks
   release 2.1's RTL against release 2.0's was not run: the rings hold the
   same data in other registers, so no register pairing exists, and the
   port traces and the bench stand for it.
+
+Clean clones
+------------
+
+Continuous integration (``.ci/run`` with an empty HOME) passed on a clean
+clone of commit f55941d in 1,398 s, with two other runs on the machine:
+``ci: 1 passed, 0 failed``. Release 2.1's part (``make r21-ci``) ran its
+lock, design, bench, coverage and mutant checks, its flow through global
+placement with the floorplan check and 17.0% SLVT, the proof of the placed
+netlist and the early sign-off.
+
+``make release-2.1`` on a clean clone of commit f55941d rebuilt the
+layout with the checksums above and gave SIGNOFF OPEN on the power goal
+alone with 31 checks passed, record included. Every project check passed
+(views 32 of 32 within 1.6 ps, clocks, bump sites, spares, scan, four-state,
+threshold share, port traces, pin list) but the power comparison, which
+looked for release 2.0's whole sign-off; the run with the release bars gave
+SIGNOFF FAIL on the goals alone (exit 2, 2,840 s). Commit 24020a2 makes the
+comparison run release 2.0's power check on its own.
+
+``make signoff`` on a clean clone of commit f55941d gave SIGNOFF PASS for
+releases 1.0 (30 checks), 1.1 (31), 1.2 (31) and 1.3 (32), and built the
+views of releases 1.0 to 2.0 with all 20 checksums of the release notes.
+The disk then filled while it ran beside a second run of ``make
+release-2.1``: the fault checks copy the project for each fault, and both
+runs lost their later checks ("No space left on device", exit 2 after
+5,232 s). The scratch layouts of the trials were removed, and the
+release 2.0 and 2.1 parts were run again on clean clones of commit 24020a2
+(below). ``make signoff`` was not run again as a whole.
+
+``make r20-signoff`` on a clean clone of commit 24020a2 gave SIGNOFF PASS
+for release 2.0 with 32 checks passed, and every project check on its
+layout passed (views, clocks, bump sites, spares, scan, four-state,
+threshold share 21.5%, port traces against release 1.3, pin list); exit 0
+after 1,641 s.
+
+``make release-2.1`` on a clean clone of commit 24020a2 rebuilt the same
+layout (GDS checksum 566f7ed2...) and gave SIGNOFF OPEN on the power goal
+alone with 31 checks passed, record included. Every project check passed:
+views 32 of 32 within 1.6 ps, clocks, bump sites, spares, scan, four-state,
+threshold share, port traces, pin list, and the power beside release 2.0's
+(28.544 against 30.490 mW, SRAMs' views 47.185 against 47.150 mW). The run
+with the release bars gave SIGNOFF FAIL on the goals alone, so the target
+exits with failure on that goal only (exit 2 after 2,551 s).

@@ -240,20 +240,24 @@ Known for release 2.1:
 
 Release 1.0 is built from commit d0813df, release 1.1 from commit 328c3da,
 release 1.2 from commit 24489fe, release 1.3 from commit e7c79c2,
-release 2.0 from commit e60c5aa and release 2.1 from commit f55941d. One run of `make signoff` on a clean clone
-of commit e60c5aa rebuilt releases 1.0 to 1.3 with the GDS, netlist and
-SPEF checksums of their release notes and gave SIGNOFF PASS in each of
-the five configurations, frozen and equiv included (runs/, record Release
-2.0 run). `make release-2.0` on another clean clone of that commit gave
-SIGNOFF PASS in the whole sign-off and in the run with the release bars,
-every project check on the 2.0 layout passing, and exited with success.
-`make release-1.3` gave SIGNOFF PASS with nothing open on a clean clone of
-commit e7c79c2 (runs/, record Release 1.3 run). In releases 1.0 to 1.2 the
-project's own checks passed except the check of the views in a parent,
-which misses at one group in each of those releases, whose views stay as
-they were released. `make signoff`, `make release`, `make release-1.1` and
-`make release-1.2` therefore exit with a failure, and those misses stand in
-signoff/pending, the only rows there.
+release 2.0 from commit e60c5aa and release 2.1 from commit f55941d, whose
+layout commit 24020a2 rebuilds unchanged. One run of `make signoff` on a
+clean clone of commit f55941d gave SIGNOFF PASS for releases 1.0 to 1.3
+and rebuilt the views of releases 1.0 to 2.0 with the 20 GDS, netlist and
+SPEF checksums of their release notes; the disk then filled while a second
+run went beside it, and its release 2.0 and 2.1 parts did not complete
+(runs/, record Release 2.1 run). Those parts were run again on clean
+clones of commit 24020a2: `make r20-signoff` gave SIGNOFF PASS for release
+2.0 with every project check passing, and `make release-2.1` gave SIGNOFF
+OPEN on the power goal alone (section Release 2.1). `make signoff` has not been run
+again as a whole since. `make release-1.3` gave SIGNOFF PASS with nothing
+open on a clean clone of commit e7c79c2 (runs/, record Release 1.3 run).
+In releases 1.0 to 1.2 the project's own checks passed except the check of
+the views in a parent, which misses at one group in each of those
+releases, whose views stay as they were released. `make signoff`, `make
+release`, `make release-1.1` and `make release-1.2` therefore exit with a
+failure, and those misses stand in signoff/pending, as does release 2.1's
+power goal, for which `make release-2.1` fails.
 
 RTL freeze is declared at commit fd4d54f. The frozen RTL, model, testbench,
 constraints and layout scripts have not changed since; releases 1.1 to 2.1
@@ -374,7 +378,9 @@ the placed DEF, the scan shift simulation on that netlist and the four-state
 reset check; then, for release 2.0, its configuration's lock, design, bench,
 coverage and mutant checks, its flow through global placement with the
 floorplan and threshold checks, the proof of its placed netlist and its
-early sign-off run, and the same for release 2.1 (`make r21-ci`).
+early sign-off run, and the same for release 2.1 (`make r21-ci`). It took
+1,398 s on a clean clone of commit f55941d with two other runs on the
+machine (runs/, record Release 2.1 run).
 
 | Command | What it does |
 |---|---|
