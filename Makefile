@@ -31,6 +31,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/unit.mk
 
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
@@ -268,6 +269,8 @@ ci:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory r20-ci
 	$(MAKE) --no-print-directory r21-ci
+	$(MAKE) --no-print-directory unit-mutants
+	$(MAKE) --no-print-directory unit-equivalent
 
 # release 1.1: the patches of eco/ applied to a copy of the design
 R11 := $(BUILD)/r11
