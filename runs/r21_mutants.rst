@@ -62,5 +62,9 @@ blocks (the same logic), left three more survivors in logic that release
 2.1 did not change: ``final_read`` stuck at 0 in the pass control's reading
 flag, ``permuted_valid`` stuck at 1 as the condition of the reorder's sign
 register, and bit 4 of the lane-1 a-priori byte stuck at 0 in the clamp's
-compare with 0x80 (an LLR of -112 taken as -127). They are listed as weak
-points of the locked bench as well.
+compare with 0x80 (an LLR of -112 taken as -127). They are weak
+points of the locked bench. The record Release 2.1 bench weak points judges
+each of them: the first two were proved unable to change a port (``make
+unit-equivalent``), and the clamp's mutant changes ``llr_data`` and is
+killed by the project's directed test of every a-priori value (``make
+unit-mutants``).

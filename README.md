@@ -233,8 +233,13 @@ Known for release 2.1:
   and the lanes' arithmetic (runs/, record Release 2.1 power).
 - The mutant survivors of the four draws change no output, each with its
   argument (runs/, record Release 2.1 mutants). Three survivors of an
-  earlier seed-3 draw, in logic that release 2.1 did not change, were not
-  shown to change no output and stand as weak points of the locked bench.
+  earlier seed-3 draw, in logic that release 2.1 did not change, are weak
+  points of the locked bench. Two were proved unable to change a port
+  (`make unit-equivalent`). The third, a wrong compare in the a-priori
+  clamp, changes `llr_data`, and a directed test of the project's own that
+  sends every a-priori value to every bit kills it at all six positions
+  (`make unit-mutants`; runs/, record Release 2.1 bench weak points). The
+  locked bench itself still lets it pass.
 
 ## Status
 
@@ -278,7 +283,8 @@ zero skips, reviewed before they were written (doc/design_review.rst, rows
 0x00000201 from the ties; equivalence, scan shift, four-state and port
 traces; the faults, among them a dropped slot load; views/2.1 under
 [[rebuilt]]. Open for release 2.1: the standard cells' power goal (28.54
-against 27.44 mW) and the three weak points of the bench listed above.
+against 27.44 mW). The three weak points of the locked bench listed above
+are judged in the record Release 2.1 bench weak points.
 
 Closed for release 2.0: the trial at 0.8333 ns and the decision to move no
 stage; the layout in release 1.3's outline with its pins, mesh and bump
@@ -378,16 +384,19 @@ the placed DEF, the scan shift simulation on that netlist and the four-state
 reset check; then, for release 2.0, its configuration's lock, design, bench,
 coverage and mutant checks, its flow through global placement with the
 floorplan and threshold checks, the proof of its placed netlist and its
-early sign-off run, and the same for release 2.1 (`make r21-ci`). It took
-1,398 s on a clean clone of commit f55941d with two other runs on the
-machine (runs/, record Release 2.1 run).
+early sign-off run, and the same for release 2.1 (`make r21-ci`); last,
+the project's directed test of release 2.1 with the mutants it must kill
+and the proofs of two mutants (`make unit-mutants`, `make
+unit-equivalent`). Before the directed test was added it took 1,398 s on a
+clean clone of commit f55941d with two other runs on the machine (runs/,
+record Release 2.1 run) and 789 s at the landing of commit 9795d6c.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `groute`, `route`, `gds` | the flow, one stage at a time, each saved as a database and a DEF under build/ |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, final netlist, SPEF at both corners, SDC of each mode, parent budgets |
 | `make check-views` | a parent of one instance built from the views alone, against the sign-off's port slacks |
-| `make signoff` | rebuilds releases 1.0 to 2.0 to GDS and views, and runs the whole sign-off of each configuration with the project's own checks on each layout; fails if any fails |
+| `make signoff` | rebuilds releases 1.0 to 2.1 to GDS and views, and runs the whole sign-off of each configuration with the project's own checks on each layout; fails if any fails |
 | `make signoff-1.0`, `make release` | release 1.0 alone: its whole sign-off and checks, then its release bars |
 | `make r11-src`, `r11-synth`, `r11-eco`, `r11-gds`, `r11-views`, `r11-equiv` | release 1.1: patched copy, its synthesis, the ECO stage on release 1.0's final database, GDS, views, equivalence |
 | `make r11-signoff`, `make release-1.1` | the ECO configuration's sign-off with the project's own checks on the ECO layout, then its release bars |
@@ -408,6 +417,7 @@ machine (runs/, record Release 2.1 run).
 | `make r21-src`, `r21-synth`, ..., `r21-gds`, `r21-views`, `r21-equiv` | release 2.1: patched copy, the workload dump that prices power, its flow stage by stage to GDS under build/r21, views, equivalence |
 | `make r21-signoff`, `make release-2.1` | the 2.1 configuration's sign-off with the project's checks (views, clocks, bump sites, spares, scan, four-state, threshold share, port traces, pin list, power beside release 2.0's), then its release bars |
 | `make r21-traces`, `r21-pin-check`, `r21-power`, `r21-report`, `r21-picture`, `r21-ci` | port traces of releases 2.0 and 2.1 (`TRACES_SHIFT=1` must fail), the pin list against release 2.0's DEF (`R21_PIN_MOVE=1` must fail), power figures beside release 2.0's, groups, picture, and release 2.1's part of `make ci` |
+| `make unit-tests`, `unit-mutants`, `unit-equivalent` | the project's directed test of release 2.1's RTL (every a-priori value at every bit), the same test on each mutant that it must kill, and the proofs that two mutants change no port |
 | `make check-spares CHECK_LAYOUT=...` | the spare clusters and REVISION ties of a final layout against the rules of release 1.2, with the spares in use and the inventory after a change |
 | `make check-masks MASKS_OLD=... MASKS_NEW=...` | the layers whose geometry differs between two GDS files; fails if a base layer differs |
 | `make report-groups` | worst routed path of each group of the data flow, and congestion by region |
