@@ -627,6 +627,9 @@ Known limits
   measure, since they charge the same energy on every clock edge whatever
   ``ce_in`` is; it was not made.
 - Every mutant survivor of the four draws changes no output, with its
-  argument; three survivors of an earlier seed-3 draw, in logic that
-  release 2.1 did not change, are weak points of the locked bench (runs
-  record Release 2.1 mutants).
+  argument (runs record Release 2.1 mutants). Three survivors of an earlier
+  seed-3 draw, in logic that release 2.1 did not change, are weak points of
+  the locked bench. Two of them were proved unable to change a port, and
+  the third, a wrong compare in the a-priori clamp, is killed by a directed
+  test of the project's own that the locked bench does not contain (runs
+  record Release 2.1 bench weak points).
