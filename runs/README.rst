@@ -64,6 +64,7 @@ Release 2.1, rings      detailed route  +11.5    0        +6.7      0           
 Release 2.1, zero skip  detailed route  +8.8     0        +7.1      0            14,028     Release 2.1 power
 Release 2.1, priced     detailed route  +8.2     0        +5.7      0            13,842     Release 2.1 power
 Release 2.1, record     sign-off        +7.2     0        +6.7      0        0   13,897     Release 2.1 run
+Release 2.1 run 9795d6c sign-off        +7.2     0        +6.7      0        0   13,897     Release 2.1 run
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been
@@ -107,4 +108,6 @@ standard cells' power, each with its own sign-off power check (28.93 to
 29.34 mW, record Release 2.1 power, where the other trials are listed);
 their WNS and hold are the flow's on extracted wires. Release 2.1, record
 is the whole sign-off of commit f55941d with ``--record``, SIGNOFF OPEN on
-the power goal alone (record Release 2.1 run).
+the power goal alone (record Release 2.1 run). Release 2.1 run 9795d6c is
+release 2.1's part of ``make signoff`` on a clean clone of commit 9795d6c,
+with the same layout and figures.

@@ -150,3 +150,27 @@ threshold share, port traces, pin list, and the power beside release 2.0's
 (28.544 against 30.490 mW, SRAMs' views 47.185 against 47.150 mW). The run
 with the release bars gave SIGNOFF FAIL on the goals alone, so the target
 exits with failure on that goal only (exit 2 after 2,551 s).
+
+``make signoff`` was then run once as a whole, alone on the machine, on a
+clean clone of commit 9795d6c with an empty build folder (exit 2 after
+5,480 s). It rebuilt all six releases and their views, and the 24
+checksums of the release notes came out again (GDS, netlist and both SPEF
+files of releases 1.0 to 2.1). The sign-off gave:
+
+::
+
+  SIGNOFF PASS mdet: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS mdet_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS mdet_r12: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS mdet_r13: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS mdet_r20: 32 passed; not applicable: antenna, levels
+  SIGNOFF OPEN mdet_r21 (not signed off): 31 passed; open: goals; not applicable: antenna, levels
+
+Release 2.1's figures equal those of the record run (setup +7.2 ps, hold
++6.7 ps, 75.73 mW, 28.544 mW in the standard cells, drop 1.92%). Every
+project check of releases 1.3, 2.0 and 2.1 passed, among them release
+2.1's views (32 of 32 groups within 1.6 ps), spares with 0x0201, scan (32
+chains), four-state (3 of 3), threshold share 18.9%, port traces (12 of 12
+equal), pin list and the power beside release 2.0's. The target exits with
+failure only on the views check of releases 1.0 to 1.2 (the a-priori input
+setup at SS, as listed in signoff/pending), whose views stay as released.

@@ -247,15 +247,16 @@ Release 1.0 is built from commit d0813df, release 1.1 from commit 328c3da,
 release 1.2 from commit 24489fe, release 1.3 from commit e7c79c2,
 release 2.0 from commit e60c5aa and release 2.1 from commit f55941d, whose
 layout commit 24020a2 rebuilds unchanged. One run of `make signoff` on a
-clean clone of commit f55941d gave SIGNOFF PASS for releases 1.0 to 1.3
-and rebuilt the views of releases 1.0 to 2.0 with the 20 GDS, netlist and
-SPEF checksums of their release notes; the disk then filled while a second
-run went beside it, and its release 2.0 and 2.1 parts did not complete
-(runs/, record Release 2.1 run). Those parts were run again on clean
-clones of commit 24020a2: `make r20-signoff` gave SIGNOFF PASS for release
-2.0 with every project check passing, and `make release-2.1` gave SIGNOFF
-OPEN on the power goal alone (section Release 2.1). `make signoff` has not been run
-again as a whole since. `make release-1.3` gave SIGNOFF PASS with nothing
+clean clone of commit 9795d6c, alone on the machine with an empty build
+folder, rebuilt all six releases with the 24 GDS, netlist and SPEF
+checksums of their release notes, and gave SIGNOFF PASS for releases 1.0
+to 2.0 and SIGNOFF OPEN for release 2.1 on its power goal alone, with
+every project check of releases 1.3 to 2.1 passing (exit 2 after 5,480 s,
+on the views misses of releases 1.0 to 1.2; runs/, record Release 2.1
+run). `make release-2.1` on a clean clone of commit 24020a2 gave SIGNOFF
+OPEN on the power goal alone, and its release bars fail on that goal
+alone. Later commits add the directed test of the bench's weak points and
+documents, and change no layout. `make release-1.3` gave SIGNOFF PASS with nothing
 open on a clean clone of commit e7c79c2 (runs/, record Release 1.3 run).
 In releases 1.0 to 1.2 the project's own checks passed except the check of
 the views in a parent, which misses at one group in each of those
