@@ -388,9 +388,10 @@ floorplan and threshold checks, the proof of its placed netlist and its
 early sign-off run, and the same for release 2.1 (`make r21-ci`); last,
 the project's directed test of release 2.1 with the mutants it must kill
 and the proofs of two mutants (`make unit-mutants`, `make
-unit-equivalent`). Before the directed test was added it took 1,398 s on a
-clean clone of commit f55941d with two other runs on the machine (runs/,
-record Release 2.1 run) and 789 s at the landing of commit 9795d6c.
+unit-equivalent`). It took 806 s on a clean clone of commit fa18be0 with an
+empty HOME, and 1,398 s on a clean clone of commit f55941d, before the
+directed test, with two other runs on the machine (runs/, record Release
+2.1 run).
 
 | Command | What it does |
 |---|---|
