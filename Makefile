@@ -41,6 +41,7 @@ CTS := $(BUILD)/cts
 GROUTE := $(BUILD)/groute
 ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
+FINISH := $(BUILD)/finish
 FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
@@ -138,12 +139,26 @@ FINAL_INPUTS := $(ECO)/$(DESIGN_TOP).odb $(FLOW_COMMON) flow/finish.tcl
 $(STAMPS)/final: $(ECO)/$(DESIGN_TOP).odb FORCE
 	@$(call digest,$(FINAL_INPUTS))
 
-# the stage deletes the GDS beside it, so the GDS stamp goes as well, or make
-# would take the GDS for current by the stamp's unchanged date
-$(FINAL)/$(DESIGN_TOP).odb: $(STAMPS)/final
+$(FINISH)/$(DESIGN_TOP).odb: $(STAMPS)/final
+	rm -rf $(FINISH) && mkdir -p $(FINISH)
+	STAGE_DIR=$(FINISH) STAGE_DB=$(ECO)/$(DESIGN_TOP).odb $(call layout,flow/finish.tcl,$(FINISH))
+	grep -A3 '^final layout' $(FINISH)/stage.log
+
+# the power-up change, made on the finished layout: new cells in free sites, only
+# the nets that they touch routed again. The stage deletes the GDS beside it,
+# so the GDS stamp goes as well, or make would take the GDS for current by the
+# stamp's unchanged date.
+POWER_UP_INPUTS := $(FINISH)/$(DESIGN_TOP).odb $(ECO)/$(DESIGN_TOP).spef $(FLOW_COMMON) flow/power_up_eco.tcl \
+  flow/eco_edit.tcl flow/report_routed.tcl scripts/clock_skew.tcl
+$(STAMPS)/power-up: $(FINISH)/$(DESIGN_TOP).odb FORCE
+	@$(call digest,$(POWER_UP_INPUTS))
+
+$(FINAL)/$(DESIGN_TOP).odb: $(STAMPS)/power-up
 	rm -rf $(FINAL) $(STAMPS)/gds && mkdir -p $(FINAL)
-	STAGE_DIR=$(FINAL) STAGE_DB=$(ECO)/$(DESIGN_TOP).odb $(call layout,flow/finish.tcl,$(FINAL))
-	grep -A3 '^final layout' $(FINAL)/stage.log
+	STAGE_DIR=$(FINAL) STAGE_DB=$(FINISH)/$(DESIGN_TOP).odb STAGE_SPEF=$(ECO)/$(DESIGN_TOP).spef \
+	  $(call layout,flow/power_up_eco.tcl,$(FINAL))
+	grep '^eco' $(FINAL)/stage.log | grep -v '^eco cell'
+	grep -A6 '^routed timing' $(FINAL)/stage.log
 
 GDS_INPUTS := $(FINAL)/$(DESIGN_TOP).odb scripts/stream_gds.py
 $(STAMPS)/gds: $(FINAL)/$(DESIGN_TOP).odb FORCE
@@ -233,12 +248,12 @@ signoff:
 	exit $$status
 
 # release 1.0: the whole sign-off on its layout, then the checks of our own
-signoff-1.0: gds views
+signoff-1.0: gds views r10-equiv
 	status=0; signoff run signoff/$(DESIGN_TOP).toml || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-clocks check-bumps || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN_TOP).v || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(FINAL)/chains.txt || status=1; \
+	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R10)/sim XCHECK_RTL='$(R10_RTL_FILES)' XCHECK_BENCH='$(R10_BENCH_FILES)' || status=1; \
 	tclsh scripts/vt_share.tcl $(FINAL)/$(DESIGN_TOP).v || status=1; \
 	exit $$status
 
@@ -256,6 +271,7 @@ release:
 # with the floorplan and threshold checks, their proofs and early sign-off runs
 # (r20-ci, r21-ci, r30-ci)
 ci:
+	$(MAKE) --no-print-directory r10-src
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory r11-src
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco
@@ -267,26 +283,64 @@ ci:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(GPLACE)/$(DESIGN_TOP).v
-	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R10)/sim XCHECK_RTL='$(R10_RTL_FILES)' XCHECK_BENCH='$(R10_BENCH_FILES)'
 	$(MAKE) --no-print-directory r20-ci
 	$(MAKE) --no-print-directory r21-ci
 	$(MAKE) --no-print-directory r30-ci
 	$(MAKE) --no-print-directory unit-mutants
 	$(MAKE) --no-print-directory unit-equivalent
 
+# the power-up change, applied last to every release's copy: the rtl patch,
+# then the bench patch of the release's testbench and the patch of its runs
+POWER_UP_RTL := eco/power_up/rtl.patch
+power_up_patches = $(POWER_UP_RTL) $(wildcard eco/power_up/tb_$(1).patch) $(wildcard eco/power_up/design_$(2).patch)
+R10_POWER_UP := $(call power_up_patches,1_0,1_0)
+R11_POWER_UP := $(call power_up_patches,1_1,1_1)
+R12_POWER_UP := $(call power_up_patches,1_1,1_2)
+R13_POWER_UP := $(call power_up_patches,1_3,1_3)
+R20_POWER_UP := $(call power_up_patches,2_0,2_0)
+R21_POWER_UP := $(call power_up_patches,2_0,2_1)
+R30_POWER_UP := $(call power_up_patches,2_0,3_0)
+
+# release 1.0's design with the power-up change, for the sign-off, the proofs
+# and the benches, and its synthesis, the reference of the proofs
+R10 := $(BUILD)/r10
+R10_SRC := $(R10)/src
+R10_RTL_FILES := $(addprefix $(R10_SRC)/,$(RTL_FILES))
+R10_BENCH_FILES = $(addprefix $(R10_SRC)/,$(BENCH_FILES))
+$(STAMPS)/r10-src: FORCE
+	@$(call digest,$(R10_POWER_UP) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv)))
+
+$(R10_SRC)/design.json: $(STAMPS)/r10-src
+	rm -rf $(R10_SRC) && mkdir -p $(R10_SRC)
+	cp -r rtl model tb sim design.json $(R10_SRC)/
+	for patch in $(R10_POWER_UP); do patch -s -p1 -d $(R10_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R10_SRC)/\1/#' $(R10_SRC)/design.json
+
+.PHONY: r10-src r10-synth r10-equiv
+r10-src: $(R10_SRC)/design.json
+r10-synth: r10-src
+	+$(MAKE) --no-print-directory BUILD=$(R10) RTL_FILES='$(R10_RTL_FILES)' synth
+
+# the final netlist against the changed rtl, in two proofs as for the ECO
+# releases, since the layout comes from the frozen rtl's synthesis
+r10-equiv: gds r10-synth
+	$(call equivalence,$(R10)/synth/$(DESIGN_TOP).v,$(R10)/equiv_rtl,$(R10)/synth,$(R10_RTL_FILES))
+	$(call netlist_equivalence,$(R10)/synth/$(DESIGN_TOP).v,$(FINAL)/$(DESIGN_TOP).v,$(R10)/equiv_eco,$(R10_RTL_FILES))
+
 # release 1.1: the patches of eco/ applied to a copy of the design
 R11 := $(BUILD)/r11
 R11_SRC := $(R11)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 R11_RTL_FILES := $(addprefix $(R11_SRC)/,$(RTL_FILES))
-R11_SOURCES := $(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+R11_SOURCES := $(ECO_PATCHES) $(R11_POWER_UP) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
 $(STAMPS)/r11-src: FORCE
 	@$(call digest,$(R11_SOURCES))
 
 $(R11_SRC)/design.json: $(STAMPS)/r11-src
 	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC)
 	cp -r rtl model tb sim design.json $(R11_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(R11_SRC) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES) $(R11_POWER_UP); do patch -s -p1 -d $(R11_SRC) < $$patch || exit 1; done
 	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R11_SRC)/\1/#' $(R11_SRC)/design.json
 
 R11_SYNTH := $(R11)/synth
@@ -300,14 +354,14 @@ $(R11_SYNTH)/$(DESIGN_TOP).v: $(STAMPS)/r11-synth
 # the functional ECO on release 1.0's final database: new cells in free sites,
 # only the touched nets routed again, then fill
 R11_ECO := $(R11)/eco
-R11_ECO_INPUTS := $(FINAL)/$(DESIGN_TOP).odb $(ECO)/$(DESIGN_TOP).spef $(FLOW_COMMON) flow/sign_eco.tcl flow/eco_edit.tcl flow/report_routed.tcl \
+R11_ECO_INPUTS := $(FINAL)/$(DESIGN_TOP).odb $(FINAL)/$(DESIGN_TOP).spef $(FLOW_COMMON) flow/sign_eco.tcl flow/eco_edit.tcl flow/report_routed.tcl \
   scripts/clock_skew.tcl
 $(STAMPS)/r11-eco: $(FINAL)/$(DESIGN_TOP).odb FORCE
 	@$(call digest,$(R11_ECO_INPUTS))
 
 $(R11_ECO)/$(DESIGN_TOP).odb: $(STAMPS)/r11-eco
 	rm -rf $(R11_ECO) $(STAMPS)/r11-gds && mkdir -p $(R11_ECO)
-	STAGE_DIR=$(R11_ECO) STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb STAGE_SPEF=$(ECO)/$(DESIGN_TOP).spef \
+	STAGE_DIR=$(R11_ECO) STAGE_DB=$(FINAL)/$(DESIGN_TOP).odb STAGE_SPEF=$(FINAL)/$(DESIGN_TOP).spef \
 	  $(call layout,flow/sign_eco.tcl,$(R11_ECO))
 	grep '^eco' $(R11_ECO)/stage.log | grep -v '^eco scan' 
 	grep -A6 '^routed timing' $(R11_ECO)/stage.log
@@ -402,14 +456,14 @@ R12 := $(BUILD)/r12
 R12_SRC := $(R12)/src
 R12_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/1.2/*.patch))
 R12_RTL_FILES := $(addprefix $(R12_SRC)/,$(RTL_FILES))
-R12_SOURCES := $(R12_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+R12_SOURCES := $(R12_PATCHES) $(R12_POWER_UP) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
 $(STAMPS)/r12-src: FORCE
 	@$(call digest,$(R12_SOURCES))
 
 $(R12_SRC)/design.json: $(STAMPS)/r12-src
 	rm -rf $(R12_SRC) && mkdir -p $(R12_SRC)
 	cp -r rtl model tb sim design.json $(R12_SRC)/
-	for patch in $(R12_PATCHES); do patch -s -p1 -d $(R12_SRC) < $$patch || exit 1; done
+	for patch in $(R12_PATCHES) $(R12_POWER_UP); do patch -s -p1 -d $(R12_SRC) < $$patch || exit 1; done
 	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R12_SRC)/\1/#' $(R12_SRC)/design.json
 
 R12_SYNTH := $(R12)/synth
@@ -544,14 +598,14 @@ R13 := $(BUILD)/r13
 R13_SRC := $(R13)/src
 R13_PATCHES := $(R12_PATCHES) $(sort $(wildcard eco/1.3/*.patch))
 R13_RTL_FILES := $(addprefix $(R13_SRC)/,$(RTL_FILES))
-R13_SOURCES := $(R13_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+R13_SOURCES := $(R13_PATCHES) $(R13_POWER_UP) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
 $(STAMPS)/r13-src: FORCE
 	@$(call digest,$(R13_SOURCES))
 
 $(R13_SRC)/design.json: $(STAMPS)/r13-src
 	rm -rf $(R13_SRC) && mkdir -p $(R13_SRC)
 	cp -r rtl model tb sim design.json $(R13_SRC)/
-	for patch in $(R13_PATCHES); do patch -s -p1 -d $(R13_SRC) < $$patch || exit 1; done
+	for patch in $(R13_PATCHES) $(R13_POWER_UP); do patch -s -p1 -d $(R13_SRC) < $$patch || exit 1; done
 	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R13_SRC)/\1/#' $(R13_SRC)/design.json
 
 R13_SYNTH := $(R13)/synth
@@ -769,7 +823,7 @@ query:
 	cat $(BUILD)/query/stage.log | sed -n '/^query$$/,$$p'
 
 clean:
-	rm -rf $(SYNTH) $(FLOORPLAN) $(GPLACE) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(FINAL) $(VIEWS) $(STAMPS) $(BUMPS) $(BUILD)/clocks $(BUILD)/equiv $(UNITS) $(BUILD)/query
+	rm -rf $(SYNTH) $(FLOORPLAN) $(GPLACE) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(FINISH) $(FINAL) $(VIEWS) $(STAMPS) $(BUMPS) $(BUILD)/clocks $(BUILD)/equiv $(UNITS) $(BUILD)/query
 
 # release 2.0: release 1.3's function at a core clock of 0.8333 ns, a new
 # layout in release 1.3's outline and pins; release 1.3's patches, then those
@@ -792,6 +846,27 @@ $(R20_SRC)/design.json: $(STAMPS)/r20-src
 
 r20-src: $(R20_SRC)/design.json
 
+# release 2.0's design: the layout's copy with the power-up change last, for
+# the sign-off, the proofs and the benches, and its synthesis, the reference
+# of the proofs; the layout is built from the copy without the change, and the
+# change is made on the finished layout
+R20_RELEASE := $(R20)/release
+R20_RELEASE_SRC := $(R20_RELEASE)/src
+R20_RELEASE_RTL := $(addprefix $(R20_RELEASE_SRC)/,rtl/mdet_revision_bit.sv $(RTL_FILES))
+$(STAMPS)/r20-release-src: FORCE
+	@$(call digest,$(R20_SOURCES) $(R20_POWER_UP))
+
+$(R20_RELEASE_SRC)/design.json: $(STAMPS)/r20-release-src
+	rm -rf $(R20_RELEASE_SRC) && mkdir -p $(R20_RELEASE_SRC)
+	cp -r rtl model tb sim design.json $(R20_RELEASE_SRC)/
+	for patch in $(R20_PATCHES) $(R20_POWER_UP); do patch -s -p1 -d $(R20_RELEASE_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R20_RELEASE_SRC)/\1/#' $(R20_RELEASE_SRC)/design.json
+
+.PHONY: r20-release-src r20-release-synth
+r20-release-src: $(R20_RELEASE_SRC)/design.json
+r20-release-synth: r20-release-src
+	+$(MAKE) --no-print-directory BUILD=$(R20_RELEASE) RTL_FILES='$(R20_RELEASE_RTL)' FLOW_SDC=$(R20_SDC) synth
+
 # a stage of the release 2.0 flow, as in: make r20-place
 R20_FLOW = $(MAKE) --no-print-directory BUILD=$(R20) RTL_FILES='$(R20_RTL_FILES)' FLOW_SDC=$(R20_SDC) \
   FLOW_SPARES=flow/spares.tcl FLOW_SETTINGS=flow/settings_2_0.tcl
@@ -802,20 +877,23 @@ r20-synth r20-floorplan r20-gplace r20-place r20-cts r20-groute r20-route r20-gd
 R20_FINAL := $(R20)/final
 $(R20_FINAL)/$(DESIGN_TOP).gds: r20-gds
 
-# the final netlist against the patched rtl
-r20-equiv: $(R20_FINAL)/$(DESIGN_TOP).gds
-	$(call equivalence,$(R20_FINAL)/$(DESIGN_TOP).v,$(R20)/equiv,$(R20)/synth,$(R20_RTL_FILES))
+# the final netlist against the release's rtl, in two proofs: the rtl
+# against its synthesis, then that netlist against the layout's, register by
+# register, since the power-up change is made on the finished layout
+r20-equiv: $(R20_FINAL)/$(DESIGN_TOP).gds r20-release-synth
+	$(call equivalence,$(R20_RELEASE)/synth/$(DESIGN_TOP).v,$(R20)/equiv_rtl,$(R20_RELEASE)/synth,$(R20_RELEASE_RTL))
+	$(call netlist_equivalence,$(R20_RELEASE)/synth/$(DESIGN_TOP).v,$(R20_FINAL)/$(DESIGN_TOP).v,$(R20)/equiv_eco,$(R20_RELEASE_RTL))
 
 # the views time the inputs of a gate one by one, as in release 1.3
 r20-views: r20-gds
 	+$(R20_FLOW) VIEW_SEPARATE_INPUTS=1 VIEWS_INPUTS_EXTRA=$(ROUTER_HOOKS)/views.tcl VIEWS_TARGET=r20-views views
 
 r20-scan: r20-gds
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R20_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R20)/gplace/chains.txt \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R20_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R20_FINAL)/chains.txt \
 	  SIM_BUILD=$(R20)/sim
 
-R20_BENCH_FILES = $(addprefix $(R20_SRC)/,$(BENCH_FILES))
-r20-xcheck: r20-gds
+R20_BENCH_FILES = $(addprefix $(R20_RELEASE_SRC)/,$(BENCH_FILES))
+r20-xcheck: r20-gds r20-release-src
 	mkdir -p $(R20)/sim
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R20_FINAL)/$(DESIGN_TOP).v > $(R20)/sim/xcheck_netlist.v
 	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R20)/sim XCHECK_RTL=$(R20)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
@@ -842,7 +920,7 @@ r20-signoff: r20-views r20-equiv r13-gds
 # floorplan and threshold checks, the proof of the placed netlist and the
 # early sign-off of the placed layout
 .PHONY: r20-ci
-r20-ci: r20-src
+r20-ci: r20-src r20-release-src
 	signoff run signoff/$(DESIGN_TOP)_r20.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_r20
 	+$(R20_FLOW) ci-flow
 	+$(R20_FLOW) equiv
@@ -856,9 +934,9 @@ r20-ci: r20-src
 R20_0888 := $(R20)/at_0888
 MUTANT_SEED ?=
 .PHONY: r20-bench-0888
-r20-bench-0888: r20-src
+r20-bench-0888: r20-release-src
 	rm -rf $(R20_0888)/config && mkdir -p $(R20_0888)/config
-	sed -e 's/"\(period\|target\)_ns": 0.8333/"\1_ns": 0.8888/' $(R20_SRC)/design.json > $(R20_0888)/config/design.json
+	sed -e 's/"\(period\|target\)_ns": 0.8333/"\1_ns": 0.8888/' $(R20_RELEASE_SRC)/design.json > $(R20_0888)/config/design.json
 	grep -c '"period_ns": 0.8888' $(R20_0888)/config/design.json | grep -qx 1
 	sed -e 's#^design = .*#design = "$(R20_0888)/config/design.json"#' signoff/$(DESIGN_TOP)_r20.toml \
 	  > $(R20_0888)/config/$(DESIGN_TOP)_r20_0888.toml
@@ -913,13 +991,13 @@ R20_TRACES_13 := $(R20_TRACES)/rtl_1_3
 R20_PERIOD := 0.8333
 TRACES_SHIFT ?= 0
 .PHONY: r20-traces
-r20-traces: r13-src r20-src
+r20-traces: r13-src r20-release-src
 	rm -rf $(R20_TRACES_13) && mkdir -p $(R20_TRACES_13) && cp -r $(R13_SRC)/sim $(R20_TRACES_13)/
-	sed -e 's#"$(R13_SRC)/\(tb\|model\)/#"$(R20_SRC)/\1/#' $(R13_SRC)/design.json > $(R20_TRACES_13)/design.json
+	sed -e 's#"$(R13_SRC)/\(tb\|model\)/#"$(R20_RELEASE_SRC)/\1/#' $(R13_SRC)/design.json > $(R20_TRACES_13)/design.json
 	test "$$(tclsh scripts/design_files.tcl $(R20_TRACES_13)/design.json bench_files)" = \
-	  "$$(tclsh scripts/design_files.tcl $(R20_SRC)/design.json bench_files)"
+	  "$$(tclsh scripts/design_files.tcl $(R20_RELEASE_SRC)/design.json bench_files)"
 	$(call bench_traces,$(R20_TRACES_13),$(R20_TRACES)/1.3,$(R20_PERIOD),+revision=00000103)
-	$(call bench_traces,$(R20_SRC),$(R20_TRACES)/2.0,$(R20_PERIOD))
+	$(call bench_traces,$(R20_RELEASE_SRC),$(R20_TRACES)/2.0,$(R20_PERIOD))
 	python3 scripts/compare_traces.py --delay-cycles $(TRACES_SHIFT) --revision-write 0x103 0x200 $(R20_TRACES)/1.3 $(R20_TRACES)/2.0 \
 	  > $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; \
 	  status=$$?; cat $(R20_TRACES)/compare_shift$(TRACES_SHIFT).txt; exit $$status
@@ -943,6 +1021,27 @@ $(R21_SRC)/design.json: $(STAMPS)/r21-src
 
 r21-src: $(R21_SRC)/design.json
 
+# release 2.1's design: the layout's copy with the power-up change last, for
+# the sign-off, the proofs and the benches, and its synthesis, the reference
+# of the proofs; the layout is built from the copy without the change, and the
+# change is made on the finished layout
+R21_RELEASE := $(R21)/release
+R21_RELEASE_SRC := $(R21_RELEASE)/src
+R21_RELEASE_RTL := $(addprefix $(R21_RELEASE_SRC)/,rtl/mdet_revision_bit.sv $(RTL_FILES))
+$(STAMPS)/r21-release-src: FORCE
+	@$(call digest,$(R21_SOURCES) $(R21_POWER_UP))
+
+$(R21_RELEASE_SRC)/design.json: $(STAMPS)/r21-release-src
+	rm -rf $(R21_RELEASE_SRC) && mkdir -p $(R21_RELEASE_SRC)
+	cp -r rtl model tb sim design.json $(R21_RELEASE_SRC)/
+	for patch in $(R21_PATCHES) $(R21_POWER_UP); do patch -s -p1 -d $(R21_RELEASE_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R21_RELEASE_SRC)/\1/#' $(R21_RELEASE_SRC)/design.json
+
+.PHONY: r21-release-src r21-release-synth
+r21-release-src: $(R21_RELEASE_SRC)/design.json
+r21-release-synth: r21-release-src
+	+$(MAKE) --no-print-directory BUILD=$(R21_RELEASE) RTL_FILES='$(R21_RELEASE_RTL)' FLOW_SDC=$(R20_SDC) synth
+
 # the workload run of the 2.1 rtl, whose ports the router plays to price power
 R21_WORKLOAD := $(R21)/workload
 R21_WORKLOAD_VCD := $(R21_WORKLOAD)/workload.vcd
@@ -961,19 +1060,20 @@ r21-synth r21-floorplan r21-gplace r21-place r21-cts r21-groute r21-route r21-gd
 R21_FINAL := $(R21)/final
 $(R21_FINAL)/$(DESIGN_TOP).gds: r21-gds
 
-# the final netlist against the patched rtl
-r21-equiv: $(R21_FINAL)/$(DESIGN_TOP).gds
-	$(call equivalence,$(R21_FINAL)/$(DESIGN_TOP).v,$(R21)/equiv,$(R21)/synth,$(R21_RTL_FILES))
+# the final netlist against the release's rtl, in the two proofs of release 2.0
+r21-equiv: $(R21_FINAL)/$(DESIGN_TOP).gds r21-release-synth
+	$(call equivalence,$(R21_RELEASE)/synth/$(DESIGN_TOP).v,$(R21)/equiv_rtl,$(R21_RELEASE)/synth,$(R21_RELEASE_RTL))
+	$(call netlist_equivalence,$(R21_RELEASE)/synth/$(DESIGN_TOP).v,$(R21_FINAL)/$(DESIGN_TOP).v,$(R21)/equiv_eco,$(R21_RELEASE_RTL))
 
 r21-views: r21-gds
 	+$(R21_FLOW) VIEW_SEPARATE_INPUTS=1 VIEWS_INPUTS_EXTRA=$(ROUTER_HOOKS)/views.tcl VIEWS_TARGET=r21-views views
 
 r21-scan: r21-gds
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R21_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R21)/gplace/chains.txt \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R21_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R21_FINAL)/chains.txt \
 	  SIM_BUILD=$(R21)/sim
 
-R21_BENCH_FILES = $(addprefix $(R21_SRC)/,$(BENCH_FILES))
-r21-xcheck: r21-gds
+R21_BENCH_FILES = $(addprefix $(R21_RELEASE_SRC)/,$(BENCH_FILES))
+r21-xcheck: r21-gds r21-release-src
 	mkdir -p $(R21)/sim
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R21_FINAL)/$(DESIGN_TOP).v > $(R21)/sim/xcheck_netlist.v
 	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R21)/sim XCHECK_RTL=$(R21)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
@@ -1026,7 +1126,7 @@ release-2.1:
 # bench, coverage and mutants, its flow through global placement with the
 # floorplan and threshold checks, the proof of the placed netlist and the
 # early sign-off of the placed layout
-r21-ci: r21-src $(R21_WORKLOAD_VCD)
+r21-ci: r21-src r21-release-src $(R21_WORKLOAD_VCD)
 	signoff run signoff/$(DESIGN_TOP)_r21.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_r21
 	+$(R21_FLOW) ci-flow
 	+$(R21_FLOW) equiv
@@ -1050,12 +1150,12 @@ r21-picture: r21-gds
 # release 2.1's design description adds to them.
 R21_TRACES := $(R21)/traces
 R21_TRACES_21 := $(R21_TRACES)/rtl_2_1
-r21-traces: r20-src r21-src
-	rm -rf $(R21_TRACES_21) && mkdir -p $(R21_TRACES_21) && cp -r $(R21_SRC)/sim $(R21_TRACES_21)/
-	sed -e 's#"$(R20_SRC)/\(rtl\|sim\)/#"$(R21_SRC)/\1/#' $(R20_SRC)/design.json > $(R21_TRACES_21)/design.json
+r21-traces: r20-release-src r21-release-src
+	rm -rf $(R21_TRACES_21) && mkdir -p $(R21_TRACES_21) && cp -r $(R21_RELEASE_SRC)/sim $(R21_TRACES_21)/
+	sed -e 's#"$(R20_RELEASE_SRC)/\(rtl\|sim\)/#"$(R21_RELEASE_SRC)/\1/#' $(R20_RELEASE_SRC)/design.json > $(R21_TRACES_21)/design.json
 	test "$$(tclsh scripts/design_files.tcl $(R21_TRACES_21)/design.json files)" = \
-	  "$$(tclsh scripts/design_files.tcl $(R21_SRC)/design.json files)"
-	$(call bench_traces,$(R20_SRC),$(R21_TRACES)/2.0,$(R20_PERIOD))
+	  "$$(tclsh scripts/design_files.tcl $(R21_RELEASE_SRC)/design.json files)"
+	$(call bench_traces,$(R20_RELEASE_SRC),$(R21_TRACES)/2.0,$(R20_PERIOD))
 	$(call bench_traces,$(R21_TRACES_21),$(R21_TRACES)/2.1,$(R20_PERIOD),+revision=00000201)
 	python3 scripts/compare_traces.py --delay-cycles $(TRACES_SHIFT) --revision-write 0x200 0x201 $(R21_TRACES)/2.0 $(R21_TRACES)/2.1 \
 	  > $(R21_TRACES)/compare_shift$(TRACES_SHIFT).txt; \
@@ -1096,6 +1196,27 @@ $(R30_SRC)/design.json: $(STAMPS)/r30-src
   r30-picture r30-bands r30-area r30-drop
 r30-src: $(R30_SRC)/design.json
 
+# release 3.0's design: the layout's copy with the power-up change last, for
+# the sign-off, the proofs and the benches, and its synthesis, the reference
+# of the proofs; the layout is built from the copy without the change, and the
+# change is made on the finished layout
+R30_RELEASE := $(R30)/release
+R30_RELEASE_SRC := $(R30_RELEASE)/src
+R30_RELEASE_RTL := $(addprefix $(R30_RELEASE_SRC)/,rtl/mdet_revision_bit.sv $(RTL_FILES))
+$(STAMPS)/r30-release-src: FORCE
+	@$(call digest,$(R30_SOURCES) $(R30_POWER_UP))
+
+$(R30_RELEASE_SRC)/design.json: $(STAMPS)/r30-release-src
+	rm -rf $(R30_RELEASE_SRC) && mkdir -p $(R30_RELEASE_SRC)
+	cp -r rtl model tb sim design.json $(R30_RELEASE_SRC)/
+	for patch in $(R30_PATCHES) $(R30_POWER_UP); do patch -s -p1 -d $(R30_RELEASE_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R30_RELEASE_SRC)/\1/#' $(R30_RELEASE_SRC)/design.json
+
+.PHONY: r30-release-src r30-release-synth
+r30-release-src: $(R30_RELEASE_SRC)/design.json
+r30-release-synth: r30-release-src
+	+$(MAKE) --no-print-directory BUILD=$(R30_RELEASE) RTL_FILES='$(R30_RELEASE_RTL)' FLOW_SDC=$(R20_SDC) synth
+
 # the workload run of the 3.0 rtl, whose ports the router plays to price power
 R30_WORKLOAD_VCD := $(R30)/workload/workload.vcd
 $(R30_WORKLOAD_VCD): $(R30_SRC)/design.json
@@ -1127,19 +1248,20 @@ r30-pin-check: r30-gds r21-gds
 	python3 scripts/pin_order.py check $(R30_FINAL)/$(DESIGN_TOP).def --list flow/pins_3_0.txt \
 	  --reference $(R21_FINAL)/$(DESIGN_TOP).def $(if $(R30_PIN_SWAP),--swap $(R30_PIN_SWAP))
 
-# the final netlist against the patched rtl
-r30-equiv: $(R30_FINAL)/$(DESIGN_TOP).gds
-	$(call equivalence,$(R30_FINAL)/$(DESIGN_TOP).v,$(R30)/equiv,$(R30)/synth,$(R30_RTL_FILES))
+# the final netlist against the release's rtl, in the two proofs of release 2.0
+r30-equiv: $(R30_FINAL)/$(DESIGN_TOP).gds r30-release-synth
+	$(call equivalence,$(R30_RELEASE)/synth/$(DESIGN_TOP).v,$(R30)/equiv_rtl,$(R30_RELEASE)/synth,$(R30_RELEASE_RTL))
+	$(call netlist_equivalence,$(R30_RELEASE)/synth/$(DESIGN_TOP).v,$(R30_FINAL)/$(DESIGN_TOP).v,$(R30)/equiv_eco,$(R30_RELEASE_RTL))
 
 r30-views: r30-gds
 	+$(R30_FLOW) VIEW_SEPARATE_INPUTS=1 VIEWS_INPUTS_EXTRA=$(ROUTER_HOOKS)/views.tcl VIEWS_TARGET=r30-views views
 
 r30-scan: r30-gds
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R30_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R30)/gplace/chains.txt \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R30_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R30_FINAL)/chains.txt \
 	  SIM_BUILD=$(R30)/sim
 
-R30_BENCH_FILES = $(addprefix $(R30_SRC)/,$(BENCH_FILES))
-r30-xcheck: r30-gds
+R30_BENCH_FILES = $(addprefix $(R30_RELEASE_SRC)/,$(BENCH_FILES))
+r30-xcheck: r30-gds r30-release-src
 	mkdir -p $(R30)/sim
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R30_FINAL)/$(DESIGN_TOP).v > $(R30)/sim/xcheck_netlist.v
 	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R30)/sim XCHECK_RTL=$(R30)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
@@ -1159,13 +1281,13 @@ r30-power: r21-gds
 # rtl with its own expected REVISION (+revision=00000300).
 R30_TRACES := $(R30)/traces
 R30_TRACES_30 := $(R30_TRACES)/rtl_3_0
-r30-traces: r20-src r21-src r30-src
+r30-traces: r20-release-src r21-release-src r30-release-src
 	rm -rf $(R30_TRACES_30) $(R30_TRACES)/rtl_2_1 && mkdir -p $(R30_TRACES_30) $(R30_TRACES)/rtl_2_1
-	cp -r $(R21_SRC)/sim $(R30_TRACES)/rtl_2_1/ && cp -r $(R30_SRC)/sim $(R30_TRACES_30)/
-	sed -e 's#"$(R20_SRC)/\(rtl\|sim\)/#"$(R21_SRC)/\1/#' $(R20_SRC)/design.json > $(R30_TRACES)/rtl_2_1/design.json
-	sed -e 's#"$(R20_SRC)/\(rtl\|sim\)/#"$(R30_SRC)/\1/#' $(R20_SRC)/design.json > $(R30_TRACES_30)/design.json
+	cp -r $(R21_RELEASE_SRC)/sim $(R30_TRACES)/rtl_2_1/ && cp -r $(R30_RELEASE_SRC)/sim $(R30_TRACES_30)/
+	sed -e 's#"$(R20_RELEASE_SRC)/\(rtl\|sim\)/#"$(R21_RELEASE_SRC)/\1/#' $(R20_RELEASE_SRC)/design.json > $(R30_TRACES)/rtl_2_1/design.json
+	sed -e 's#"$(R20_RELEASE_SRC)/\(rtl\|sim\)/#"$(R30_RELEASE_SRC)/\1/#' $(R20_RELEASE_SRC)/design.json > $(R30_TRACES_30)/design.json
 	test "$$(tclsh scripts/design_files.tcl $(R30_TRACES_30)/design.json files)" = \
-	  "$$(tclsh scripts/design_files.tcl $(R30_SRC)/design.json files)"
+	  "$$(tclsh scripts/design_files.tcl $(R30_RELEASE_SRC)/design.json files)"
 	$(call bench_traces,$(R30_TRACES)/rtl_2_1,$(R30_TRACES)/2.1,$(R20_PERIOD),+revision=00000201)
 	$(call bench_traces,$(R30_TRACES_30),$(R30_TRACES)/3.0,$(R20_PERIOD),+revision=00000300)
 	python3 scripts/compare_traces.py --delay-cycles $(TRACES_SHIFT) --revision-write 0x201 0x300 $(R30_TRACES)/2.1 $(R30_TRACES)/3.0 \
@@ -1207,7 +1329,7 @@ r30-outline: r30-gplace
 # bench, coverage and mutants, its flow through global placement with the
 # floorplan and threshold checks, the proof of the placed netlist and the
 # early sign-off of the placed layout
-r30-ci: r30-src $(R30_WORKLOAD_VCD)
+r30-ci: r30-src r30-release-src $(R30_WORKLOAD_VCD)
 	signoff run signoff/$(DESIGN_TOP)_r30.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_r30
 	+$(R30_FLOW) ci-flow
 	! grep 'PDN-0110' $(R30)/floorplan/stage.log

@@ -18,7 +18,11 @@ found in release 2.0's sign-off at its shorter core period. Rows 48 to 52
 were found in a reading of the release 3.0 plan before it was filed, and rows
 53 to 58 in a review of its floorplan plan that worked the bands, the drop with
 the slot's bump sites, the clock and spare reach, the hold and the pins
-through it before the first placement.
+through it before the first placement. Rows 59 to 62 come from the review of
+the power-up change of the commit crossing (the interface's resets and cut
+transfers, and the RTL patch), which worked every order of the two resets at
+both core periods and at ``hclk`` of 2 and 10 ns, from forced and unknown
+start states.
 
 .. list-table::
    :header-rows: 1
@@ -586,3 +590,46 @@ through it before the first placement.
        with no overflow.
      - band usage after global routing (runs, record Release 3.0
        floorplan)
+   * - 59
+     - With both resets at their minimum length, ``rst_n`` falling first,
+       ``hresetn`` 1.2 ns later and ``rst_n`` released first, the core
+       leaves reset and samples a commit request that power-up, scan or a
+       commit waiting for the core left at 1, before the register file's
+       reset clears it at its third edge; with ``hclk`` starting after
+       ``clk`` it is never cleared in time. The core copies the commit
+       register, raises ``in_ready`` and reads as CONFIGURED with nothing
+       committed since the reset.
+     - high
+     - After its own reset the core copies no commit and raises no
+       acknowledge until a two-stage synchronizer of the fabric's
+       synchronized reset has read it low, and a sticky register then keeps
+       the permission until the next core reset. The interface asks that the
+       two resets overlap at power-up and after scan shift.
+     - bench power-up test and its start-up modes; four-state reset check;
+       the change on every release's layout (runs, record Power-up change)
+   * - 60
+     - A commit performed at edge 1 or 2 of a fabric reset is lost when
+       ``rst_n`` rose less than about five ``clk`` cycles before ``hresetn``
+       fell, since the core's first sample of the fabric's reset then finds
+       it high, and during edges 1 to 3 no logic can tell a fresh request
+       from a stale one.
+     - low
+     - The interface's section Transfers cut by a fabric reset gives the loss
+       for a core that left reset less than six ``clk`` cycles before
+       ``hresetn`` fell. A fabric reset alone still copies such a commit.
+     - bench, fabric_reset (a commit in flight at edge 3 is uncertain)
+   * - 61
+     - ``hresetn`` that falls after the core's first sample, the fifth
+       ``clk`` edge after ``rst_n`` rises, lets a stale request through.
+     - medium
+     - The overlap rule forbids it. ``hresetn`` falling before ``rst_n``
+       rises leaves four to five ``clk`` cycles of margin.
+     - interface, section Resets
+   * - 62
+     - In a four-state run whose resets are low from a declaration, with no
+       falling edge, the fabric's synchronized reset stays unknown until the
+       first ``hclk`` edge, and an unknown copy sticks in the core.
+     - low
+     - A simulation artifact, since the clear is level-sensitive in silicon.
+       The bench lowers both resets with an event after time 0.
+     - four-state reset check

@@ -172,8 +172,11 @@ Clocks and resets
 -----------------
 
 ``clk`` runs the core at 1.125 GHz and ``hclk`` the register file at 500 MHz.
-The two are asynchronous, and the block needs no relation between them in
-``func``. In ``shift`` the tester drives both at 100 MHz and in phase.
+The two are asynchronous. In ``func`` the block needs ``clk`` at its rated
+frequency and ``hclk`` at 500 MHz or below, since the margins of the
+crossings and of power-up are derived from those periods, and no phase
+relation between them. In ``shift`` the tester drives both at 100 MHz and in
+phase.
 
 ``rst_n`` resets the core and ``hresetn`` the register file. Both are active
 low, asserted asynchronously and released through synchronizers in the block.
@@ -183,10 +186,13 @@ for at least 3 ``clk`` cycles and ``hresetn`` for at least 3 ``hclk`` cycles
 (Silver-MDET interface, section Resets). A transfer that a fabric reset cuts
 has the outcome given in the interface, section Transfers cut by a fabric
 reset, and software writes CTRL and CONFIG again and commits them after a
-fabric reset. From release 1.3, whenever the core's state is unknown, at
-power-up and after scan shift, ``rst_n`` must fall before ``hresetn`` rises,
-because the synchronizers of STATUS.DONE have no reset and settle from the
-core's cleared request (interface, section Resets).
+fabric reset. Whenever the block's state is unknown, at power-up and after
+scan shift, the two resets must overlap: ``rst_n`` falls before ``hresetn``
+rises, because the synchronizers of STATUS.DONE (from release 1.3) have no
+reset and settle from the core's cleared request, and ``hresetn`` falls
+before ``rst_n`` rises, because after its reset the core copies no commit
+until it has seen the fabric out of reset, which clears a commit request
+left over from power-up or scan (interface, section Resets).
 
 ``rst_n`` must be the same reset as the stream logic of the pre-processor and
 the decoder, or be asserted with it and released after it. After a core reset

@@ -100,7 +100,7 @@ extrinsic stream. Rows arrive in RE order; after the last row of pass q, the
 next row is row 0 of pass q + 1. The block holds ``apr_ready`` low while the
 core is in reset, while no batch is in the buffers, when the batch has no
 pass left to take a-priori rows for, and while the row being assembled would
-overwrite a row that the current pass has not yet read. ``apr_ready`` is
+overwrite a row that has not yet been read. ``apr_ready`` is
 registered. It rises two cycles after a batch's first input beat at the
 earliest, its overwrite rule counts the reads issued up to the cycle before,
 and once beat 0 of a row is taken, beat 1 is always taken.
@@ -197,8 +197,9 @@ Address Name      Access Reset        Fields
                                       bit 3 CORE_RESET, bit 4 DONE (from release 1.3)
 0x014   REVISION  RO     by release   constant, 0x00000101 in release 1.1,
                                       0x00000102 in release 1.2, 0x00000103 in
-                                      release 1.3, 0x00000200 in release 2.0 and
-                                      0x00000201 in release 2.1 (absent in 1.0)
+                                      release 1.3, 0x00000200 in release 2.0,
+                                      0x00000201 in release 2.1 and 0x00000300
+                                      in release 3.0 (absent in 1.0)
 ======= ========= ====== ============ =====================================================
 
 In release 1.0, CONFIG has no SIGN bit (bit 12 reads as zero and ignores
@@ -214,12 +215,15 @@ Release Read of 0x014            Bits that a metal change can set
 1.3     0x00000103 with OKAY     15 to 0
 2.0     0x00000200 with OKAY     15 to 0
 2.1     0x00000201 with OKAY     15 to 0
+3.0     0x00000300 with OKAY     15 to 0
 ======= ======================== ==================================
 
 Release 2.0 is release 1.3 with the core clock at 1.2 GHz (0.8333 ns). Its
 ports, pins, registers and cycles at every port are release 1.3's; only the
 value of REVISION differs. Release 2.1 is release 2.0 with less power, and
-the same holds for it against release 2.0.
+the same holds for it against release 2.0. Release 3.0 keeps release 2.1's
+ports, registers and cycles at every port, and only the value of REVISION
+differs.
 
 In every value, bits 15 to 8 hold the major and bits 7 to 0 the minor release
 number. From release 1.2, each of bits 15 to 0 is set in the layout by a tie
@@ -237,7 +241,11 @@ A commit copies CTRL and CONFIG into a commit register, which has no reset and
 does not change while the commit is pending. The core then copies the commit
 register through a request and acknowledge handshake, sets CONFIGURED, and
 PENDING clears once the acknowledge has returned low, at the end of the
-four-phase handshake. A write of 1 to COMMIT while
+four-phase handshake. The core applies a commit at the fourth rising edge of
+``clk`` after the ``hclk`` edge that performs the write, or at the fifth when
+the first falls too close to that edge to be sampled, and PENDING clears at
+most 7 ``hclk`` and 8 ``clk`` cycles after that edge. While the core is in
+reset, both count from the edge at which it leaves reset. A write of 1 to COMMIT while
 PENDING is set gets an ERROR response and has no effect. Writes to CTRL and
 CONFIG while a commit is pending are accepted, and are taken by the next
 commit. A commit during a batch changes the core's configuration at once, but
@@ -286,7 +294,9 @@ at once through its synchronizer and reaches every register of its domain
 through a two-stage pipeline, so every register is cleared at the third rising
 edge. Only the synchronizers that bring the core's status into the fabric
 domain (BUSY, CONFIGURED, CORE_RESET and the commit's acknowledge) are
-cleared earlier, at the first edge of a fabric reset. The domain leaves reset
+cleared earlier, at the first edge of a fabric reset, and leave reset two
+``hclk`` edges before the register file, so every transfer performed after
+the reset reads the core's status. The domain leaves reset
 four edges after its reset input rises. From release 1.3 the synchronizers of
 batch completions, in both directions, and the register behind them have no
 reset, so that a reset of one domain alone makes no edge in them. The minimum lengths are unchanged and still clear every register
@@ -299,8 +309,21 @@ included. A batch that the reset drops sets nothing. Completions in the last
 cycles before a core reset may be lost, as the section Batch completion of
 the Silver-MDET specification states.
 
-Whenever the state of the core's registers is unknown, at power-up and after
-scan shift, ``rst_n`` must fall before ``hresetn`` rises. The synchronizers
+Whenever the state of the block's registers is unknown, at power-up and after
+scan shift, the two resets must overlap: ``rst_n`` must fall before
+``hresetn`` rises, and ``hresetn`` must fall before ``rst_n`` rises, each
+with its minimum length. After its own reset the core copies no commit and
+raises no acknowledge until a two-stage synchronizer of the fabric's
+synchronized reset, which is asserted as soon as ``hresetn`` falls, has read
+it low. By then the register file's reset has cleared the commit request, so
+a request that power-up or scan left at 1 is never copied, and the core
+holds no configuration until software commits one. A fabric reset that
+began only after the core had left reset would find the core already
+sampling a request of unknown value, which is why ``hresetn`` must fall
+first. Once the core has seen the fabric out of reset, a fabric reset alone
+no longer holds back a copy.
+
+The synchronizers
 that carry batch completions have no reset and settle from the core's cleared
 request, and the fabric's reset holds DONE clear until they have settled. The
 core clears the request at its third ``clk`` edge, 2.7 ns after ``rst_n``
@@ -336,9 +359,10 @@ of ``hclk`` after ``hresetn`` rises gets max(1, 5 - k) wait states, and one
 more if its response is ERROR.
 
 With a commit pending from before ``rst_n`` rises and ENABLE set in it,
-``in_ready`` is first high at the ninth rising edge of ``clk`` after
-``rst_n`` rises: four edges of reset, two of the request synchronizer, then
-the copy, its application and the ``in_ready`` register.
+``in_ready`` rises at the eighth rising edge of ``clk`` after ``rst_n``
+rises, so a beat is first transferred at the ninth: four edges of reset, two
+of the request synchronizer, the copy, and the application, which loads
+``in_ready``.
 
 Transfers cut by a fabric reset
 -------------------------------
@@ -382,7 +406,9 @@ their reset values after the reset. A write of 1 to COMMIT performed by edge
 reset, and its request stays raised until edge 3. That is at least one
 ``hclk`` period, which the core always samples, so the core copies that
 configuration and sets CONFIGURED. If the core is itself in reset at that
-time, the commit may be lost. PENDING reads clear after the fabric reset in
+time, or if ``rst_n`` rose less than six ``clk`` cycles before ``hresetn``
+fell, the commit may be lost, because after its own reset the core copies
+nothing until it has seen the fabric out of reset (section Resets). PENDING reads clear after the fabric reset in
 either case. A dropped transfer has no effect. A transfer held through the
 reset is performed on the reset values, so a commit held in this way commits
 the reset configuration, with ENABLE clear.

@@ -558,6 +558,15 @@ Every register that has a reset takes it synchronously from its domain's
 synchronized reset. Only the reset synchronizers use asynchronous-clear
 flip-flops, and ``test_mode`` bypasses them. Datapath registers have no reset.
 
+The fabric's synchronized reset also crosses into the core, through the
+two-stage synchronizer ``u_config_sync.u_fabric_running_sync``. After a core
+reset the commit request's synchronizer output reaches the core only once
+that synchronizer has read the fabric out of reset, and ``fabric_seen`` then
+keeps the permission until the next core reset. A request that power-up or
+scan left at 1 is thus cleared by the register file's reset before the core
+can copy it, and a fabric reset alone delays no copy (interface, section
+Resets).
+
 Capacity
 --------
 
@@ -884,7 +893,8 @@ set between the clocks, since they would leave the crossings unbounded. In
 ordinary paths of the 100 MHz clock.
 
 In ``func``, ``rst_n`` and ``hresetn`` reach only the clear pins of their
-synchronizers. They are bounded by ``set_max_delay`` of 0.888 ns without clock
+synchronizers, and ``hresetn`` through its synchronizer's output the core's
+synchronizer of the fabric reset. They are bounded by ``set_max_delay`` of 0.888 ns without clock
 latency, and their hold paths are false. A reset input is asserted without
 regard to either clock and released through its synchronizer, so it needs a
 bound on its wire and no hold check. In ``shift``, ``test_mode`` takes the

@@ -1,10 +1,38 @@
 include = "signoff/mdet.limits.toml"
-design = "design.json"
+design = "build/r10/src/design.json"
 
 [files]
-synth = "build/synth/mdet.v"
+synth = "build/r10/synth/mdet.v"
 def = "build/final/mdet.def"
 gds = "build/final/mdet.gds"
+
+# the power-up change on the finished layout of the frozen rtl
+[frozen]
+start = "build/finish/mdet.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = """the core's copy of a commit waits for a synchronizer of the fabric's
+reset, so three flip-flops and their gates join the netlist and the netlist,
+logic and clock tree change. Every cell of the finished layout keeps its
+master and place, the new cells stand in free sites, and only the nets that
+they touch are routed again on M1 to M7. The pins, their order, the outline
+and the top grid on M8 and M9 stay as they are."""
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "nets_rerouted"
+max = 24
 
 # bump sites of the specification's power grid, as points on the M9 straps
 # under each pad; made by scripts/bump_sources.tcl from the final layout
@@ -81,6 +109,11 @@ reason = "lockup latch where a scan chain passes from the core clock to the fabr
 scheme = "synchroniser"
 from = ["u_config_sync.acknowledge", "u_config_sync.configured", "u_config_sync.request", "u_pass_control.busy"]
 reason = "the commit handshake and the status flags cross in two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset_sync.second_stage"]
+reason = "the fabric's synchronized reset enters the core in u_config_sync.u_fabric_running_sync, so that after a core reset no commit is copied before the fabric has left reset"
 
 [[crossing]]
 scheme = "reset"

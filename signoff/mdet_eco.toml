@@ -111,6 +111,11 @@ from = ["u_config_sync.acknowledge", "u_config_sync.configured", "u_config_sync.
 reason = "the commit handshake and the status flags cross in two-stage synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset_sync.second_stage"]
+reason = "the fabric's synchronized reset enters the core in u_config_sync.u_fabric_running_sync, so that after a core reset no commit is copied before the fabric has left reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset_pipeline.reset_out[0]"]
 reason = "the core's reset state reaches STATUS through a synchronizer of the fabric"

@@ -140,6 +140,11 @@ from = ["spare_c01_flop_3", "spare_c00_flop_2"]
 reason = "the batch-completion handshake: done_request (spare_c01_flop_3) crosses into the fabric in spare_c00_flop_1 and spare_c00_flop_2, and the synchronized request returns as the acknowledge in spare_c01_flop_1 and spare_c01_flop_2"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset_sync.second_stage"]
+reason = "the fabric's synchronized reset enters the core in u_config_sync.u_fabric_running_sync, so that after a core reset no commit is copied before the fabric has left reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset_pipeline.reset_out[0]"]
 reason = "the core's reset state reaches STATUS through a synchronizer of the fabric"

@@ -1,11 +1,11 @@
 include = "signoff/mdet.limits.toml"
-design = "build/r20/src/design.json"
+design = "build/r20/release/src/design.json"
 
 # release 2.0: release 1.3's function with the core clock at 0.8333 ns
 # (1.2 GHz), a new layout in release 1.3's outline, pins and top grid, and the
 # patched copy of the design that make r20-src writes
 [files]
-synth = "build/r20/synth/mdet.v"
+synth = "build/r20/release/synth/mdet.v"
 def = "build/r20/final/mdet.def"
 gds = "build/r20/final/mdet.gds"
 
@@ -121,6 +121,11 @@ reason = "the commit handshake and the status flags cross in two-stage synchroni
 scheme = "synchroniser"
 from = ["u_config_sync.done_request", "u_config_sync.u_done_sync.data_out"]
 reason = "the batch-completion handshake: done_request crosses into the fabric in u_config_sync.u_done_sync, and the synchronized request returns as the acknowledge in u_config_sync.u_done_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset_sync.second_stage"]
+reason = "the fabric's synchronized reset enters the core in u_config_sync.u_fabric_running_sync, so that after a core reset no commit is copied before the fabric has left reset"
 
 [[crossing]]
 scheme = "reset"

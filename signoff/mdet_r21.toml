@@ -1,10 +1,10 @@
 include = "signoff/mdet.limits.toml"
-design = "build/r21/src/design.json"
+design = "build/r21/release/src/design.json"
 
 # release 2.1: release 2.0's function, clock, outline, pins and top grid with
 # less power, and the patched copy of the design that make r21-src writes
 [files]
-synth = "build/r21/synth/mdet.v"
+synth = "build/r21/release/synth/mdet.v"
 def = "build/r21/final/mdet.def"
 gds = "build/r21/final/mdet.gds"
 
@@ -128,6 +128,11 @@ reason = "the commit handshake and the status flags cross in two-stage synchroni
 scheme = "synchroniser"
 from = ["u_config_sync.done_request", "u_config_sync.u_done_sync.data_out"]
 reason = "the batch-completion handshake: done_request crosses into the fabric in u_config_sync.u_done_sync, and the synchronized request returns as the acknowledge in u_config_sync.u_done_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset_sync.second_stage"]
+reason = "the fabric's synchronized reset enters the core in u_config_sync.u_fabric_running_sync, so that after a core reset no commit is copied before the fabric has left reset"
 
 [[crossing]]
 scheme = "reset"
