@@ -149,7 +149,7 @@ $(FINISH)/$(DESIGN_TOP).odb: $(STAMPS)/final
 # so the GDS stamp goes as well, or make would take the GDS for current by the
 # stamp's unchanged date.
 POWER_UP_INPUTS := $(FINISH)/$(DESIGN_TOP).odb $(ECO)/$(DESIGN_TOP).spef $(FLOW_COMMON) flow/power_up_eco.tcl \
-  flow/eco_edit.tcl flow/report_routed.tcl scripts/clock_skew.tcl
+  flow/power_up_edit.tcl flow/eco_edit.tcl flow/report_routed.tcl scripts/clock_skew.tcl
 $(STAMPS)/power-up: $(FINISH)/$(DESIGN_TOP).odb FORCE
 	@$(call digest,$(POWER_UP_INPUTS))
 
@@ -159,6 +159,19 @@ $(FINAL)/$(DESIGN_TOP).odb: $(STAMPS)/power-up
 	  $(call layout,flow/power_up_eco.tcl,$(FINAL))
 	grep '^eco' $(FINAL)/stage.log | grep -v '^eco cell'
 	grep -A6 '^routed timing' $(FINAL)/stage.log
+
+# the release's synthesized netlist: the layout's synthesis with the
+# power-up change, made by the edit of the stage above
+RELEASE_SYNTH := $(BUILD)/release/synth
+RELEASE_SYNTH_INPUTS := $(SYNTH)/$(DESIGN_TOP).v $(FLOW_COMMON) flow/power_up_netlist.tcl flow/power_up_edit.tcl \
+  flow/eco_edit.tcl
+$(STAMPS)/release-synth: $(SYNTH)/$(DESIGN_TOP).v FORCE
+	@$(call digest,$(RELEASE_SYNTH_INPUTS))
+
+$(RELEASE_SYNTH)/$(DESIGN_TOP).v: $(STAMPS)/release-synth
+	rm -rf $(RELEASE_SYNTH) && mkdir -p $(RELEASE_SYNTH)
+	STAGE_DIR=$(RELEASE_SYNTH) STAGE_NETLIST=$(SYNTH)/$(DESIGN_TOP).v $(call layout,flow/power_up_netlist.tcl,$(RELEASE_SYNTH))
+	grep '^power-up edit' $(RELEASE_SYNTH)/stage.log
 
 GDS_INPUTS := $(FINAL)/$(DESIGN_TOP).odb scripts/stream_gds.py
 $(STAMPS)/gds: $(FINAL)/$(DESIGN_TOP).odb FORCE
@@ -233,6 +246,7 @@ cts: $(CTS)/$(DESIGN_TOP).odb
 groute: $(GROUTE)/$(DESIGN_TOP).odb
 route: $(FINAL)/$(DESIGN_TOP).odb
 gds: $(FINAL)/$(DESIGN_TOP).gds
+release-synth: $(RELEASE_SYNTH)/$(DESIGN_TOP).v
 views: $(VIEWS)/$(DESIGN_TOP).lef
 
 # every release rebuilt from this checkout and signed off in its own
@@ -303,7 +317,7 @@ R21_POWER_UP := $(call power_up_patches,2_0,2_1)
 R30_POWER_UP := $(call power_up_patches,2_0,3_0)
 
 # release 1.0's design with the power-up change, for the sign-off, the proofs
-# and the benches, and its synthesis, the reference of the proofs
+# and the benches
 R10 := $(BUILD)/r10
 R10_SRC := $(R10)/src
 R10_RTL_FILES := $(addprefix $(R10_SRC)/,$(RTL_FILES))
@@ -317,16 +331,15 @@ $(R10_SRC)/design.json: $(STAMPS)/r10-src
 	for patch in $(R10_POWER_UP); do patch -s -p1 -d $(R10_SRC) < $$patch || exit 1; done
 	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R10_SRC)/\1/#' $(R10_SRC)/design.json
 
-.PHONY: r10-src r10-synth r10-equiv
+.PHONY: r10-src r10-equiv release-synth
 r10-src: $(R10_SRC)/design.json
-r10-synth: r10-src
-	+$(MAKE) --no-print-directory BUILD=$(R10) RTL_FILES='$(R10_RTL_FILES)' synth
 
-# the final netlist against the changed rtl, in two proofs as for the ECO
-# releases, since the layout comes from the frozen rtl's synthesis
-r10-equiv: gds r10-synth
-	$(call equivalence,$(R10)/synth/$(DESIGN_TOP).v,$(R10)/equiv_rtl,$(R10)/synth,$(R10_RTL_FILES))
-	$(call netlist_equivalence,$(R10)/synth/$(DESIGN_TOP).v,$(FINAL)/$(DESIGN_TOP).v,$(R10)/equiv_eco,$(R10_RTL_FILES))
+# the final netlist against the changed rtl, in two proofs: the rtl against
+# the release's synthesized netlist, with the hints of the synthesis that it
+# was made from, then that netlist against the final one, register by register
+r10-equiv: gds release-synth r10-src
+	$(call equivalence,$(RELEASE_SYNTH)/$(DESIGN_TOP).v,$(R10)/equiv_rtl,$(SYNTH),$(R10_RTL_FILES))
+	$(call netlist_equivalence,$(RELEASE_SYNTH)/$(DESIGN_TOP).v,$(FINAL)/$(DESIGN_TOP).v,$(R10)/equiv_eco,$(R10_RTL_FILES))
 
 # release 1.1: the patches of eco/ applied to a copy of the design
 R11 := $(BUILD)/r11
@@ -847,9 +860,8 @@ $(R20_SRC)/design.json: $(STAMPS)/r20-src
 r20-src: $(R20_SRC)/design.json
 
 # release 2.0's design: the layout's copy with the power-up change last, for
-# the sign-off, the proofs and the benches, and its synthesis, the reference
-# of the proofs; the layout is built from the copy without the change, and the
-# change is made on the finished layout
+# the sign-off, the proofs and the benches; the layout is built from the copy
+# without the change, and the change is made on the finished layout
 R20_RELEASE := $(R20)/release
 R20_RELEASE_SRC := $(R20_RELEASE)/src
 R20_RELEASE_RTL := $(addprefix $(R20_RELEASE_SRC)/,rtl/mdet_revision_bit.sv $(RTL_FILES))
@@ -864,8 +876,8 @@ $(R20_RELEASE_SRC)/design.json: $(STAMPS)/r20-release-src
 
 .PHONY: r20-release-src r20-release-synth
 r20-release-src: $(R20_RELEASE_SRC)/design.json
-r20-release-synth: r20-release-src
-	+$(MAKE) --no-print-directory BUILD=$(R20_RELEASE) RTL_FILES='$(R20_RELEASE_RTL)' FLOW_SDC=$(R20_SDC) synth
+r20-release-synth: r20-synth
+	+$(R20_FLOW) release-synth
 
 # a stage of the release 2.0 flow, as in: make r20-place
 R20_FLOW = $(MAKE) --no-print-directory BUILD=$(R20) RTL_FILES='$(R20_RTL_FILES)' FLOW_SDC=$(R20_SDC) \
@@ -877,11 +889,9 @@ r20-synth r20-floorplan r20-gplace r20-place r20-cts r20-groute r20-route r20-gd
 R20_FINAL := $(R20)/final
 $(R20_FINAL)/$(DESIGN_TOP).gds: r20-gds
 
-# the final netlist against the release's rtl, in two proofs: the rtl
-# against its synthesis, then that netlist against the layout's, register by
-# register, since the power-up change is made on the finished layout
-r20-equiv: $(R20_FINAL)/$(DESIGN_TOP).gds r20-release-synth
-	$(call equivalence,$(R20_RELEASE)/synth/$(DESIGN_TOP).v,$(R20)/equiv_rtl,$(R20_RELEASE)/synth,$(R20_RELEASE_RTL))
+# the final netlist against the release's rtl, in the two proofs of release 1.0
+r20-equiv: $(R20_FINAL)/$(DESIGN_TOP).gds r20-release-synth r20-release-src
+	$(call equivalence,$(R20_RELEASE)/synth/$(DESIGN_TOP).v,$(R20)/equiv_rtl,$(R20)/synth,$(R20_RELEASE_RTL))
 	$(call netlist_equivalence,$(R20_RELEASE)/synth/$(DESIGN_TOP).v,$(R20_FINAL)/$(DESIGN_TOP).v,$(R20)/equiv_eco,$(R20_RELEASE_RTL))
 
 # the views time the inputs of a gate one by one, as in release 1.3
@@ -1022,9 +1032,8 @@ $(R21_SRC)/design.json: $(STAMPS)/r21-src
 r21-src: $(R21_SRC)/design.json
 
 # release 2.1's design: the layout's copy with the power-up change last, for
-# the sign-off, the proofs and the benches, and its synthesis, the reference
-# of the proofs; the layout is built from the copy without the change, and the
-# change is made on the finished layout
+# the sign-off, the proofs and the benches; the layout is built from the copy
+# without the change, and the change is made on the finished layout
 R21_RELEASE := $(R21)/release
 R21_RELEASE_SRC := $(R21_RELEASE)/src
 R21_RELEASE_RTL := $(addprefix $(R21_RELEASE_SRC)/,rtl/mdet_revision_bit.sv $(RTL_FILES))
@@ -1039,8 +1048,8 @@ $(R21_RELEASE_SRC)/design.json: $(STAMPS)/r21-release-src
 
 .PHONY: r21-release-src r21-release-synth
 r21-release-src: $(R21_RELEASE_SRC)/design.json
-r21-release-synth: r21-release-src
-	+$(MAKE) --no-print-directory BUILD=$(R21_RELEASE) RTL_FILES='$(R21_RELEASE_RTL)' FLOW_SDC=$(R20_SDC) synth
+r21-release-synth: r21-synth
+	+$(R21_FLOW) release-synth
 
 # the workload run of the 2.1 rtl, whose ports the router plays to price power
 R21_WORKLOAD := $(R21)/workload
@@ -1061,8 +1070,8 @@ R21_FINAL := $(R21)/final
 $(R21_FINAL)/$(DESIGN_TOP).gds: r21-gds
 
 # the final netlist against the release's rtl, in the two proofs of release 2.0
-r21-equiv: $(R21_FINAL)/$(DESIGN_TOP).gds r21-release-synth
-	$(call equivalence,$(R21_RELEASE)/synth/$(DESIGN_TOP).v,$(R21)/equiv_rtl,$(R21_RELEASE)/synth,$(R21_RELEASE_RTL))
+r21-equiv: $(R21_FINAL)/$(DESIGN_TOP).gds r21-release-synth r21-release-src
+	$(call equivalence,$(R21_RELEASE)/synth/$(DESIGN_TOP).v,$(R21)/equiv_rtl,$(R21)/synth,$(R21_RELEASE_RTL))
 	$(call netlist_equivalence,$(R21_RELEASE)/synth/$(DESIGN_TOP).v,$(R21_FINAL)/$(DESIGN_TOP).v,$(R21)/equiv_eco,$(R21_RELEASE_RTL))
 
 r21-views: r21-gds
@@ -1197,9 +1206,8 @@ $(R30_SRC)/design.json: $(STAMPS)/r30-src
 r30-src: $(R30_SRC)/design.json
 
 # release 3.0's design: the layout's copy with the power-up change last, for
-# the sign-off, the proofs and the benches, and its synthesis, the reference
-# of the proofs; the layout is built from the copy without the change, and the
-# change is made on the finished layout
+# the sign-off, the proofs and the benches; the layout is built from the copy
+# without the change, and the change is made on the finished layout
 R30_RELEASE := $(R30)/release
 R30_RELEASE_SRC := $(R30_RELEASE)/src
 R30_RELEASE_RTL := $(addprefix $(R30_RELEASE_SRC)/,rtl/mdet_revision_bit.sv $(RTL_FILES))
@@ -1214,8 +1222,8 @@ $(R30_RELEASE_SRC)/design.json: $(STAMPS)/r30-release-src
 
 .PHONY: r30-release-src r30-release-synth
 r30-release-src: $(R30_RELEASE_SRC)/design.json
-r30-release-synth: r30-release-src
-	+$(MAKE) --no-print-directory BUILD=$(R30_RELEASE) RTL_FILES='$(R30_RELEASE_RTL)' FLOW_SDC=$(R20_SDC) synth
+r30-release-synth: r30-synth
+	+$(R30_FLOW) release-synth
 
 # the workload run of the 3.0 rtl, whose ports the router plays to price power
 R30_WORKLOAD_VCD := $(R30)/workload/workload.vcd
@@ -1249,8 +1257,8 @@ r30-pin-check: r30-gds r21-gds
 	  --reference $(R21_FINAL)/$(DESIGN_TOP).def $(if $(R30_PIN_SWAP),--swap $(R30_PIN_SWAP))
 
 # the final netlist against the release's rtl, in the two proofs of release 2.0
-r30-equiv: $(R30_FINAL)/$(DESIGN_TOP).gds r30-release-synth
-	$(call equivalence,$(R30_RELEASE)/synth/$(DESIGN_TOP).v,$(R30)/equiv_rtl,$(R30_RELEASE)/synth,$(R30_RELEASE_RTL))
+r30-equiv: $(R30_FINAL)/$(DESIGN_TOP).gds r30-release-synth r30-release-src
+	$(call equivalence,$(R30_RELEASE)/synth/$(DESIGN_TOP).v,$(R30)/equiv_rtl,$(R30)/synth,$(R30_RELEASE_RTL))
 	$(call netlist_equivalence,$(R30_RELEASE)/synth/$(DESIGN_TOP).v,$(R30_FINAL)/$(DESIGN_TOP).v,$(R30)/equiv_eco,$(R30_RELEASE_RTL))
 
 r30-views: r30-gds

@@ -2,7 +2,7 @@ include = "signoff/mdet.limits.toml"
 design = "build/r10/src/design.json"
 
 [files]
-synth = "build/r10/synth/mdet.v"
+synth = "build/release/synth/mdet.v"
 def = "build/final/mdet.def"
 gds = "build/final/mdet.gds"
 
