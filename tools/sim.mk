@@ -34,20 +34,26 @@ XCHECK_BENCH ?= $(BENCH_FILES)
 XCHECK_FLAGS ?=
 XCHECK_PERIOD ?= 0.8888
 XCHECK_PLUSARGS ?=
-XCHECK_RUNS := core_reset fabric_reset registers
+# a run is a test name, with plusargs of its own after colons; the power-up
+# orders of the bench (+power_up=core_first, +power_up=hclk_late) start from
+# unknown registers as well, and reset_order takes a waiting commit through
+# both resets at their minimum length
+XCHECK_RUNS ?= core_reset fabric_reset registers fabric_reset:+power_up=hclk_late registers:+power_up=core_first \
+  reset_order
 XCHECK_DIR = $(SIM_BUILD)/xcheck
 
 xcheck:
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
 	@passed=0; failed=0; \
 	for run in $(XCHECK_RUNS); do \
+	  test=$${run%%:*}; extra=$$(echo "$$run" | sed -n 's/^[^:]*://p' | tr ':' ' '); log=$$(echo "$$run" | tr ':+=' '___'); \
 	  $(SIM_TOOL) sim --top mdet_tb $(XCHECK_FLAGS) --threads $(SIM_THREADS) --seed 1 $(XCHECK_MODELS) $(SRAM_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) \
-	    +test=$$run +period_ns=$(XCHECK_PERIOD) $(XCHECK_PLUSARGS) > $(XCHECK_DIR)/$$run.log 2>&1; \
+	    +test=$$test $$extra +period_ns=$(XCHECK_PERIOD) $(XCHECK_PLUSARGS) > $(XCHECK_DIR)/$$log.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(XCHECK_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(XCHECK_DIR)/$$run.log; then \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(XCHECK_DIR)/$$log.log && ! grep -q 'BENCH FAIL' $(XCHECK_DIR)/$$log.log; then \
 	    passed=$$((passed + 1)); echo "$$run: pass"; \
 	  else \
-	    failed=$$((failed + 1)); echo "$$run: fail"; grep -m 1 'BENCH FAIL' $(XCHECK_DIR)/$$run.log || tail -3 $(XCHECK_DIR)/$$run.log; \
+	    failed=$$((failed + 1)); echo "$$run: fail"; grep -m 1 'BENCH FAIL' $(XCHECK_DIR)/$$log.log || tail -3 $(XCHECK_DIR)/$$log.log; \
 	  fi; \
 	done; \
 	echo "xcheck: $$passed passed, $$failed failed"; \
