@@ -267,7 +267,8 @@ signoff-1.0: gds views r10-equiv
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-clocks check-bumps || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(FINAL)/chains.txt || status=1; \
-	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R10)/sim XCHECK_RTL='$(R10_RTL_FILES)' XCHECK_BENCH='$(R10_BENCH_FILES)' || status=1; \
+	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R10)/sim XCHECK_RTL='$(R10_RTL_FILES)' XCHECK_BENCH='$(R10_BENCH_FILES)' \
+	  XCHECK_RUNS='$(R10_XCHECK_RUNS)' || status=1; \
 	tclsh scripts/vt_share.tcl $(FINAL)/$(DESIGN_TOP).v || status=1; \
 	exit $$status
 
@@ -287,17 +288,18 @@ release:
 ci:
 	$(MAKE) --no-print-directory r10-src
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
-	$(MAKE) --no-print-directory r11-src
+	$(MAKE) --no-print-directory r11-src r11-release-src
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco
-	$(MAKE) --no-print-directory r12-src
+	$(MAKE) --no-print-directory r12-src r12-release-src
 	signoff run signoff/$(DESIGN_TOP)_r12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_r12
-	$(MAKE) --no-print-directory r13-src
+	$(MAKE) --no-print-directory r13-src r13-release-src
 	signoff run signoff/$(DESIGN_TOP)_r13.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_r13
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(GPLACE)/$(DESIGN_TOP).v
-	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R10)/sim XCHECK_RTL='$(R10_RTL_FILES)' XCHECK_BENCH='$(R10_BENCH_FILES)'
+	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R10)/sim XCHECK_RTL='$(R10_RTL_FILES)' XCHECK_BENCH='$(R10_BENCH_FILES)' \
+	  XCHECK_RUNS='$(R10_XCHECK_RUNS)'
 	$(MAKE) --no-print-directory r20-ci
 	$(MAKE) --no-print-directory r21-ci
 	$(MAKE) --no-print-directory r30-ci
@@ -315,13 +317,22 @@ R13_POWER_UP := $(call power_up_patches,1_3,1_3)
 R20_POWER_UP := $(call power_up_patches,2_0,2_0)
 R21_POWER_UP := $(call power_up_patches,2_0,2_1)
 R30_POWER_UP := $(call power_up_patches,2_0,3_0)
+POWER_UP_NETLIST_INPUTS := $(FLOW_COMMON) flow/power_up_netlist.tcl flow/power_up_edit.tcl flow/eco_edit.tcl
+
+# the power-up edit on a synthesized netlist: $(1) netlist, $(2) folder
+power_up_netlist = rm -rf $(2) && mkdir -p $(2) && \
+  STAGE_DIR=$(2) STAGE_NETLIST=$(1) $(call layout,flow/power_up_netlist.tcl,$(2)) && grep '^power-up edit' $(2)/stage.log
 
 # release 1.0's design with the power-up change, for the sign-off, the proofs
 # and the benches
-R10 := $(BUILD)/r10
+R10 := $(BUILD)/release
 R10_SRC := $(R10)/src
 R10_RTL_FILES := $(addprefix $(R10_SRC)/,$(RTL_FILES))
 R10_BENCH_FILES = $(addprefix $(R10_SRC)/,$(BENCH_FILES))
+# release 1.0's bench takes one test a run, and +reset_order runs the
+# power-up test after it
+R10_XCHECK_RUNS := core_reset fabric_reset registers fabric_reset:+power_up=hclk_late registers:+power_up=core_first \
+  reset_access:+reset_order
 $(STAMPS)/r10-src: FORCE
 	@$(call digest,$(R10_POWER_UP) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv)))
 
@@ -346,14 +357,14 @@ R11 := $(BUILD)/r11
 R11_SRC := $(R11)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 R11_RTL_FILES := $(addprefix $(R11_SRC)/,$(RTL_FILES))
-R11_SOURCES := $(ECO_PATCHES) $(R11_POWER_UP) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+R11_SOURCES := $(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
 $(STAMPS)/r11-src: FORCE
 	@$(call digest,$(R11_SOURCES))
 
 $(R11_SRC)/design.json: $(STAMPS)/r11-src
 	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC)
 	cp -r rtl model tb sim design.json $(R11_SRC)/
-	for patch in $(ECO_PATCHES) $(R11_POWER_UP); do patch -s -p1 -d $(R11_SRC) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(R11_SRC) < $$patch || exit 1; done
 	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R11_SRC)/\1/#' $(R11_SRC)/design.json
 
 R11_SYNTH := $(R11)/synth
@@ -363,6 +374,31 @@ $(STAMPS)/r11-synth: $(R11_SRC)/design.json FORCE
 $(R11_SYNTH)/$(DESIGN_TOP).v: $(STAMPS)/r11-synth
 	rm -rf $(R11_SYNTH) && mkdir -p $(R11_SYNTH)
 	DESIGN_FILES='$(R11_RTL_FILES)' $(call synthesize,$(R11_SYNTH))
+
+# release 1.1's design: the patched copy with the power-up change last, for
+# the sign-off, the proofs and the benches, and its synthesized netlist, the
+# patched copy's synthesis with the power-up edit
+R11_RELEASE := $(R11)/release
+R11_RELEASE_SRC := $(R11_RELEASE)/src
+R11_RELEASE_RTL := $(addprefix $(R11_RELEASE_SRC)/,$(RTL_FILES))
+$(STAMPS)/r11-release-src: FORCE
+	@$(call digest,$(R11_SOURCES) $(R11_POWER_UP))
+
+$(R11_RELEASE_SRC)/design.json: $(STAMPS)/r11-release-src
+	rm -rf $(R11_RELEASE_SRC) && mkdir -p $(R11_RELEASE_SRC)
+	cp -r rtl model tb sim design.json $(R11_RELEASE_SRC)/
+	for patch in $(ECO_PATCHES) $(R11_POWER_UP); do patch -s -p1 -d $(R11_RELEASE_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R11_RELEASE_SRC)/\1/#' $(R11_RELEASE_SRC)/design.json
+
+$(STAMPS)/r11-release-synth: $(R11_SYNTH)/$(DESIGN_TOP).v FORCE
+	@$(call digest,$(R11_SYNTH)/$(DESIGN_TOP).v $(POWER_UP_NETLIST_INPUTS))
+
+$(R11_RELEASE)/synth/$(DESIGN_TOP).v: $(STAMPS)/r11-release-synth
+	$(call power_up_netlist,$(R11_SYNTH)/$(DESIGN_TOP).v,$(R11_RELEASE)/synth)
+
+.PHONY: r11-release-src r11-release-synth
+r11-release-src: $(R11_RELEASE_SRC)/design.json
+r11-release-synth: $(R11_RELEASE)/synth/$(DESIGN_TOP).v
 
 # the functional ECO on release 1.0's final database: new cells in free sites,
 # only the touched nets routed again, then fill
@@ -393,9 +429,9 @@ $(R11_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r11-gds
 # the ECO's final netlist against the patched rtl, in two proofs: the rtl
 # against its synthesis, then that netlist against the ECO's, register by
 # register, since the ECO's logic did not come from that synthesis
-r11-equiv: $(R11_FINAL)/$(DESIGN_TOP).gds $(R11_SYNTH)/$(DESIGN_TOP).v
-	$(call equivalence,$(R11_SYNTH)/$(DESIGN_TOP).v,$(R11)/equiv_rtl,$(R11_SYNTH),$(R11_RTL_FILES))
-	$(call netlist_equivalence,$(R11_SYNTH)/$(DESIGN_TOP).v,$(R11_FINAL)/$(DESIGN_TOP).v,$(R11)/equiv_eco,$(R11_RTL_FILES))
+r11-equiv: $(R11_FINAL)/$(DESIGN_TOP).gds $(R11_RELEASE)/synth/$(DESIGN_TOP).v $(R11_RELEASE_SRC)/design.json
+	$(call equivalence,$(R11_RELEASE)/synth/$(DESIGN_TOP).v,$(R11)/equiv_rtl,$(R11_SYNTH),$(R11_RELEASE_RTL))
+	$(call netlist_equivalence,$(R11_RELEASE)/synth/$(DESIGN_TOP).v,$(R11_FINAL)/$(DESIGN_TOP).v,$(R11)/equiv_eco,$(R11_RELEASE_RTL))
 
 R11_VIEWS := $(R11)/views
 R11_VIEWS_INPUTS := $(R11_FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl flow/extract.tcl \
@@ -413,8 +449,8 @@ r11-scan: $(R11_FINAL)/$(DESIGN_TOP).gds
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R11_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R11_FINAL)/chains.txt \
 	  SIM_BUILD=$(R11)/sim
 
-R11_BENCH_FILES = $(addprefix $(R11_SRC)/,$(BENCH_FILES))
-r11-xcheck: $(R11_FINAL)/$(DESIGN_TOP).gds $(R11_SRC)/design.json
+R11_BENCH_FILES = $(addprefix $(R11_RELEASE_SRC)/,$(BENCH_FILES))
+r11-xcheck: $(R11_FINAL)/$(DESIGN_TOP).gds $(R11_RELEASE_SRC)/design.json
 	mkdir -p $(R11)/sim
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R11_FINAL)/$(DESIGN_TOP).v > $(R11)/sim/xcheck_netlist.v
 	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R11)/sim XCHECK_RTL=$(R11)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
@@ -469,14 +505,14 @@ R12 := $(BUILD)/r12
 R12_SRC := $(R12)/src
 R12_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/1.2/*.patch))
 R12_RTL_FILES := $(addprefix $(R12_SRC)/,$(RTL_FILES))
-R12_SOURCES := $(R12_PATCHES) $(R12_POWER_UP) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+R12_SOURCES := $(R12_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
 $(STAMPS)/r12-src: FORCE
 	@$(call digest,$(R12_SOURCES))
 
 $(R12_SRC)/design.json: $(STAMPS)/r12-src
 	rm -rf $(R12_SRC) && mkdir -p $(R12_SRC)
 	cp -r rtl model tb sim design.json $(R12_SRC)/
-	for patch in $(R12_PATCHES) $(R12_POWER_UP); do patch -s -p1 -d $(R12_SRC) < $$patch || exit 1; done
+	for patch in $(R12_PATCHES); do patch -s -p1 -d $(R12_SRC) < $$patch || exit 1; done
 	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R12_SRC)/\1/#' $(R12_SRC)/design.json
 
 R12_SYNTH := $(R12)/synth
@@ -486,6 +522,31 @@ $(STAMPS)/r12-synth: $(R12_SRC)/design.json FORCE
 $(R12_SYNTH)/$(DESIGN_TOP).v: $(STAMPS)/r12-synth
 	rm -rf $(R12_SYNTH) && mkdir -p $(R12_SYNTH)
 	DESIGN_FILES='$(R12_RTL_FILES)' $(call synthesize,$(R12_SYNTH))
+
+# release 1.2's design: the patched copy with the power-up change last, for
+# the sign-off, the proofs and the benches, and its synthesized netlist, the
+# patched copy's synthesis with the power-up edit
+R12_RELEASE := $(R12)/release
+R12_RELEASE_SRC := $(R12_RELEASE)/src
+R12_RELEASE_RTL := $(addprefix $(R12_RELEASE_SRC)/,$(RTL_FILES))
+$(STAMPS)/r12-release-src: FORCE
+	@$(call digest,$(R12_SOURCES) $(R12_POWER_UP))
+
+$(R12_RELEASE_SRC)/design.json: $(STAMPS)/r12-release-src
+	rm -rf $(R12_RELEASE_SRC) && mkdir -p $(R12_RELEASE_SRC)
+	cp -r rtl model tb sim design.json $(R12_RELEASE_SRC)/
+	for patch in $(R12_PATCHES) $(R12_POWER_UP); do patch -s -p1 -d $(R12_RELEASE_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R12_RELEASE_SRC)/\1/#' $(R12_RELEASE_SRC)/design.json
+
+$(STAMPS)/r12-release-synth: $(R12_SYNTH)/$(DESIGN_TOP).v FORCE
+	@$(call digest,$(R12_SYNTH)/$(DESIGN_TOP).v $(POWER_UP_NETLIST_INPUTS))
+
+$(R12_RELEASE)/synth/$(DESIGN_TOP).v: $(STAMPS)/r12-release-synth
+	$(call power_up_netlist,$(R12_SYNTH)/$(DESIGN_TOP).v,$(R12_RELEASE)/synth)
+
+.PHONY: r12-release-src r12-release-synth
+r12-release-src: $(R12_RELEASE_SRC)/design.json
+r12-release-synth: $(R12_RELEASE)/synth/$(DESIGN_TOP).v
 
 # spare clusters and the REVISION ties on release 1.1's final database
 R12_ECO := $(R12)/eco
@@ -513,9 +574,9 @@ $(R12_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r12-gds $(R11_FINAL)/$(DESIGN_TOP).gds
 	tail -2 $(R12_FINAL)/gds.log
 
 # the ECO's final netlist against the patched rtl, in the two proofs of release 1.1
-r12-equiv: $(R12_FINAL)/$(DESIGN_TOP).gds $(R12_SYNTH)/$(DESIGN_TOP).v
-	$(call equivalence,$(R12_SYNTH)/$(DESIGN_TOP).v,$(R12)/equiv_rtl,$(R12_SYNTH),$(R12_RTL_FILES))
-	$(call netlist_equivalence,$(R12_SYNTH)/$(DESIGN_TOP).v,$(R12_FINAL)/$(DESIGN_TOP).v,$(R12)/equiv_eco,$(R12_RTL_FILES))
+r12-equiv: $(R12_FINAL)/$(DESIGN_TOP).gds $(R12_RELEASE)/synth/$(DESIGN_TOP).v $(R12_RELEASE_SRC)/design.json
+	$(call equivalence,$(R12_RELEASE)/synth/$(DESIGN_TOP).v,$(R12)/equiv_rtl,$(R12_SYNTH),$(R12_RELEASE_RTL))
+	$(call netlist_equivalence,$(R12_RELEASE)/synth/$(DESIGN_TOP).v,$(R12_FINAL)/$(DESIGN_TOP).v,$(R12)/equiv_eco,$(R12_RELEASE_RTL))
 
 R12_VIEWS := $(R12)/views
 R12_VIEWS_INPUTS := $(R12_FINAL)/$(DESIGN_TOP).gds $(FLOW_COMMON) constraints/shift.sdc flow/views.tcl flow/extract.tcl \
@@ -532,8 +593,8 @@ r12-scan: $(R12_FINAL)/$(DESIGN_TOP).gds
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R12_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R12_FINAL)/chains.txt \
 	  SIM_BUILD=$(R12)/sim
 
-R12_BENCH_FILES = $(addprefix $(R12_SRC)/,$(BENCH_FILES))
-r12-xcheck: $(R12_FINAL)/$(DESIGN_TOP).gds $(R12_SRC)/design.json
+R12_BENCH_FILES = $(addprefix $(R12_RELEASE_SRC)/,$(BENCH_FILES))
+r12-xcheck: $(R12_FINAL)/$(DESIGN_TOP).gds $(R12_RELEASE_SRC)/design.json
 	mkdir -p $(R12)/sim
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R12_FINAL)/$(DESIGN_TOP).v > $(R12)/sim/xcheck_netlist.v
 	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R12)/sim XCHECK_RTL=$(R12)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
@@ -611,14 +672,14 @@ R13 := $(BUILD)/r13
 R13_SRC := $(R13)/src
 R13_PATCHES := $(R12_PATCHES) $(sort $(wildcard eco/1.3/*.patch))
 R13_RTL_FILES := $(addprefix $(R13_SRC)/,$(RTL_FILES))
-R13_SOURCES := $(R13_PATCHES) $(R13_POWER_UP) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
+R13_SOURCES := $(R13_PATCHES) design.json $(sort $(wildcard rtl/*.sv model/* tb/*.sv sim/*.sv))
 $(STAMPS)/r13-src: FORCE
 	@$(call digest,$(R13_SOURCES))
 
 $(R13_SRC)/design.json: $(STAMPS)/r13-src
 	rm -rf $(R13_SRC) && mkdir -p $(R13_SRC)
 	cp -r rtl model tb sim design.json $(R13_SRC)/
-	for patch in $(R13_PATCHES) $(R13_POWER_UP); do patch -s -p1 -d $(R13_SRC) < $$patch || exit 1; done
+	for patch in $(R13_PATCHES); do patch -s -p1 -d $(R13_SRC) < $$patch || exit 1; done
 	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R13_SRC)/\1/#' $(R13_SRC)/design.json
 
 R13_SYNTH := $(R13)/synth
@@ -628,6 +689,31 @@ $(STAMPS)/r13-synth: $(R13_SRC)/design.json FORCE
 $(R13_SYNTH)/$(DESIGN_TOP).v: $(STAMPS)/r13-synth
 	rm -rf $(R13_SYNTH) && mkdir -p $(R13_SYNTH)
 	DESIGN_FILES='$(R13_RTL_FILES)' $(call synthesize,$(R13_SYNTH))
+
+# release 1.3's design: the patched copy with the power-up change last, for
+# the sign-off, the proofs and the benches, and its synthesized netlist, the
+# patched copy's synthesis with the power-up edit
+R13_RELEASE := $(R13)/release
+R13_RELEASE_SRC := $(R13_RELEASE)/src
+R13_RELEASE_RTL := $(addprefix $(R13_RELEASE_SRC)/,$(RTL_FILES))
+$(STAMPS)/r13-release-src: FORCE
+	@$(call digest,$(R13_SOURCES) $(R13_POWER_UP))
+
+$(R13_RELEASE_SRC)/design.json: $(STAMPS)/r13-release-src
+	rm -rf $(R13_RELEASE_SRC) && mkdir -p $(R13_RELEASE_SRC)
+	cp -r rtl model tb sim design.json $(R13_RELEASE_SRC)/
+	for patch in $(R13_PATCHES) $(R13_POWER_UP); do patch -s -p1 -d $(R13_RELEASE_SRC) < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|model\|tb\|sim\)/#"$(R13_RELEASE_SRC)/\1/#' $(R13_RELEASE_SRC)/design.json
+
+$(STAMPS)/r13-release-synth: $(R13_SYNTH)/$(DESIGN_TOP).v FORCE
+	@$(call digest,$(R13_SYNTH)/$(DESIGN_TOP).v $(POWER_UP_NETLIST_INPUTS))
+
+$(R13_RELEASE)/synth/$(DESIGN_TOP).v: $(STAMPS)/r13-release-synth
+	$(call power_up_netlist,$(R13_SYNTH)/$(DESIGN_TOP).v,$(R13_RELEASE)/synth)
+
+.PHONY: r13-release-src r13-release-synth
+r13-release-src: $(R13_RELEASE_SRC)/design.json
+r13-release-synth: $(R13_RELEASE)/synth/$(DESIGN_TOP).v
 
 # the metal-only change on release 1.2's final database, with its spare cells
 R13_ECO := $(R13)/eco
@@ -655,9 +741,9 @@ $(R13_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r13-gds $(R12_FINAL)/$(DESIGN_TOP).gds
 	tail -2 $(R13_FINAL)/gds.log
 
 # the ECO's final netlist against the patched rtl, in the two proofs of release 1.1
-r13-equiv: $(R13_FINAL)/$(DESIGN_TOP).gds $(R13_SYNTH)/$(DESIGN_TOP).v
-	$(call equivalence,$(R13_SYNTH)/$(DESIGN_TOP).v,$(R13)/equiv_rtl,$(R13_SYNTH),$(R13_RTL_FILES))
-	$(call netlist_equivalence,$(R13_SYNTH)/$(DESIGN_TOP).v,$(R13_FINAL)/$(DESIGN_TOP).v,$(R13)/equiv_eco,$(R13_RTL_FILES))
+r13-equiv: $(R13_FINAL)/$(DESIGN_TOP).gds $(R13_RELEASE)/synth/$(DESIGN_TOP).v $(R13_RELEASE_SRC)/design.json
+	$(call equivalence,$(R13_RELEASE)/synth/$(DESIGN_TOP).v,$(R13)/equiv_rtl,$(R13_SYNTH),$(R13_RELEASE_RTL))
+	$(call netlist_equivalence,$(R13_RELEASE)/synth/$(DESIGN_TOP).v,$(R13_FINAL)/$(DESIGN_TOP).v,$(R13)/equiv_eco,$(R13_RELEASE_RTL))
 
 # the views of release 1.3 time the inputs of a gate one by one, as the
 # sign-off's timer does; earlier releases keep the views they were written with
@@ -677,8 +763,8 @@ r13-scan: $(R13_FINAL)/$(DESIGN_TOP).gds
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R13_FINAL)/$(DESIGN_TOP).v SCAN_CHAINS=$(R13_FINAL)/chains.txt \
 	  SIM_BUILD=$(R13)/sim
 
-R13_BENCH_FILES = $(addprefix $(R13_SRC)/,$(BENCH_FILES))
-r13-xcheck: $(R13_FINAL)/$(DESIGN_TOP).gds $(R13_SRC)/design.json
+R13_BENCH_FILES = $(addprefix $(R13_RELEASE_SRC)/,$(BENCH_FILES))
+r13-xcheck: $(R13_FINAL)/$(DESIGN_TOP).gds $(R13_RELEASE_SRC)/design.json
 	mkdir -p $(R13)/sim
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(R13_FINAL)/$(DESIGN_TOP).v > $(R13)/sim/xcheck_netlist.v
 	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(R13)/sim XCHECK_RTL=$(R13)/sim/xcheck_netlist.v XCHECK_FLAGS=-nospecify \
@@ -1001,9 +1087,9 @@ R20_TRACES_13 := $(R20_TRACES)/rtl_1_3
 R20_PERIOD := 0.8333
 TRACES_SHIFT ?= 0
 .PHONY: r20-traces
-r20-traces: r13-src r20-release-src
-	rm -rf $(R20_TRACES_13) && mkdir -p $(R20_TRACES_13) && cp -r $(R13_SRC)/sim $(R20_TRACES_13)/
-	sed -e 's#"$(R13_SRC)/\(tb\|model\)/#"$(R20_RELEASE_SRC)/\1/#' $(R13_SRC)/design.json > $(R20_TRACES_13)/design.json
+r20-traces: r13-release-src r20-release-src
+	rm -rf $(R20_TRACES_13) && mkdir -p $(R20_TRACES_13) && cp -r $(R13_RELEASE_SRC)/sim $(R20_TRACES_13)/
+	sed -e 's#"$(R13_RELEASE_SRC)/\(tb\|model\)/#"$(R20_RELEASE_SRC)/\1/#' $(R13_RELEASE_SRC)/design.json > $(R20_TRACES_13)/design.json
 	test "$$(tclsh scripts/design_files.tcl $(R20_TRACES_13)/design.json bench_files)" = \
 	  "$$(tclsh scripts/design_files.tcl $(R20_RELEASE_SRC)/design.json bench_files)"
 	$(call bench_traces,$(R20_TRACES_13),$(R20_TRACES)/1.3,$(R20_PERIOD),+revision=00000103)

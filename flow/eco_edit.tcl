@@ -473,6 +473,9 @@ proc stitch_new_flops {flops chain_count} {
         if {![dict exists $::output_slack $pin] || [dict get $::output_slack $pin] < $::stitch_slack} continue
         set sink [dict get $::scan_next [$member getName]]
         if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "SI" && [feeds_data $member [$sink getInst]]} continue
+        # never after a chain's last member: its scan output net keeps the
+        # port's name and buffer, and the port would gain a second driver
+        if {[string match *dbBTerm* $sink]} continue
         lassign [$member getLocation] x y
         set distance [expr {abs($x - $fx) + abs($y - $fy)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
