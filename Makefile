@@ -309,7 +309,7 @@ ci:
 # the power-up change, applied last to every release's copy: the rtl patch,
 # then the bench patch of the release's testbench and the patch of its runs
 POWER_UP_RTL := eco/power_up/rtl.patch
-power_up_patches = $(POWER_UP_RTL) $(wildcard eco/power_up/tb_$(1).patch) $(wildcard eco/power_up/design_$(2).patch)
+power_up_patches = $(POWER_UP_RTL) eco/power_up/tb_$(1).patch eco/power_up/design_$(2).patch
 R10_POWER_UP := $(call power_up_patches,1_0,1_0)
 R11_POWER_UP := $(call power_up_patches,1_1,1_1)
 R12_POWER_UP := $(call power_up_patches,1_1,1_2)

@@ -1,5 +1,5 @@
 include = "signoff/mdet.limits.toml"
-design = "build/r10/src/design.json"
+design = "build/release/src/design.json"
 
 [files]
 synth = "build/release/synth/mdet.v"

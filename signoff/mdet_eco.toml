@@ -1,10 +1,10 @@
 include = "signoff/mdet.limits.toml"
-design = "build/r11/src/design.json"
+design = "build/r11/release/src/design.json"
 
 # release 1.1: the functional ECO on release 1.0's final layout, with the
 # patched copy of the design that make r11-src writes
 [files]
-synth = "build/r11/synth/mdet.v"
+synth = "build/r11/release/synth/mdet.v"
 def = "build/r11/final/mdet.def"
 gds = "build/r11/final/mdet.gds"
 

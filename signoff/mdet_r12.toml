@@ -1,10 +1,10 @@
 include = "signoff/mdet.limits.toml"
-design = "build/r12/src/design.json"
+design = "build/r12/release/src/design.json"
 
 # release 1.2: spare clusters and the REVISION ties on release 1.1's final
 # layout, with the patched copy of the design that make r12-src writes
 [files]
-synth = "build/r12/synth/mdet.v"
+synth = "build/r12/release/synth/mdet.v"
 def = "build/r12/final/mdet.def"
 gds = "build/r12/final/mdet.gds"
 

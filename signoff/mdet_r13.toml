@@ -1,11 +1,11 @@
 include = "signoff/mdet.limits.toml"
-design = "build/r13/src/design.json"
+design = "build/r13/release/src/design.json"
 
 # release 1.3: STATUS.DONE and REVISION 0x00000103 by metal and vias alone,
 # on release 1.2's final layout with its spare cells, and the patched copy of
 # the design that make r13-src writes
 [files]
-synth = "build/r13/synth/mdet.v"
+synth = "build/r13/release/synth/mdet.v"
 def = "build/r13/final/mdet.def"
 gds = "build/r13/final/mdet.gds"
 
