@@ -3,8 +3,8 @@ deliberate test bug: DONE is set from the falling edge of the synchronized BUSY
 loses batches that follow each other with no gap or that are too short for
 the fabric to see BUSY.
 
---- a/build/r13/src/rtl/mdet_regfile.sv	2026-12-24 04:01:19.458915936 +0000
-+++ b/build/r13/src/rtl/mdet_regfile.sv	2026-12-24 04:01:19.467536360 +0000
+--- a/build/r13/release/src/rtl/mdet_regfile.sv	2026-12-24 04:01:19.458915936 +0000
++++ b/build/r13/release/src/rtl/mdet_regfile.sv	2026-12-24 04:01:19.467536360 +0000
 @@ -52,6 +52,8 @@
    logic [31:0] read_value;
    logic        status_read;

@@ -2,8 +2,8 @@ deliberate test bug: a batch of more than one pass no longer accepts the next
 batch's first beat in the cycle of its last read, so each batch that follows
 such a batch starts one core cycle later than it may.
 
---- a/build/r20/src/rtl/mdet_pass_control.sv
-+++ b/build/r20/src/rtl/mdet_pass_control.sv
+--- a/build/r20/release/src/rtl/mdet_pass_control.sv
++++ b/build/r20/release/src/rtl/mdet_pass_control.sv
 @@ -128,7 +128,7 @@
    assign batch_done = (read_issue & final_read) | (second_beat & last_index & (batch_passes == 2'd1));
  

@@ -3,8 +3,8 @@ deliberate test bug: DONE is set from the falling edge of the synchronized BUSY
 loses batches that follow each other with no gap or that are too short for
 the fabric to see BUSY.
 
---- a/build/r21/src/rtl/mdet_regfile.sv	2026-12-24 10:38:08.905154795 +0000
-+++ b/build/r21/src/rtl/mdet_regfile.sv	2026-12-24 10:38:08.916815291 +0000
+--- a/build/r21/release/src/rtl/mdet_regfile.sv	2026-12-24 10:38:08.905154795 +0000
++++ b/build/r21/release/src/rtl/mdet_regfile.sv	2026-12-24 10:38:08.916815291 +0000
 @@ -55,6 +55,8 @@
    logic [31:0] read_next;
    logic        status_read;

@@ -3,8 +3,8 @@ deliberate test bug: DONE is set from the falling edge of the synchronized BUSY
 loses batches that follow each other with no gap or that are too short for
 the fabric to see BUSY.
 
---- a/build/r30/src/rtl/mdet_regfile.sv
-+++ b/build/r30/src/rtl/mdet_regfile.sv
+--- a/build/r30/release/src/rtl/mdet_regfile.sv
++++ b/build/r30/release/src/rtl/mdet_regfile.sv
 @@ -55,6 +55,8 @@
    logic [31:0] read_next;
    logic        status_read;

@@ -4,8 +4,8 @@ cycle later than the block allows, after its predecessor's last read. in_ready
 stays as the block drives it; the check that back-to-back batches follow each
 other at once must stop the run.
 
---- a/build/r30/src/tb/mdet_tb.sv
-+++ b/build/r30/src/tb/mdet_tb.sv
+--- a/build/r30/release/src/tb/mdet_tb.sv
++++ b/build/r30/release/src/tb/mdet_tb.sv
 @@ -225,6 +225,7 @@
    int input_beat;
    int input_first_cycle;
