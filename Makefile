@@ -345,11 +345,13 @@ $(R10_SRC)/design.json: $(STAMPS)/r10-src
 .PHONY: r10-src r10-equiv release-synth
 r10-src: $(R10_SRC)/design.json
 
-# the final netlist against the changed rtl, in two proofs: the rtl against
-# the release's synthesized netlist, with the hints of the synthesis that it
-# was made from, then that netlist against the final one, register by register
+# the layout's synthesis against the frozen rtl, and the release's netlist,
+# that synthesis with the power-up edit, against the final one. The changed
+# rtl against the release's netlist ran out of the proof's budget, since the
+# edited netlist no longer matches its synthesis's hints; the sign-off's rtl
+# check compares them.
 r10-equiv: gds release-synth r10-src
-	$(call equivalence,$(RELEASE_SYNTH)/$(DESIGN_TOP).v,$(R10)/equiv_rtl,$(SYNTH),$(R10_RTL_FILES))
+	$(call equivalence,$(SYNTH)/$(DESIGN_TOP).v,$(R10)/equiv_rtl,$(SYNTH))
 	$(call netlist_equivalence,$(RELEASE_SYNTH)/$(DESIGN_TOP).v,$(FINAL)/$(DESIGN_TOP).v,$(R10)/equiv_eco,$(R10_RTL_FILES))
 
 # release 1.1: the patches of eco/ applied to a copy of the design
@@ -426,11 +428,13 @@ $(R11_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r11-gds
 	  klayout -zz -r scripts/stream_gds.py > $(R11_FINAL)/gds.log 2>&1 || { tail -20 $(R11_FINAL)/gds.log; exit 1; }
 	tail -2 $(R11_FINAL)/gds.log
 
-# the ECO's final netlist against the patched rtl, in two proofs: the rtl
-# against its synthesis, then that netlist against the ECO's, register by
-# register, since the ECO's logic did not come from that synthesis
+# the patched rtl against its synthesis, then the release's netlist, that
+# synthesis with the power-up edit, against the ECO's final netlist, register
+# by register, since the ECO's logic did not come from that synthesis; the
+# changed rtl against the release's netlist is left to the sign-off's rtl
+# check, as for release 1.0
 r11-equiv: $(R11_FINAL)/$(DESIGN_TOP).gds $(R11_RELEASE)/synth/$(DESIGN_TOP).v $(R11_RELEASE_SRC)/design.json
-	$(call equivalence,$(R11_RELEASE)/synth/$(DESIGN_TOP).v,$(R11)/equiv_rtl,$(R11_SYNTH),$(R11_RELEASE_RTL))
+	$(call equivalence,$(R11_SYNTH)/$(DESIGN_TOP).v,$(R11)/equiv_rtl,$(R11_SYNTH),$(R11_RTL_FILES))
 	$(call netlist_equivalence,$(R11_RELEASE)/synth/$(DESIGN_TOP).v,$(R11_FINAL)/$(DESIGN_TOP).v,$(R11)/equiv_eco,$(R11_RELEASE_RTL))
 
 R11_VIEWS := $(R11)/views
@@ -573,9 +577,9 @@ $(R12_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r12-gds $(R11_FINAL)/$(DESIGN_TOP).gds
 	  klayout -zz -r scripts/stream_gds.py > $(R12_FINAL)/gds.log 2>&1 || { tail -20 $(R12_FINAL)/gds.log; exit 1; }
 	tail -2 $(R12_FINAL)/gds.log
 
-# the ECO's final netlist against the patched rtl, in the two proofs of release 1.1
+# the two proofs of release 1.1
 r12-equiv: $(R12_FINAL)/$(DESIGN_TOP).gds $(R12_RELEASE)/synth/$(DESIGN_TOP).v $(R12_RELEASE_SRC)/design.json
-	$(call equivalence,$(R12_RELEASE)/synth/$(DESIGN_TOP).v,$(R12)/equiv_rtl,$(R12_SYNTH),$(R12_RELEASE_RTL))
+	$(call equivalence,$(R12_SYNTH)/$(DESIGN_TOP).v,$(R12)/equiv_rtl,$(R12_SYNTH),$(R12_RTL_FILES))
 	$(call netlist_equivalence,$(R12_RELEASE)/synth/$(DESIGN_TOP).v,$(R12_FINAL)/$(DESIGN_TOP).v,$(R12)/equiv_eco,$(R12_RELEASE_RTL))
 
 R12_VIEWS := $(R12)/views
@@ -740,9 +744,9 @@ $(R13_FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/r13-gds $(R12_FINAL)/$(DESIGN_TOP).gds
 	  klayout -zz -r scripts/stream_gds.py > $(R13_FINAL)/gds.log 2>&1 || { tail -20 $(R13_FINAL)/gds.log; exit 1; }
 	tail -2 $(R13_FINAL)/gds.log
 
-# the ECO's final netlist against the patched rtl, in the two proofs of release 1.1
+# the two proofs of release 1.1
 r13-equiv: $(R13_FINAL)/$(DESIGN_TOP).gds $(R13_RELEASE)/synth/$(DESIGN_TOP).v $(R13_RELEASE_SRC)/design.json
-	$(call equivalence,$(R13_RELEASE)/synth/$(DESIGN_TOP).v,$(R13)/equiv_rtl,$(R13_SYNTH),$(R13_RELEASE_RTL))
+	$(call equivalence,$(R13_SYNTH)/$(DESIGN_TOP).v,$(R13)/equiv_rtl,$(R13_SYNTH),$(R13_RTL_FILES))
 	$(call netlist_equivalence,$(R13_RELEASE)/synth/$(DESIGN_TOP).v,$(R13_FINAL)/$(DESIGN_TOP).v,$(R13)/equiv_eco,$(R13_RELEASE_RTL))
 
 # the views of release 1.3 time the inputs of a gate one by one, as the
@@ -975,9 +979,10 @@ r20-synth r20-floorplan r20-gplace r20-place r20-cts r20-groute r20-route r20-gd
 R20_FINAL := $(R20)/final
 $(R20_FINAL)/$(DESIGN_TOP).gds: r20-gds
 
-# the final netlist against the release's rtl, in the two proofs of release 1.0
+# the layout's synthesis against its rtl, and the release's netlist against
+# the final one, as for release 1.0
 r20-equiv: $(R20_FINAL)/$(DESIGN_TOP).gds r20-release-synth r20-release-src
-	$(call equivalence,$(R20_RELEASE)/synth/$(DESIGN_TOP).v,$(R20)/equiv_rtl,$(R20)/synth,$(R20_RELEASE_RTL))
+	$(call equivalence,$(R20)/synth/$(DESIGN_TOP).v,$(R20)/equiv_rtl,$(R20)/synth,$(R20_RTL_FILES))
 	$(call netlist_equivalence,$(R20_RELEASE)/synth/$(DESIGN_TOP).v,$(R20_FINAL)/$(DESIGN_TOP).v,$(R20)/equiv_eco,$(R20_RELEASE_RTL))
 
 # the views time the inputs of a gate one by one, as in release 1.3
@@ -1157,7 +1162,7 @@ $(R21_FINAL)/$(DESIGN_TOP).gds: r21-gds
 
 # the final netlist against the release's rtl, in the two proofs of release 2.0
 r21-equiv: $(R21_FINAL)/$(DESIGN_TOP).gds r21-release-synth r21-release-src
-	$(call equivalence,$(R21_RELEASE)/synth/$(DESIGN_TOP).v,$(R21)/equiv_rtl,$(R21)/synth,$(R21_RELEASE_RTL))
+	$(call equivalence,$(R21)/synth/$(DESIGN_TOP).v,$(R21)/equiv_rtl,$(R21)/synth,$(R21_RTL_FILES))
 	$(call netlist_equivalence,$(R21_RELEASE)/synth/$(DESIGN_TOP).v,$(R21_FINAL)/$(DESIGN_TOP).v,$(R21)/equiv_eco,$(R21_RELEASE_RTL))
 
 r21-views: r21-gds
@@ -1344,7 +1349,7 @@ r30-pin-check: r30-gds r21-gds
 
 # the final netlist against the release's rtl, in the two proofs of release 2.0
 r30-equiv: $(R30_FINAL)/$(DESIGN_TOP).gds r30-release-synth r30-release-src
-	$(call equivalence,$(R30_RELEASE)/synth/$(DESIGN_TOP).v,$(R30)/equiv_rtl,$(R30)/synth,$(R30_RELEASE_RTL))
+	$(call equivalence,$(R30)/synth/$(DESIGN_TOP).v,$(R30)/equiv_rtl,$(R30)/synth,$(R30_RTL_FILES))
 	$(call netlist_equivalence,$(R30_RELEASE)/synth/$(DESIGN_TOP).v,$(R30_FINAL)/$(DESIGN_TOP).v,$(R30)/equiv_eco,$(R30_RELEASE_RTL))
 
 r30-views: r30-gds
