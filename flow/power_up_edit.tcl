@@ -39,8 +39,14 @@ set seen_q [power_up_flop $seen $acknowledge]
 # each next state from the second stage's logic or the acknowledge's: the
 # first stage's inverted output gives way to hreset, then to the new first
 # stage, and the synchronized request's to the inverted permission
+# in shift, test_mode takes hresetn straight to hreset and the tester drives
+# it with hclk, so a chain of buffers holds the new first stage's input
+set delayed $hreset
+for {set stage 0} {$stage < 8} {incr stage} {
+  set delayed [gate BUFx2_ASAP7_75t_R [list A $delayed]]
+}
 [[find_inst $running_first] findITerm D] connect \
-  [clone_cone [pin_net $sample D] [dict create [[pin_net $first QN] getName] $hreset]]
+  [clone_cone [pin_net $sample D] [dict create [[pin_net $first QN] getName] $delayed]]
 [[find_inst $running] findITerm D] connect \
   [clone_cone [pin_net $sample D] [dict create [[pin_net $first QN] getName] $running_first_q]]
 set barred [gate AND2x2_ASAP7_75t_R [list A $seen_q B $running_q]]
