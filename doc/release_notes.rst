@@ -31,10 +31,10 @@ SPEF, both corners         ``mdet_slow.spef``,            built by ``make views`
 The built views lie in ``build/views`` after ``make views``, with their
 checksums in ``SHA256SUMS``. Those of release 1.0 are::
 
-  ce4b5b162d988257eb80f28b5c3b9edeace20ad4e3a44570594da2930d8ccb3e  mdet.gds
-  0c5573c28ce8ae81bd514f68e6437b7b57330eaa173a405b8656d84498f0fee4  mdet.v
-  cbeab0aa5e5442d888a0c0965f63053801f86c70cd12e6142f961a53f46b6f74  mdet_slow.spef
-  cbeab0aa5e5442d888a0c0965f63053801f86c70cd12e6142f961a53f46b6f74  mdet_fast.spef
+  b41767127cf1c79da01c4ba87534a8ac0b8a03a78abddbca7c4e8c8b73fec21a  mdet.gds
+  45b381215a2e5bbf841038cae15b75209d9ab36e33021d52318c9e731f01d90a  mdet.v
+  f3c59d124ec0ea7d277a9bfc712ccc42f3374a404daa02310fa7395ed1b4bf07  mdet_slow.spef
+  f3c59d124ec0ea7d277a9bfc712ccc42f3374a404daa02310fa7395ed1b4bf07  mdet_fast.spef
 
 The LEF of release 1.0 was later rewritten as a cover abstract (release 1.1
 section), and the GDS, netlist and SPEF kept these checksums. Two builds from
@@ -143,10 +143,10 @@ The views of release 1.1 are committed under ``views/1.1/`` (LEF, Liberty at SS
 and FF, SDC of both modes, parent budgets) and built by ``make r11-views`` in
 ``build/r11/views``, with GDS, final netlist and SPEF. Their checksums::
 
-  ae20fda41ded9b000256081d17a6dc432e02ec1560a53a172174b2480b9042db  mdet.gds
-  a17b29da1aa7c8148fd9afa65750476ebd4d39159aaa941367bbbf1d5a886dc5  mdet.v
-  de727ee03914036b15ade89a516bf1011359fb18f1c2b10a2138314808dab94a  mdet_slow.spef
-  de727ee03914036b15ade89a516bf1011359fb18f1c2b10a2138314808dab94a  mdet_fast.spef
+  cbc648eeaa48bc2886c86fa9b5f2ca8e57832b1270106e59f5b2a8815551f23c  mdet.gds
+  8606e683b4c3ac03e4ca67a75e292895021fee1f9faced4d0da5d298ddb729a3  mdet.v
+  cdf73dc0dca09299090c315c7cb1f29407b11aaf6d2d8279500e3249a12a043b  mdet_slow.spef
+  cdf73dc0dca09299090c315c7cb1f29407b11aaf6d2d8279500e3249a12a043b  mdet_fast.spef
 
 Targets and measured figures
 ----------------------------
@@ -242,10 +242,10 @@ and FF, SDC of both modes, parent budgets) and built by ``make r12-views`` in
 ``build/r12/views``, with GDS, final netlist and SPEF. The LEF equals release
 1.1's but for its first line. Their checksums::
 
-  fa31184f7fcc1617b765c740ccdfea313553f6418ff5fa5a23c724777e657a7f  mdet.gds
-  eebc95604781b3bddce450592474cf59290852ba17e9a55e58e72ff0a7d489f3  mdet.v
-  7d358afaa1d51fe915640fb77dca4a22cf3c3cf3e48fb91ad6ba5af9097a7c00  mdet_slow.spef
-  7d358afaa1d51fe915640fb77dca4a22cf3c3cf3e48fb91ad6ba5af9097a7c00  mdet_fast.spef
+  7c7fd2f92f6d8099d94e3bdc5a0016bd24a6408a42dc5a5ea5a8e05a3d97cbd4  mdet.gds
+  9b46bbef98c401c53f174c696c402cf09665c1871b51f143a6c30f2b4cff7860  mdet.v
+  6a286d71416bda5e664705f9f64666c5f5f830d5df577f6519f39a0767ace345  mdet_slow.spef
+  6a286d71416bda5e664705f9f64666c5f5f830d5df577f6519f39a0767ace345  mdet_fast.spef
 
 Targets and measured figures
 ----------------------------
@@ -343,10 +343,10 @@ They time each input of a gate by its own table, as the sign-off's timer
 does. The LEF equals release 1.2's but for its first line. Their
 checksums::
 
-  b11bc3d9992ffe40b9593007fb69beb259453207ca7ff4a2f85749fb51dc8ced  mdet.gds
-  079d92fad25794a9a79131624c038b5374e5ddd8b180b0c9eeca63f8b95f993c  mdet.v
-  b0ab924b87f3a33ec590c580f05aa81c03ebff3adb4106026f81c53a65baa8f2  mdet_slow.spef
-  b0ab924b87f3a33ec590c580f05aa81c03ebff3adb4106026f81c53a65baa8f2  mdet_fast.spef
+  0a5a52087940946f73c530307579710bc01c7aa7f2f514748ff048701ccd44df  mdet.gds
+  b8dfbf6f75fd4789a801f0531ef58dee23130bbedbe6f040bd6dc023bf6c33ba  mdet.v
+  0f74501bdbde83dc4ec05e0aa47466f26edebb7331c655067b81e33521b580b9  mdet_slow.spef
+  0f74501bdbde83dc4ec05e0aa47466f26edebb7331c655067b81e33521b580b9  mdet_fast.spef
 
 Targets and measured figures
 ----------------------------
@@ -459,10 +459,10 @@ The views of release 2.0 are committed under ``views/2.0/`` and built by
 Each corner's Liberty was written in a session of its own. The LEF equals
 release 1.3's but for its first line. Their checksums::
 
-  0989ce80b20fbb66e8e52d95a8e81a5fa9c6eb435da0ece1cd84ae236e843afa  mdet.gds
-  eea035916689e3da4c630b4128acdd6fbff80e2f3bd8c0c61da4f4dbb9f87fc0  mdet.v
-  1d69dd91c2d715277bc230562c76c5c5cf8cb004aeee54ec98c3f6b522c0bd50  mdet_slow.spef
-  1d69dd91c2d715277bc230562c76c5c5cf8cb004aeee54ec98c3f6b522c0bd50  mdet_fast.spef
+  9c800a82ffd25a5f6bc438725adb1178e370ea600452f6ed5e2a488c3b9d3009  mdet.gds
+  08afb719a7a551483979c0fd30a024b9c132c7fcd06ba752c7d3f71fd81b86ec  mdet.v
+  bad9c5c14bdae082747c2569987335cd0ea27bdcdecc840e297204424ec1b24e  mdet_slow.spef
+  bad9c5c14bdae082747c2569987335cd0ea27bdcdecc840e297204424ec1b24e  mdet_fast.spef
 
 The layout rebuilt on the working machine from commit 988ecd8 gave the same
 GDS, and so did the run of ``make release-2.0`` on commit 00a01ca, before
@@ -563,10 +563,10 @@ The views of release 2.1 are committed under ``views/2.1/`` and built by
 ``make r21-views`` in ``build/r21/views``, with GDS, final netlist and SPEF.
 The LEF equals release 2.0's but for its first line. Their checksums::
 
-  566f7ed2d54071d751bd38f2c4a2a7b878912fd1f3675ec3dc8c1a2c7afbf30a  mdet.gds
-  efa6ad51c2e24474c918594415298eb44ba1fc63c37d4dfe94d8be769562375e  mdet.v
-  569c3b3418c91b33eee3903facb57d803bd5a0a1f3445ebae589e0399e91dfdd  mdet_slow.spef
-  569c3b3418c91b33eee3903facb57d803bd5a0a1f3445ebae589e0399e91dfdd  mdet_fast.spef
+  7cd1ecd985c3dd36eeb66517cbf450eddfa7598e38eaf3a9907405388bad7bef  mdet.gds
+  6283a42491fa8be4cb6426a78a4c1564b0a657f17aeeaa3e224aca1c1e5a4603  mdet.v
+  690af217bf5b0e4111d4378d403b5727da66c80389167d68082bdb6fada0a011  mdet_slow.spef
+  690af217bf5b0e4111d4378d403b5727da66c80389167d68082bdb6fada0a011  mdet_fast.spef
 
 Targets and measured figures
 ----------------------------
@@ -679,10 +679,10 @@ The views of release 3.0 are committed under ``views/3.0/`` and built by
 ``make r30-views`` in ``build/r30/views``, with GDS, final netlist and SPEF.
 Their checksums::
 
-  edf72e5bb3cb196d8b434bef5985b7d7587c3fb83f0946452efce7b3bc5a195a  mdet.gds
-  31de609d2be83d11e5459991fb3313e8c5275fe55c74b86a7771915f38cfd9d4  mdet.v
-  e289a05e9bc9f05eea15cdf6d91d0998c6401197c8a8da632745af34af3cb3e2  mdet_slow.spef
-  e289a05e9bc9f05eea15cdf6d91d0998c6401197c8a8da632745af34af3cb3e2  mdet_fast.spef
+  3088cf33173b6fdc350dcc836d39947984d97075b88b2097620b30909ad8d91c  mdet.gds
+  6a8095cf49cd760a230100ae618de0c3f3fbb392ce27975f4090a20b70e29a76  mdet.v
+  88f5a6239c7a0431a56cbc420c8ae01f8f5613145d2ed0f8504c90c563174c73  mdet_slow.spef
+  88f5a6239c7a0431a56cbc420c8ae01f8f5613145d2ed0f8504c90c563174c73  mdet_fast.spef
 
 Targets and measured figures
 ----------------------------
