@@ -117,18 +117,18 @@ mdet_r30,bench_re_per_kcycle,500
 mdet_r30,bench_sign1_batch_cycles,1798
 mdet_r30,bench_sign1_latency_cycles,20
 mdet_r30,bench_sign1_re_per_kcycle,500
-mdet_r30,cell_area_um2,7524.17
+mdet_r30,cell_area_um2,7524.75
 mdet_r30,core_area_um2,23559.2
 mdet_r30,die_area_um2,24943.3
 mdet_r30,die_aspect_ratio,1.60303
 mdet_r30,excepted_endpoints,62
 mdet_r30,exceptions,10
-mdet_r30,hold_slack_ns,0.007626
+mdet_r30,hold_slack_ns,0.007622
 mdet_r30,max_delays_ns,0.8333
 mdet_r30,period_ns,0.8333
-mdet_r30,power_mw,76.3014
+mdet_r30,power_mw,76.3012
 mdet_r30,setup_slack_ns,0.013802
-mdet_r30,standard_cell_power_mw,29.1283
-mdet_r30,synth_cells,42654
+mdet_r30,standard_cell_power_mw,29.128
+mdet_r30,synth_cells,42662
 mdet_r30,timed_endpoints,34092
-mdet_r30,wire_length_um,324024
+mdet_r30,wire_length_um,324049
