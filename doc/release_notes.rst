@@ -642,14 +642,14 @@ the slot of 200 um by 125 um that the next SoC reserves for each instance:
 a new floorplan, synthesis and layout in a die of 199.962 um by 124.74 um,
 with release 2.1's pins in their order on each edge. It is not a drop-in
 replacement for releases 1.0 to 2.1, since the outline, the pin positions,
-the top mesh and the bump sites are new. Its layout is built from commit
-4bf2576. **Release 3.0 is not signed off on power**: its standard cells
-take 29.12 mW on the workload at TT against the goal of 28.55 mW (release
-2.1: 28.54 mW). The whole sign-off of its configuration fails that goal
+the top mesh and the bump sites are new. Its layout is the flow of commit
+4bf2576 with the power-up stage, built from commit bb0fb5c. **Release 3.0 is
+not signed off on power**: its standard cells take 29.13 mW on the workload
+at TT against the goal of 28.55 mW (release 2.1: 28.55 mW). The whole sign-off of its configuration fails that goal
 alone, which stands in signoff/pending after three floorplans (runs record
 Release 3.0 floorplan); every other check passes, the slot's goals among
 them. The figures below are from the record run on the working machine
-(runs record Release 3.0 sign-off).
+with the power-up change (runs record Power-up change).
 
 What changed
 ------------
@@ -693,7 +693,7 @@ Target                                          Limit                        Rel
 Die width, height and area                      200.0 um, 125.0 um,          199.962 um, 124.74 um, 24,943 um2
                                                 25,000 um2
 Width over height                               1.52 to 1.68                 1.603
-Standard cells' power on the workload at TT     at most 28.55 mW             29.12 mW (open, pending)
+Standard cells' power on the workload at TT     at most 28.55 mW             29.13 mW (open, pending)
 Core clock, setup at SS, 5% OCV, 27 ps          0.8333 ns, slack at least 0  +13.8 ps
 uncertainty
 Hold at SS and FF, both modes                   slack at least 0             +7.6 ps (FF), +20.8 ps (SS)
@@ -707,7 +707,7 @@ Bench runs at 0.8333 ns                         all pass                     12 
 REVISION                                        0x00000300                   0x0300 from the ties; fails 0x0201
 Port registers from the mean arrival            at most 30 ps                11.8 ps
 Static drop per rail                            at most 2.5%                 1.36%
-SLVT share                                      at most 35%                  21.6% of 51,313 placed cells
+SLVT share                                      at most 35%                  21.6% of 51,330 placed cells
 Global route                                    no overflow                  no overflow
 DRC and LVS                                     no class beyond a stock      pass
                                                 block's
@@ -716,6 +716,9 @@ Equivalence with the RTL                        proved                       sig
 Coverage, lines and branches                    90%                          100% and 100%
 Mutants, all and control                        85% and 70%                  29 of 30 and 20 of 20 (default draw)
 Planted faults                                  caught                       4 of 4
+Power-up, both resets at their minimum length   ``in_ready`` low, CONFIGURED held in ``reset_order`` and both power-up
+                                                clear until a commit         orders, RTL, both netlists and
+                                                                             four-state
 =============================================== ============================ ====================================
 
 The RTL differs from release 2.1's in the REVISION constant alone, so the
@@ -726,22 +729,57 @@ stuck at 0, which changes nothing.
 ======================== ============ ============ =======
 Standard cells (mW)      Release 2.1  Release 3.0  Change
 ======================== ============ ============ =======
-Clock network            4.255        4.624        +8.7%
-Registers                10.971       10.801       -1.6%
+Clock network            4.256        4.625        +8.7%
+Registers                10.976       10.805       -1.6%
 Combinational cells      13.318       13.698       +2.9%
-All standard cells       28.544       29.122       +2.0%
+All standard cells       28.550       29.128       +2.0%
 ======================== ============ ============ =======
 
 The SRAMs' views take 47.17 mW against 47.19 mW, and the workload takes
-687.3 nJ against 682.2 nJ.
+687.4 nJ against 682.3 nJ.
 
 Known limits
 ------------
 
-- The standard cells' power goal is missed by 0.57 mW (signoff/pending).
+- The standard cells' power goal is missed by 0.58 mW (signoff/pending).
 - The clock tree's skew at SS is 24.3 ps after the tree and 29.3 ps on the
   final layout's extracted wires, 0.7 ps under the project's bound of 30 ps,
   and a small change of placement gave 34 ps before the tree's leaves were
   kept off BUFx4. The sign-off's clock check, which bounds the port
   registers and the SRAM clock pins, passes with 11.8 ps.
 - The views have been read only in the project's parent of one instance.
+
+Silver-MDET power-up change
+===========================
+
+Every release, 1.0 to 3.0, carries the power-up change. After its own reset
+the core copies no commit and raises no acknowledge until a two-stage
+synchronizer of the fabric's synchronized reset has read it low, and a
+sticky register keeps that permission until the next core reset. A commit
+request that power-up, scan or a commit waiting for the core left at 1 is
+thus cleared by the register file's reset before the core can copy it, and
+``in_ready`` stays low and CONFIGURED clear until software commits. At
+power-up and after scan shift the two resets must overlap, ``rst_n``
+falling before ``hresetn`` rises and ``hresetn`` falling before ``rst_n``
+rises (interface document, section Resets). No port, register or
+documented cycle changes; a commit performed at edge 1 or 2 of a fabric
+reset is lost when ``rst_n`` rose less than six ``clk`` cycles before
+``hresetn`` fell (section Transfers cut by a fabric reset). REVISION keeps
+each release's value.
+
+What changed
+------------
+
+- The RTL patch eco/power_up/rtl.patch, applied last to each release's copy.
+- The benches of every release add the test ``reset_order`` and the
+  start-up modes ``+power_up=core_first`` and ``+power_up=hclk_late``,
+  within the existing twelve runs, and the four-state check runs them.
+- On the finished layouts of releases 1.0, 2.0, 2.1 and 3.0 the stage
+  flow/power_up_eco.tcl adds three flip-flops, six gates and eight buffers
+  in free sites, moves no cell and routes nine or ten nets again. Releases
+  1.1 to 1.3 are built on release 1.0's changed layout. The LEF of every
+  release is unchanged.
+- The GDS, netlist and SPEF checksums in the sections above are those of
+  the changed layouts, built from commit bb0fb5c.
+
+@RELEASE_TABLE@

@@ -78,39 +78,39 @@ mdet_r20,bench_re_per_kcycle,500
 mdet_r20,bench_sign1_batch_cycles,1798
 mdet_r20,bench_sign1_latency_cycles,20
 mdet_r20,bench_sign1_re_per_kcycle,500
-mdet_r20,cell_area_um2,7175.63
+mdet_r20,cell_area_um2,7177.79
 mdet_r20,core_area_um2,27436.6
 mdet_r20,die_area_um2,28926.1
-mdet_r20,excepted_endpoints,60
+mdet_r20,excepted_endpoints,62
 mdet_r20,exceptions,10
 mdet_r20,hold_slack_ns,0.006326
 mdet_r20,max_delays_ns,0.8333
 mdet_r20,period_ns,0.8333
-mdet_r20,power_mw,77.6404
+mdet_r20,power_mw,77.6473
 mdet_r20,setup_slack_ns,0.015085
-mdet_r20,synth_cells,41122
-mdet_r20,timed_endpoints,33012
-mdet_r20,wire_length_um,301686
+mdet_r20,synth_cells,41139
+mdet_r20,timed_endpoints,33024
+mdet_r20,wire_length_um,301831
 mdet_r21,bench_batch_cycles,1798
 mdet_r21,bench_latency_cycles,20
 mdet_r21,bench_re_per_kcycle,500
 mdet_r21,bench_sign1_batch_cycles,1798
 mdet_r21,bench_sign1_latency_cycles,20
 mdet_r21,bench_sign1_re_per_kcycle,500
-mdet_r21,cell_area_um2,7491.5
+mdet_r21,cell_area_um2,7493.65
 mdet_r21,core_area_um2,27436.6
 mdet_r21,die_area_um2,28926.1
-mdet_r21,excepted_endpoints,60
+mdet_r21,excepted_endpoints,62
 mdet_r21,exceptions,10
 mdet_r21,hold_slack_ns,0.006714
 mdet_r21,max_delays_ns,0.8333
 mdet_r21,period_ns,0.8333
-mdet_r21,power_mw,75.7296
+mdet_r21,power_mw,75.7351
 mdet_r21,setup_slack_ns,0.007246
-mdet_r21,standard_cell_power_mw,28.5441
-mdet_r21,synth_cells,42645
-mdet_r21,timed_endpoints,34080
-mdet_r21,wire_length_um,319672
+mdet_r21,standard_cell_power_mw,28.5497
+mdet_r21,synth_cells,42662
+mdet_r21,timed_endpoints,34092
+mdet_r21,wire_length_um,319834
 mdet_r30,bench_batch_cycles,1798
 mdet_r30,bench_latency_cycles,20
 mdet_r30,bench_re_per_kcycle,500

@@ -1,0 +1,107 @@
+Power-up change
+===============
+
+With both resets at their minimum length, ``rst_n`` falling first,
+``hresetn`` a few ns later and ``rst_n`` released first, the core of every
+release left reset and sampled the commit request before the register
+file's reset had cleared it at its third ``hclk`` edge. A request left at 1
+by power-up, by scan or by a commit that waited for the core was copied, so
+``in_ready`` rose and STATUS read CONFIGURED with nothing committed. With
+``hclk`` starting after ``clk`` the request could not be cleared in time at
+all. The request register takes its reset from the fabric's reset pipeline
+alone, and nothing ordered the core's first sample after that clear.
+
+Change
+------
+
+After its own reset the core now copies no commit and raises no
+acknowledge until ``u_config_sync.u_fabric_running_sync``, a two-stage
+synchronizer of the fabric's synchronized reset, has read it low, and
+``fabric_seen`` keeps that permission until the next core reset
+(eco/power_up/rtl.patch, applied last to the copy of every release). The
+interface asks that the two resets overlap at power-up and after scan
+shift. A review of the change before any layout worked every order of the
+resets at both core periods and ``hclk`` of 2 and 10 ns, from forced and
+unknown start states; its findings are rows 59 to 62 of the design review.
+
+The same change is made on the finished layout of releases 1.0, 2.0, 2.1
+and 3.0 by flow/power_up_eco.tcl: three flip-flops beside the request's
+synchronizer and the acknowledge, on their clock leaves and stitched into
+the nearest chains with room, six gates, and eight buffers before the new
+first stage, all in free sites, with nine nets routed again and no cell of
+the finished layout moved. The buffers hold the first stage in shift, where
+``test_mode`` takes ``hresetn`` straight to the fabric's synchronized reset
+and the tester drives it with ``hclk``; without them release 1.0's whole
+run failed hold in shift by 34 to 45 ps, its cells standing near the pin. Releases 1.1 to
+1.3 are ECOs on release 1.0's layout and take the change from it. The
+flow's routed timing of each layout is unchanged by the stage::
+
+  release  setup at SS  hold at SS  hold at FF  clock skew at SS (extracted)
+  1.0      +10.5 ps     +20.7 ps    +6.9 ps     26.7 ps
+  2.0      +11.1 ps     +19.0 ps    +6.4 ps
+  3.0      +9.5 ps      +21.0 ps    +7.9 ps     29.3 ps
+
+Bench
+-----
+
+The bench patches of every release add the test ``reset_order`` and the
+start-up modes ``+power_up=core_first`` and ``+power_up=hclk_late``, each
+in an existing run, since every release has twelve. ``reset_order`` writes
+a commit with ENABLE while ``rst_n`` is low, lets ``rst_n`` rise for one
+``clk`` edge so that it falls again at its minimum length, drops
+``hresetn`` 0.3 to 2.3 ns later in eleven steps, and then does the same
+with ``hclk`` held for 3 to 6 ns. It checks in every cycle that
+``in_ready`` stays low and reads STATUS with PENDING, CONFIGURED, BUSY and
+CORE_RESET clear before software commits and a batch runs. The two modes
+give the issue's power-up orders from the start of a run, where the
+request is unknown in the four-state check and random in the sign-off's
+netlist runs. On the copies without the change the ``reset_order`` run
+fails in every release::
+
+  BENCH FAIL reset_access,done_reset_access,reset_order: in_ready is high
+  before a commit completed after the core reset (cycle 5948, hclk cycle 2480)
+
+and the four-state runs of both modes stop on ``in_ready`` unknown. With
+the change every run passes. On release 2.0's copy without the change,
+offsets of 0.3 to 0.9 ns pass and 1.1 to 2.3 ns fail, and from random start
+states the two modes fail 4 and 14 times in 101.
+
+Sign-off findings
+-----------------
+
+Three faults were found on the way and mended before the record runs.
+
+- A new synthesis of release 3.0's changed RTL built the cancellation
+  datapath differently from the layout's synthesis, and the sign-off's
+  equivalence of the final netlist against it left 147 registers
+  undecided. The release's synthesized netlist is now the layout's
+  synthesis with the same edit (flow/power_up_netlist.tcl, ``make
+  release-synth``), and the check passes.
+- In release 1.1 the SIGN ECO stitched ``captured_sign`` after chain 27's
+  last member, since the chains' lengths had moved. The scan output net
+  kept the port's name and buffer, the structure check found
+  ``scan_out[27]`` with two drivers, and the equivalence check then
+  reported ``u_config_sync.sign`` as different, even against the final
+  netlist itself. The stitch no longer inserts after a chain's last member.
+- The planted faults of releases 1.3 to 3.0 patched the layout's copy of
+  the design, which no run reads, and release 3.0's first whole run found
+  none of them failing. They now patch the release's copy.
+
+The direct proof of release 3.0's changed RTL against its edited netlist
+ran out of its 3,000 s budget on 270 datapath points, since the edited
+netlist no longer matches the synthesis hints. The project's proofs are
+therefore the layout's synthesis against its own RTL and the release's
+netlist against the final one, and the changed RTL against the final
+netlist is the sign-off's rtl check (proof, and random cycles where the
+proof is incomplete).
+
+Record runs
+-----------
+
+Each configuration was signed off as a whole with ``--record`` on the
+working machine, two at a time.
+
+@RECORD_TABLE@
+
+Not run: ``make signoff`` on a clean clone, and the release bars of
+releases 1.0 to 2.1.

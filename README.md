@@ -51,6 +51,21 @@ slot's bump sites; its patch is in eco/3.0/ and its settings in
 flow/settings_3_0.tcl. `make signoff` rebuilds all seven from a clean
 checkout and signs each off in its own configuration.
 
+Every release carries the power-up change: after its own reset the core
+copies no commit until it has seen the fabric out of reset, so that a
+commit request left at 1 by power-up, by scan or by a commit that waited for
+the core is cleared by the register file's reset first (Silver-MDET
+interface, section Resets). Its RTL and testbench changes are the patches in
+eco/power_up/, applied last to each release's copy under
+build/.../release/src. Its netlist change is the stage flow/power_up_eco.tcl
+on the finished layout of releases 1.0, 2.0, 2.1 and 3.0, which adds three
+flip-flops, six gates and a chain of eight buffers (for hold in shift) in
+free sites and moves no cell; releases 1.1 to
+1.3 are built on release 1.0's layout and carry it from there. Each
+release's synthesized netlist for the sign-off is the layout's synthesis
+with the same edit (flow/power_up_netlist.tcl). The record of the change is
+runs/, record Power-up change.
+
 ## Targets and results
 
 Release 1.0 is built from commit d0813df. Its figures come from one run of
@@ -154,15 +169,17 @@ Rows that differ from release 1.2:
 ![Routed layout of release 2.0: the SRAMs in release 1.3's places, the cells placed and routed again at 1.2 GHz](doc/layout_2_0.png)
 
 The picture is made by `make r20-picture` from the release 2.0 layout.
-Release 2.0 is built from commit e60c5aa by `make release-2.0` on a clean
-clone with an empty build folder (runs/, record Release 2.0 run), and its
-layout equals the one built on the working machine from commit 988ecd8
-(runs/, record Release 2.0, pin-compatible layout and sign-off). Release
-1.3's RTL placed at 0.8333 ns with +10.9 ps after placement repair, so no
-pipeline stage moved (runs/, record Release 2.0 trial). **Release 2.0 is
-signed off**: the whole sign-off of signoff/mdet_r20.toml gave SIGNOFF PASS
-with 32 checks passed (antenna and levels not applicable), and so did the
-run with the release bars, with nothing open. Its bench patch corrects how
+Release 2.0's layout is the flow of commit e60c5aa with the power-up stage,
+built from commit bb0fb5c; up to the flow's finish it is the layout of
+`make release-2.0` on a clean clone of commit e60c5aa (runs/, record Release
+2.0 run). Release 1.3's RTL placed at 0.8333 ns with +10.9 ps after
+placement repair, so no pipeline stage moved (runs/, record Release 2.0
+trial). **Release 2.0 is signed off**: the whole sign-off of
+signoff/mdet_r20.toml with `--record` on the layout with the power-up
+change gave SIGNOFF PASS with 31 checks passed (antenna, levels and record
+not applicable), and the project's checks passed on that layout (runs/,
+record Power-up change). The release bars were not run again after the
+change. The figures come from those runs. Its bench patch corrects how
 the bench measures time at the shorter period: measured times are compared
 with the period the bench's clock produces (0.834 ns at 1 ps precision)
 rather than 0.8333 ns, and the fabric-reset sweep takes its length from
@@ -178,14 +195,15 @@ both clock periods (runs/, record Release 2.0 bench correction).
 | Planted faults | caught | 3 of 3; a batch started one cycle late fails the "at once" check (bench's source) and the `in_ready` check (block) | sign-off, faults |
 | Throughput, latency, batch cycles, both conventions | 495, 24, 1,831 | 500, 20, 1,798, RTL and final netlist | sign-off, bench and gatesim |
 | REVISION | 0x00000200 from tie pairs | 0x0200 from the ties | `make check-spares REVISION_BITS=0x0200`; bench |
-| Spares | about 2%, every cell within 20 um | 962 in 50 clusters, 1.93% of 49,919 cells, 19.01 um; fails with 0x0103 | `make check-spares` |
-| Equivalence | proved | sign-off's equiv and the project's proof | sign-off; `make r20-equiv` |
-| Scan shift, four-state | 32 chains; no unknown | 32 passed, longest 246; 3 passed | `make r20-scan`, `make r20-xcheck` |
+| Spares | about 2%, every cell within 20 um | 962 in 50 clusters, 1.93% of 49,936 cells, @R20REACH@ um; fails with 0x0103 | `make check-spares` |
+| Power-up with both resets at their minimum length | `in_ready` low and CONFIGURED clear until a commit | held in `reset_order` and both power-up orders, on the RTL, both netlists and four-state | sign-off, bench and gatesim; `make r20-xcheck` |
+| Equivalence | proved | sign-off's equiv and rtl; the project's two proofs | sign-off; `make r20-equiv` |
+| Scan shift, four-state | 32 chains; no unknown | 32 passed; 6 passed | `make r20-scan`, `make r20-xcheck` |
 | Port registers, drop, SLVT | 30 ps, 2.5%, 35% | 14.0 ps, 1.93%, 21.5% | sign-off; threshold check |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off, coverage |
-| Mutants | 85% and 70% in control | 29 of 30 and 20 of 20 (default draw); 29 of 30 and 17, 19, 19 of 20 (seeds 2, 3, 4) | sign-off, mutants; `--only mutants --seed N` |
-| Views in a parent | within 5 ps per group | 32 of 32, worst 1.8 ps | `make check-views` |
-| Power on the workload | none | 77.64 mW at TT (release 1.3: 74.14 mW), 699.5 nJ | sign-off, power |
+| Mutants | 85% and 70% in control | 29 of 30 and 20 of 20 (default draw); seeds 2, 3 and 4 gave 29 of 30 and 17, 19, 19 of 20 before the power-up change and were not drawn again | sign-off, mutants; `--only mutants --seed N` |
+| Views in a parent | within 5 ps per group | 32 of 32, worst @R20VIEWS@ ps | `make check-views` |
+| Power on the workload | none | 77.65 mW at TT (release 1.3: @R13PWR@ mW), 699.5 nJ | sign-off, power |
 
 Known for release 2.0:
 
@@ -203,17 +221,19 @@ Known for release 2.0:
 ![Routed layout of release 2.1: the SRAMs in release 2.0's places, the cells placed and routed again with the lanes' slot rings](doc/layout_2_1.png)
 
 The picture is made by `make r21-picture` from the release 2.1 layout.
-Release 2.1 is built from commit f55941d. **Release 2.1 is not signed off
-on power**: the whole sign-off of signoff/mdet_r21.toml gave SIGNOFF OPEN
-on the standard cells' power goal alone, with 30 checks passed (antenna,
-levels and, in the record run, record not applicable), and the goal stands
-in signoff/pending after three attempts (runs/, records Release 2.0 power
-and Release 2.1 power). The figures come from the record run of that
-configuration on the working machine (runs/, record Release 2.1 run).
+Release 2.1's layout is the flow of commit f55941d with the power-up stage,
+built from commit bb0fb5c. **Release 2.1 is not signed off on power**: the
+whole sign-off of signoff/mdet_r21.toml gave SIGNOFF OPEN on the standard
+cells' power goal alone, with 30 checks passed (antenna, levels and, in the
+record run, record not applicable), and the goal stands in signoff/pending
+after three attempts (runs/, records Release 2.0 power and Release 2.1
+power). The figures come from the record run of that configuration on the
+layout with the power-up change (runs/, record Power-up change), and the
+project's checks from their runs on that layout.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
-| Standard cells' power on the workload at TT | at most 27.44 mW (10% under release 2.0) | 28.54 mW, 6.4% under 30.49 mW (open) | sign-off, goals; `make r21-power` |
+| Standard cells' power on the workload at TT | at most 27.44 mW (10% under release 2.0) | 28.55 mW, 6.4% under release 2.0's 30.50 mW (open) | sign-off, goals; `make r21-power` |
 | Core clock, setup at SS | 0.8333 ns, slack at least 0 | +7.2 ps; goal period_ns at most 0.8334 met | sign-off, slack and goals |
 | Hold at SS and FF, both modes | slack at least 0 | +6.7 ps (FF), +20.1 ps (SS) | sign-off, slack |
 | Outline, pins, pin order, M8, V8, M9 | release 2.0's | kept; LEF equal to release 2.0's but its first line; pin list equal to release 2.0's DEF, fails with one pin moved | sign-off, frozen; `make r21-pin-check` |
@@ -223,16 +243,18 @@ configuration on the working machine (runs/, record Release 2.1 run).
 | Throughput, latency, batch cycles, both conventions | 495, 24, 1,831 | 500, 20, 1,798 | sign-off, bench and gatesim |
 | REVISION | 0x00000201 from tie pairs | 0x0201 from the ties; the spare check fails with 0x0200 | `make check-spares REVISION_BITS=0x0201` |
 | Spares | about 2%, every cell within 20 um | 962 in 50 clusters, 18.90 um | `make check-spares` |
-| Equivalence | proved | sign-off's equiv and the project's proof | sign-off; `make r21-equiv` |
-| Scan shift, four-state | 32 chains; no unknown | 32 passed, longest 254; 3 passed | `make r21-scan`, `make r21-xcheck` |
+| Power-up with both resets at their minimum length | `in_ready` low and CONFIGURED clear until a commit | held in `reset_order` and both power-up orders, on the RTL, both netlists and four-state | sign-off, bench and gatesim; `make r21-xcheck` |
+| Equivalence | proved | sign-off's equiv and rtl; the project's two proofs | sign-off; `make r21-equiv` |
+| Scan shift, four-state | 32 chains; no unknown | 32 passed; 6 passed | `make r21-scan`, `make r21-xcheck` |
+| Views in a parent | within 5 ps per group | 32 of 32, worst 1.6 ps | `make check-views` |
 | Port registers, drop, SLVT | 30 ps, 2.5%, 35% | 10.2 ps, 1.92%, 18.9% | sign-off; threshold check |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off, coverage |
-| Mutants | 85% and 70% in control | 29 of 30 and 20 of 20 (default draw); 29, 28, 29 of 30 and 19, 18, 19 of 20 (seeds 2, 3, 4) | sign-off, mutants; `--only mutants --seed N` |
-| Power on the workload | none | 75.73 mW at TT (release 2.0: 77.64 mW), 682.2 nJ; SRAMs' views 47.19 mW (47.15 mW) | sign-off, power |
+| Mutants | 85% and 70% in control | 29 of 30 and 20 of 20 (default draw); seeds 2, 3 and 4 gave 29, 28, 29 of 30 and 19, 18, 19 of 20 before the power-up change and were not drawn again | sign-off, mutants; `--only mutants --seed N` |
+| Power on the workload | none | 75.74 mW at TT (release 2.0: 77.65 mW), 682.3 nJ; SRAMs' views 47.19 mW (47.15 mW) | sign-off, power |
 
 Known for release 2.1:
 
-- The power goal is missed by 1.10 mW. What remains is the clock energy of
+- The power goal is missed by 1.11 mW. What remains is the clock energy of
   lane registers that take new data in every busy cycle of the workload,
   a clock tree held by the skew bound with the SRAMs on register leaves,
   and the lanes' arithmetic (runs/, record Release 2.1 power).
@@ -251,20 +273,22 @@ Known for release 2.1:
 ![Routed layout of release 3.0: the SRAM columns against the west and east edges of the smaller die, the lanes between them](doc/layout_3_0.png) ![Routed layout of release 2.1, at the same scale of the page](doc/layout_2_1.png)
 
 The pictures are made by `make r30-picture` and `make r21-picture`, release
-3.0 on the left. Release 3.0's layout is built from commit 4bf2576.
-**Release 3.0 fits the slot but is not signed off on power**: the whole
-sign-off of signoff/mdet_r30.toml passed 30 checks, the slot's goals among
-them, and failed the standard cells' power goal alone, which stands in
-signoff/pending after three floorplans (runs/, record Release 3.0
-floorplan). The figures come from the record run of that configuration on
-the working machine (runs/, record Release 3.0 sign-off).
+3.0 on the left. Release 3.0's layout is the flow of commit 4bf2576 with the
+power-up stage, built from commit bb0fb5c. **Release 3.0 fits the slot but
+is not signed off on power**: the whole sign-off of signoff/mdet_r30.toml
+passed 30 checks, the slot's goals among them, and failed the standard
+cells' power goal alone, which stands in signoff/pending after three
+floorplans (runs/, record Release 3.0 floorplan). The figures come from the
+record run of that configuration on the layout with the power-up change
+(runs/, record Power-up change), and the project's checks from their runs on
+that layout.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
 | Die width, height, area | at most 200.0 um, 125.0 um, 25,000 um2 | 199.962 um, 124.74 um, 24,943 um2 | sign-off, goals |
 | Width over height | 1.52 to 1.68 | 1.603 | sign-off, goals |
 | Starting utilization | 50% to 60% (release 3.0's outline rule) | 56.0% | `make r30-outline`, CI |
-| Standard cells' power on the workload at TT | at most 28.55 mW | 29.12 mW (open; release 2.1: 28.54 mW) | sign-off, goals; `make r30-power` |
+| Standard cells' power on the workload at TT | at most 28.55 mW | 29.13 mW (open; release 2.1: 28.55 mW) | sign-off, goals; `make r30-power` |
 | Core clock, setup at SS | 0.8333 ns, slack at least 0 | +13.8 ps | sign-off, slack |
 | Hold at SS and FF, both modes | slack at least 0 | +7.6 ps (FF), +20.8 ps (SS) | sign-off, slack |
 | Ports and pin order | release 2.1's | kept; the pin order check fails with two pins swapped | sign-off, frozen; `make r30-pin-check` |
@@ -273,17 +297,20 @@ the working machine (runs/, record Release 3.0 sign-off).
 | Planted faults | caught | 4 of 4 (release 2.1's, aimed at the 3.0 copy) | sign-off, faults |
 | Throughput, latency, batch cycles, both conventions | 495, 24, 1,831 | 500, 20, 1,798 | sign-off, bench and gatesim |
 | REVISION | 0x00000300 from tie pairs | 0x0300 from the ties; the spare check fails with 0x0201 | `make check-spares REVISION_BITS=0x0300` |
-| Spares | about 2%, every cell within 20 um | 886 in 46 clusters (1.73% of the placed cells), 19.06 um | `make check-spares` |
+| Spares | about 2%, every cell within 20 um | 886 in 46 clusters (1.73% of 51,330 placed cells), 19.06 um | `make check-spares` |
 | Global route | no overflow | none; band peaks as release 2.1's but below the east group | runs/, record Release 3.0 floorplan |
 | Static drop per rail | 2.5% | 1.36% with 8 VDD and 6 VSS sites | sign-off, ir; `make r30-drop` before routing |
 | Port registers, SLVT | 30 ps, 35% | 11.8 ps, 21.6% | sign-off; threshold check |
-| Equivalence, scan shift, four-state | proved; 32 chains; no unknown | see the record Release 3.0 sign-off | sign-off; `make r30-equiv`, `r30-scan`, `r30-xcheck` |
+| Equivalence | proved | sign-off's equiv and rtl; the project's two proofs (layout synthesis against its RTL, the release's netlist against the final one) | sign-off; `make r30-equiv` |
+| Scan shift, four-state | 32 chains; no unknown control output | 32 passed; 6 runs passed, the two power-up orders and `reset_order` among them | `make r30-scan`, `r30-xcheck` |
+| Power-up with both resets at their minimum length | `in_ready` low and CONFIGURED clear until a commit | held, in the bench runs of `reset_order`, `+power_up=core_first` and `+power_up=hclk_late`; the copy without the change fails them | sign-off, bench and gatesim |
+| Views in a parent | within 5 ps per group | 32 of 32, worst 1.9 ps | `make check-views` |
 | Coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 (default draw) | sign-off |
-| Power on the workload | none | 76.30 mW at TT, 687.3 nJ; SRAMs' views 47.17 mW (47.19 mW) | sign-off, power |
+| Power on the workload | none | 76.30 mW at TT, 687.4 nJ; SRAMs' views 47.17 mW | sign-off, power |
 
 Known for release 3.0:
 
-- The power goal is missed by 0.57 mW. Against release 2.1 the clock
+- The power goal is missed by 0.58 mW. Against release 2.1 the clock
   network takes 0.37 mW more, in a tree held to the 30 ps bound with every
   SRAM on a register leaf, and the logic 0.38 mW more, from 1,415 more SLVT
   cells and 3.4% more wire capacitance in a denser centre (runs/, record
@@ -299,50 +326,30 @@ Known for release 3.0:
 
 ## Status
 
-Release 1.0 is built from commit d0813df, release 1.1 from commit 328c3da,
-release 1.2 from commit 24489fe, release 1.3 from commit e7c79c2,
-release 2.0 from commit e60c5aa, release 2.1 from commit f55941d, whose
-layout commit 24020a2 rebuilds unchanged, and release 3.0 from commit
-4bf2576. One run of `make signoff` on a
-clean clone of commit 9795d6c, alone on the machine with an empty build
-folder, rebuilt all six releases with the 24 GDS, netlist and SPEF
-checksums of their release notes, and gave SIGNOFF PASS for releases 1.0
-to 2.0 and SIGNOFF OPEN for release 2.1 on its power goal alone, with
-every project check of releases 1.3 to 2.1 passing (exit 2 after 5,480 s,
-on the views misses of releases 1.0 to 1.2; runs/, record Release 2.1
-run). `make release-2.1` on a clean clone of commit 24020a2 gave SIGNOFF
-OPEN on the power goal alone, and its release bars fail on that goal
-alone. Later commits add the directed test of the bench's weak points and
-documents, and change no layout. `make release-1.3` gave SIGNOFF PASS with nothing
-open on a clean clone of commit e7c79c2 (runs/, record Release 1.3 run).
-In releases 1.0 to 1.2 the project's own checks passed except the check of
-the views in a parent, which misses at one group in each of those
-releases, whose views stay as they were released. `make signoff`, `make
-release`, `make release-1.1` and `make release-1.2` therefore exit with a
-failure, and those misses stand in signoff/pending, as does release 2.1's
-power goal, for which `make release-2.1` fails.
+Every release carries the power-up change, and every layout is built from
+commit bb0fb5c: the flow of each release as it was released, up to its
+finish, with the power-up stage after it for releases 1.0, 2.0, 2.1 and
+3.0, and the ECOs of releases 1.1 to 1.3 on release 1.0's changed layout.
+The whole sign-off of each configuration ran with `--record` on the working
+machine, one at a time, and the project's checks of each release ran on its
+layout (runs/, record Power-up change):
 
-Release 3.0's layout is built from commit 4bf2576, in the slot of 200 um by
-125 um. Its record run (`signoff run signoff/mdet_r30.toml --record`)
-passed 30 checks, the slot's goals among them, and failed the standard
-cells' power goal alone (29.12 against 28.55 mW), which stands in
-signoff/pending after three floorplans. `make release-3.0` on a clean clone of commit 8450287 rebuilt the layout
-with the checksums of the release notes, gave SIGNOFF OPEN on the power
-goal alone with every project check passing, and its release bars fail on
-that goal alone (exit 2 after 3,533 s, beside two other runs; runs/, record
-Release 3.0 sign-off). One run of `make signoff` on a clean
-clone of commit 8450287 with an empty build folder rebuilt all seven
-releases with the 28 GDS, netlist and SPEF checksums of their release notes
-and gave SIGNOFF PASS for releases 1.0 to 2.0 and SIGNOFF OPEN for
-releases 2.1 and 3.0, each on its power goal alone, with every project
-check of releases 1.3 to 3.0 passing (exit 2 after 8,100 s, on the views
-misses of releases 1.0 to 1.2; for its first hour beside two other runs).
+@STATUS_TABLE@
+
+`make signoff` and the release bars were not run on a clean clone after the
+change. Releases 2.1 and 3.0 are not signed off on power, and their goals
+stand in signoff/pending. In releases 1.0 to 1.2 the check of the views in a
+parent misses at one group, as before the change, and that miss stands in
+signoff/pending too, so `make signoff`, `make release`, `make release-1.1`,
+`make release-1.2`, `make release-2.1` and `make release-3.0` exit with a
+failure.
 
 RTL freeze is declared at commit fd4d54f. The frozen RTL, model, testbench,
-constraints and layout scripts have not changed since; releases 1.1 to 3.0
-change them only by the patches in eco/, eco/1.2/, eco/1.3/, eco/2.0/,
-eco/2.1/ and eco/3.0/, their ECO stages, release 2.0's constraints and the
-settings of releases 2.0 to 3.0. The
+constraints and layout scripts have not changed since; the releases change
+them only by the patches in eco/, eco/1.2/, eco/1.3/, eco/2.0/, eco/2.1/,
+eco/3.0/ and eco/power_up/, their ECO stages, the power-up stage after the
+flow's finish, release 2.0's constraints and the settings of releases 2.0 to
+3.0. The
 view script gained a setting that only release 1.3's and later views use,
 the floorplan, placement and clock tree scripts gained settings that only
 release 2.0 and later set (the pin list, the spare clusters and the SRAM clock
@@ -350,8 +357,9 @@ leaves), the common setup of the stages a setting that only release 2.1 and
 3.0 set (the pricing of the workload's power), and the macro placement, the
 SRAM clock joins, the global route's repairs and the floorplan check settings
 that only release 3.0 sets (bank 2's step, the leaves tried for each SRAM,
-the kept port buffers, the slot's outline rule); releases 1.0 to 2.1 rebuild
-with their recorded checksums.
+the kept port buffers, the slot's outline rule). The layouts up to the
+flow's finish rebuild as before the power-up change; the final layouts and
+their checksums are those of the release notes.
 
 Closed for release 3.0: where release 2.1's area and routes go, the outline
 derived from them with its own rule (the largest core that the slot holds,
@@ -519,6 +527,8 @@ release-3.0` (runs/, record Release 3.0 sign-off).
 | `make r30-drop [DROP_STAGE=place]`, `r30-area`, `r30-bands`, `r21-area`, `r21-bands` | the early drop analysis before routing, area by kind and density by region, global-route usage by band and layer |
 | `make r30-traces`, `r30-power`, `r30-report`, `r30-picture`, `r30-congestion`, `r30-ci` | port traces of releases 2.1 and 3.0, power beside release 2.1's, groups, picture, congestion maps of both releases, release 3.0's part of `make ci` |
 | `make r30-trial r30-power-trial R30_TRIAL=... R30_TRIAL_SETTINGS=...` | a trial layout of release 3.0 with settings of its own in a folder of its own, and its power |
+| `make r10-src`, `release-synth`, `r10-equiv` | release 1.0's copy with the power-up change, the layout's synthesis with the power-up edit, and the proofs of the final netlist |
+| `make r11-release-src` to `r30-release-src`, `r11-release-synth` to `r30-release-synth` | each release's copy with the power-up change, which its sign-off and benches use, and its synthesized netlist with the power-up edit |
 | `make unit-tests`, `unit-mutants`, `unit-equivalent` | the project's directed test of release 2.1's RTL (every a-priori value at every bit), the same test on each mutant that it must kill, and the proofs that two mutants change no port |
 | `make check-spares CHECK_LAYOUT=...` | the spare clusters and REVISION ties of a final layout against the rules of release 1.2, with the spares in use and the inventory after a change |
 | `make check-masks MASKS_OLD=... MASKS_NEW=...` | the layers whose geometry differs between two GDS files; fails if a base layer differs |
@@ -547,7 +557,7 @@ Verilator, ImageMagick, Python 3 and Tcl are used as installed.
 |---|---|
 | doc/ | specification, interface, design review table, integration notes, release notes |
 | views/ | committed hand-off views of release 1.0, and of releases 1.1 to 3.0 under views/1.1/, views/1.2/, views/1.3/, views/2.0/, views/2.1/ and views/3.0/ |
-| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches, under eco/1.2/, eco/1.3/, eco/2.0/, eco/2.1/ and eco/3.0/ those of releases 1.2 to 3.0, and under eco/1.3/faults/, eco/2.0/faults/, eco/2.1/faults/ and eco/3.0/faults/ the faults that each sign-off plants |
+| eco/ | the release 1.1 changes to RTL, model, testbench and bench list, as patches, under eco/1.2/, eco/1.3/, eco/2.0/, eco/2.1/ and eco/3.0/ those of releases 1.2 to 3.0, under eco/power_up/ the power-up change of every release (its RTL patch, and the bench and run list patches of each release's bench), and under eco/1.3/faults/, eco/2.0/faults/, eco/2.1/faults/ and eco/3.0/faults/ the faults that each sign-off plants |
 | rtl/ | SystemVerilog of the macro, one module per file |
 | sim/ | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | model/ | bit-exact reference model, and the generator of its tables |
