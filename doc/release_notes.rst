@@ -46,6 +46,10 @@ instances and what was not checked.
 Targets and measured figures
 ----------------------------
 
+The table gives the figures of the release run before the power-up change;
+those of the record run with the change are in the section Silver-MDET
+power-up change.
+
 =============================================== ============================ ====================================
 Target                                          Limit                        Release run
 =============================================== ============================ ====================================
@@ -151,6 +155,10 @@ and FF, SDC of both modes, parent budgets) and built by ``make r11-views`` in
 Targets and measured figures
 ----------------------------
 
+The table gives the figures of the release run before the power-up change;
+those of the record run with the change are in the section Silver-MDET
+power-up change.
+
 =============================================== ============================ ====================================
 Target                                          Limit                        Release 1.1 run
 =============================================== ============================ ====================================
@@ -249,6 +257,10 @@ and FF, SDC of both modes, parent budgets) and built by ``make r12-views`` in
 
 Targets and measured figures
 ----------------------------
+
+The table gives the figures of the release run before the power-up change;
+those of the record run with the change are in the section Silver-MDET
+power-up change.
 
 =============================================== ============================ ====================================
 Target                                          Limit                        Release 1.2 run
@@ -350,6 +362,10 @@ checksums::
 
 Targets and measured figures
 ----------------------------
+
+The table gives the figures of the release run before the power-up change;
+those of the record run with the change are in the section Silver-MDET
+power-up change.
 
 =============================================== ============================ ====================================
 Target                                          Limit                        Release 1.3 run
@@ -471,6 +487,10 @@ the bench corrections, which change no input of synthesis or layout.
 Targets and measured figures
 ----------------------------
 
+The table gives the figures of the release run before the power-up change;
+those of the record run with the change are in the section Silver-MDET
+power-up change.
+
 =============================================== ============================ ====================================
 Target                                          Limit                        Release 2.0 run
 =============================================== ============================ ====================================
@@ -570,6 +590,10 @@ The LEF equals release 2.0's but for its first line. Their checksums::
 
 Targets and measured figures
 ----------------------------
+
+The table gives the figures of the release run before the power-up change;
+those of the record run with the change are in the section Silver-MDET
+power-up change.
 
 =============================================== ============================ ====================================
 Target                                          Limit                        Release 2.1 run

@@ -40,38 +40,38 @@ mdet_r12,bench_re_per_kcycle,500
 mdet_r12,bench_sign1_batch_cycles,1798
 mdet_r12,bench_sign1_latency_cycles,20
 mdet_r12,bench_sign1_re_per_kcycle,500
-mdet_r12,cell_area_um2,7223.15
+mdet_r12,cell_area_um2,7225.31
 mdet_r12,core_area_um2,27436.6
 mdet_r12,die_area_um2,28926.1
-mdet_r12,excepted_endpoints,56
+mdet_r12,excepted_endpoints,58
 mdet_r12,exceptions,10
-mdet_r12,hold_slack_ns,0.006467
+mdet_r12,hold_slack_ns,0.006503
 mdet_r12,max_delays_ns,0.8888
 mdet_r12,period_ns,0.8888
-mdet_r12,power_mw,74.1286
-mdet_r12,setup_slack_ns,0.016238
-mdet_r12,synth_cells,41208
-mdet_r12,timed_endpoints,32980
-mdet_r12,wire_length_um,315530
+mdet_r12,power_mw,74.1324
+mdet_r12,setup_slack_ns,0.016252
+mdet_r12,synth_cells,41225
+mdet_r12,timed_endpoints,32992
+mdet_r12,wire_length_um,315480
 mdet_r13,bench_batch_cycles,1798
 mdet_r13,bench_latency_cycles,20
 mdet_r13,bench_re_per_kcycle,500
 mdet_r13,bench_sign1_batch_cycles,1798
 mdet_r13,bench_sign1_latency_cycles,20
 mdet_r13,bench_sign1_re_per_kcycle,500
-mdet_r13,cell_area_um2,7223.15
+mdet_r13,cell_area_um2,7225.31
 mdet_r13,core_area_um2,27436.6
 mdet_r13,die_area_um2,28926.1
-mdet_r13,excepted_endpoints,60
+mdet_r13,excepted_endpoints,62
 mdet_r13,exceptions,10
-mdet_r13,hold_slack_ns,0.006456
+mdet_r13,hold_slack_ns,0.006492
 mdet_r13,max_delays_ns,0.8888
 mdet_r13,period_ns,0.8888
-mdet_r13,power_mw,74.1401
-mdet_r13,setup_slack_ns,0.016238
-mdet_r13,synth_cells,41351
-mdet_r13,timed_endpoints,33012
-mdet_r13,wire_length_um,315979
+mdet_r13,power_mw,74.1438
+mdet_r13,setup_slack_ns,0.016252
+mdet_r13,synth_cells,41368
+mdet_r13,timed_endpoints,33024
+mdet_r13,wire_length_um,315936
 mdet_r20,bench_batch_cycles,1798
 mdet_r20,bench_latency_cycles,20
 mdet_r20,bench_re_per_kcycle,500

@@ -80,7 +80,7 @@ estimates.
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 0.8888 ns, slack at least 0 | +16.2 ps | sign-off, slack |
 | Hold at SS and FF, 8 ps uncertainty, both modes | slack at least 0 | +6.5 ps (FF), +20.6 ps (SS) | sign-off, slack |
 | Fabric clock | 2.0 ns | met | sign-off, slack |
-| Scan shift mode | 100 MHz, 32 chains | met; 32 chains of 244 to 245 flops shift on the final netlist | sign-off, slack; `make scan-shift` |
+| Scan shift mode | 100 MHz, 32 chains | met; 32 chains of 244 to 245 flops shift on the final netlist (16 of each) | sign-off, slack; `make scan-shift` |
 | Port budgets (356, 356, 444 ps, AHB-Lite 1.1 ns) | as stated | met | sign-off, sdc and slack |
 | Registers on port paths | within 30 ps of the mean arrival | 8.7 ps; clock skew 28.2 ps | sign-off, clocks |
 | SRAM clock pins against the registers' mean | within 30 ps at SS and FF | 8.5 ps (SS), 16.9 ps (FF) | `make check-clocks` |
@@ -112,7 +112,7 @@ release 1.0:
 | Core clock, setup at SS | slack at least 0 | +16.2 ps | sign-off, slack |
 | Hold at SS and FF, both modes | slack at least 0 | +6.5 ps (FF), +13.0 ps (SS) | sign-off, slack |
 | Throughput, latency, batch cycles under SIGN = 1 | equal to SIGN = 0 | 500, 20, 1,798 under both | bench, test=workload |
-| Scan shift | 32 balanced chains | 26 chains of 245 and 6 of 246 shift on the ECO netlist | `make r11-scan` |
+| Scan shift | 32 balanced chains | 23 chains of 245 and 9 of 246 shift on the ECO netlist | `make r11-scan` |
 | Start cells moved or removed | none | none; 1,151 cells added, 1,637 nets rerouted | sign-off, frozen and goals |
 | Equivalence of the ECO netlist with the patched RTL | proved | proved in two steps | sign-off, equiv; `make r11-equiv` |
 | Power on the workload | none | 74.13 mW at TT | sign-off, power |
@@ -123,32 +123,34 @@ release 1.0:
 
 ## Release 1.2
 
-Release 1.2 is built from commit 24489fe by `make release-1.2` on a clean
-clone with an empty build folder (runs/, record Release 1.2 run). It gave
-SIGNOFF PASS in its configuration signoff/mdet_r12.toml, frozen, equiv and
-goals included, and in the run with the release bars. Rows that differ from
-release 1.1:
+Release 1.2 is the ECO stage of commit 24489fe on release 1.1's layout with
+the power-up change, built from commit bb0fb5c. Its configuration
+signoff/mdet_r12.toml gave SIGNOFF PASS with `--record` on that layout,
+frozen, equiv and goals included (30 checks passed; runs/, record Power-up
+change); the release bars were not run again after the change. Rows that
+differ from release 1.1:
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
 | REVISION | 0x00000102, bits 15 to 0 settable by metal | 0x0102 from 16 tie pairs, each reaching only its own bit | `make check-spares`; bench, test=registers and reset_access |
-| Spare cells | about 2% of placed cells | 962 in 50 complete clusters, 1.93% of 49,924 | `make check-spares` |
-| Reach of a complete cluster | every standard cell within 20 um | worst 18.9 um; every spare within 7.75 um of its cluster's centre | `make check-spares` |
+| Spare cells | about 2% of placed cells | 962 in 50 complete clusters, 1.93% of 49,941 | `make check-spares` |
+| Reach of a complete cluster | every standard cell within 20 um | worst 18.90 um; every spare within 7.75 um of its cluster's centre | `make check-spares` |
 | Spare connections | inputs and clocks tied, outputs open, no scan chain, dont_touch | 1,998 inputs and 112 clocks tied, 862 outputs open, all marked | `make check-spares` |
-| Start cells moved or removed, clock tree | none, kept | none, kept; 994 cells added (sign-off count), 207 nets rerouted | sign-off, frozen and goals |
-| Path groups, SS and FF | lose at most 3 ps or explained | worst loss 1.2 ps | `make r12-report` |
-| Views in a parent | within 5 ps per group | 31 of 32; a-priori input setup at SS 6.3 ps (open) | `make check-views` |
+| Start cells moved or removed, clock tree | none, kept | none, kept; 994 cells added (sign-off count), 205 nets rerouted | sign-off, frozen and goals |
+| Path groups, SS and FF | lose at most 3 ps or explained | worst loss 1.2 ps (before the power-up change; not run again) | `make r12-report` |
+| Views in a parent | within 5 ps per group | 31 of 32 within 2.0 ps; a-priori input setup at SS 5.6 ps (open) | `make check-views` |
 | Equivalence of the ECO netlist with the patched RTL | proved | proved in two steps | sign-off, equiv; `make r12-equiv` |
 | Power on the workload | none | 74.13 mW at TT, of which the spares leak 0.14 uW | sign-off, power |
 | SLVT share | at most 35% | 13.4% of 49,924 placed cells | threshold check |
 
 ## Release 1.3
 
-Release 1.3 is built from commit e7c79c2 by `make release-1.3` on a clean
-clone with an empty build folder (runs/, record Release 1.3 run). It gave
-SIGNOFF PASS in its configuration signoff/mdet_r13.toml, frozen, equiv,
-goals and the planted fault included, and in the run with the release bars.
-Rows that differ from release 1.2:
+Release 1.3 is the metal-only stage of commit e7c79c2 on release 1.2's
+layout with the power-up change, built from commit bb0fb5c. Its
+configuration signoff/mdet_r13.toml gave SIGNOFF PASS with `--record` on
+that layout, frozen, equiv, goals and the planted fault included (31 checks
+passed; runs/, record Power-up change); the release bars were not run again
+after the change. Rows that differ from release 1.2:
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
@@ -157,12 +159,13 @@ Rows that differ from release 1.2:
 | Masks | metal and via layers only | M2 to M7 and V1 to V6; no base layer, M1, M8 or M9 | `make check-masks` |
 | Cells added, removed, moved, resized; nets routed | none; those of the change | none placed (1 and 1 by the sign-off's count, see below), 0, 0; 79 nets | sign-off, frozen and goals |
 | Base layers, M8, M9 and their vias, clock tree | unchanged | unchanged; 8 new sinks on two ungated leaves | sign-off, frozen |
-| Spares used, inventory | from release 1.2's clusters | 32 used, 930 free; 53 cells without a complete cluster within 20 um | `make check-spares` |
-| Hold at SS and FF, both modes | slack at least 0 | +6.5 ps (FF), +13.0 ps (SS) | sign-off, slack |
-| Scan shift | 32 balanced chains | 18 chains of 245 and 14 of 246 shift on the 1.3 netlist | `make r13-scan` |
-| Path groups, SS and FF | lose at most 3 ps or explained | three groups lose more, each by the new logic, with at least 438 ps left | `make r13-report` |
+| Spares used, inventory | from release 1.2's clusters | 32 used, 930 free; 58 cells without a complete cluster within 20 um | `make check-spares` |
+| Hold at SS and FF, both modes | slack at least 0 | +6.5 ps (FF), +14.1 ps (SS) | sign-off, slack |
+| Scan shift | 32 balanced chains | 15 chains of 245 and 17 of 246 shift on the 1.3 netlist | `make r13-scan` |
+| Path groups, SS and FF | lose at most 3 ps or explained | three groups lose more, each by the new logic, with at least 438 ps left (before the power-up change; not run again) | `make r13-report` |
 | Views in a parent | within 5 ps per group | 32 of 32, worst 1.6 ps | `make check-views` |
 | Power on the workload | none | 74.14 mW at TT | sign-off, power |
+| Mutants, default draw | 85% and 70% in control | 30 of 30 and 20 of 20 | sign-off, mutants |
 
 ## Release 2.0
 
@@ -195,15 +198,15 @@ both clock periods (runs/, record Release 2.0 bench correction).
 | Planted faults | caught | 3 of 3; a batch started one cycle late fails the "at once" check (bench's source) and the `in_ready` check (block) | sign-off, faults |
 | Throughput, latency, batch cycles, both conventions | 495, 24, 1,831 | 500, 20, 1,798, RTL and final netlist | sign-off, bench and gatesim |
 | REVISION | 0x00000200 from tie pairs | 0x0200 from the ties | `make check-spares REVISION_BITS=0x0200`; bench |
-| Spares | about 2%, every cell within 20 um | 962 in 50 clusters, 1.93% of 49,936 cells, @R20REACH@ um; fails with 0x0103 | `make check-spares` |
+| Spares | about 2%, every cell within 20 um | 962 in 50 clusters, 1.93% of 49,936 cells, 19.01 um; fails with 0x0103 | `make check-spares` |
 | Power-up with both resets at their minimum length | `in_ready` low and CONFIGURED clear until a commit | held in `reset_order` and both power-up orders, on the RTL, both netlists and four-state | sign-off, bench and gatesim; `make r20-xcheck` |
 | Equivalence | proved | sign-off's equiv and rtl; the project's two proofs | sign-off; `make r20-equiv` |
 | Scan shift, four-state | 32 chains; no unknown | 32 passed; 6 passed | `make r20-scan`, `make r20-xcheck` |
 | Port registers, drop, SLVT | 30 ps, 2.5%, 35% | 14.0 ps, 1.93%, 21.5% | sign-off; threshold check |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off, coverage |
 | Mutants | 85% and 70% in control | 29 of 30 and 20 of 20 (default draw); seeds 2, 3 and 4 gave 29 of 30 and 17, 19, 19 of 20 before the power-up change and were not drawn again | sign-off, mutants; `--only mutants --seed N` |
-| Views in a parent | within 5 ps per group | 32 of 32, worst @R20VIEWS@ ps | `make check-views` |
-| Power on the workload | none | 77.65 mW at TT (release 1.3: @R13PWR@ mW), 699.5 nJ | sign-off, power |
+| Views in a parent | within 5 ps per group | 32 of 32, worst 1.8 ps | `make check-views` |
+| Power on the workload | none | 77.65 mW at TT (release 1.3: 74.14 mW), 699.5 nJ | sign-off, power |
 
 Known for release 2.0:
 
@@ -446,7 +449,7 @@ Open and known weak points:
   no gap, as in every release; the bench's strict `busy_level` run fails on it
   and is kept outside the sign-off's runs (doc/design_review.rst, row 32).
   DONE is the flag for the end of a batch.
-- After release 1.3, 53 standard cells have no complete spare cluster within
+- After release 1.3, 58 standard cells have no complete spare cluster within
   20 um, since c00, c01, c06 and c49 are partly used.
 - Completions in the last 8 `hclk` and 8 `clk` cycles before a core reset
   takes effect may be lost, as the specification states. The bench excuses
