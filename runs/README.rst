@@ -69,6 +69,13 @@ Release 3.0 floorplan 1 sign-off        +13.6    0        +6.6      0        0  
 Release 3.0 run 3       clock tree                                                          Release 3.0 floorplan
 Release 3.0 floorplan 2 sign-off        +16.5    0        +8.1      0        0              Release 3.0 floorplan
 Release 3.0, record     sign-off        +13.8    0        +7.6      0        0   13,914     Release 3.0 sign-off
+Power-up, 3.0 record    sign-off        +13.8    0        +7.6      0        0   13,916     Power-up change
+Power-up, 2.1 record    sign-off        +7.2     0        +6.7      0        0   13,899     Power-up change
+Power-up, 2.0 record    sign-off        +15.1    0        +6.3      0        0   13,583     Power-up change
+Power-up, 1.3 record    sign-off        +16.3    0        +6.5      0        0   13,631     Power-up change
+Power-up, 1.2 record    sign-off        +16.3    0        +6.5      0        0   13,631     Power-up change
+Power-up, 1.1 record    sign-off        +16.2    0        +6.5      0        0   13,508     Power-up change
+@R10ROW@
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been
@@ -125,3 +132,10 @@ flow there. Release 3.0 floorplan 2 passed every check of the sign-off but
 the power goal (29.22 mW), and Release 3.0, record is the whole sign-off of
 the third floorplan with ``--record`` on commit 4bf2576, which failed the
 power goal alone (29.12 mW, record Release 3.0 sign-off).
+
+The Power-up rows are the whole sign-off of each configuration with
+``--record`` on the layouts of commit bb0fb5c, which carry the power-up
+change, one run at a time on the working machine; their area is the flow's
+design area of the final layout. A first set of these runs, two at a time,
+ended when the machine ran out of memory, and the runs of release 3.0 and
+1.0 before it found the faults that the record Power-up change lists.

@@ -101,25 +101,26 @@ estimates.
 
 ## Release 1.1
 
-Release 1.1 is built from commit 328c3da by one run of `make release-1.1` on
-a clean clone with an empty build folder (runs/, record Release 1.1 run). It
-gave SIGNOFF PASS in the ECO configuration signoff/mdet_eco.toml, frozen and
-equiv included, and in the run with the release bars. Rows that differ from
+Release 1.1 is the ECO stage of commit 328c3da on release 1.0's layout with
+the power-up change, built from commit bb0fb5c. The ECO configuration
+signoff/mdet_eco.toml gave SIGNOFF PASS with `--record` on that layout,
+frozen and equiv included (30 checks passed; runs/, record Power-up change);
+the release bars were not run again after the change. Rows that differ from
 release 1.0:
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
 | Core clock, setup at SS | slack at least 0 | +16.2 ps | sign-off, slack |
-| Hold at SS and FF, both modes | slack at least 0 | +6.5 ps (FF), +13.0 ps (SS) | sign-off, slack |
+| Hold at SS and FF, both modes | slack at least 0 | +6.5 ps (FF), +14.1 ps (SS) | sign-off, slack |
 | Throughput, latency, batch cycles under SIGN = 1 | equal to SIGN = 0 | 500, 20, 1,798 under both | bench, test=workload |
 | Scan shift | 32 balanced chains | 23 chains of 245 and 9 of 246 shift on the ECO netlist | `make r11-scan` |
-| Start cells moved or removed | none | none; 1,151 cells added, 1,637 nets rerouted | sign-off, frozen and goals |
+| Start cells moved or removed | none | none; 1,151 cells added, 1,652 nets rerouted (sign-off count) | sign-off, frozen and goals |
 | Equivalence of the ECO netlist with the patched RTL | proved | proved in two steps | sign-off, equiv; `make r11-equiv` |
 | Power on the workload | none | 74.13 mW at TT | sign-off, power |
 | Static drop per rail | at most 2.5% | 1.85% | sign-off, ir |
-| SLVT share | at most 35% | 13.7% of 48,914 placed cells | threshold check |
+| SLVT share | at most 35% | 13.7% of 48,931 placed cells | threshold check |
 | Mutants, default draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off, mutants |
-| Views in a parent | within 5 ps per group | 31 of 32; a-priori input setup at SS 7.2 ps (open) | `make check-views` |
+| Views in a parent | within 5 ps per group | 31 of 32 within 1.8 ps; a-priori input setup at SS 6.5 ps (open) | `make check-views` |
 
 ## Release 1.2
 
@@ -364,6 +365,23 @@ the kept port buffers, the slot's outline rule). The layouts up to the
 flow's finish rebuild as before the power-up change; the final layouts and
 their checksums are those of the release notes.
 
+Closed for the power-up change: the RTL change in every release, reviewed
+before any layout (doc/design_review.rst, rows 59 to 62); the interface's
+rule that the resets overlap at power-up and after scan shift, and the loss
+of a commit cut by a fabric reset just after a core reset; the bench test
+`reset_order` and the power-up orders `+power_up=core_first` and
+`+power_up=hclk_late` in the benches of all releases, which fail on the
+copies without the change and pass with it, in the sign-off's runs and in
+the four-state check; the power-up stage on the finished layouts of
+releases 1.0, 2.0, 2.1 and 3.0, with no cell moved, and the ECOs of 1.1 to
+1.3 on 1.0's changed layout; the sign-off of every configuration with
+`--record`, the project's checks of every release and the views rebuilt
+(runs/, record Power-up change). Open for the power-up change: `make
+signoff` on a clean clone, the release bars of releases 1.0 to 2.1, the
+mutant draws of other seeds, and a direct proof of the changed RTL against
+the edited netlist, which ran out of its budget; the sign-off's rtl check
+stands for it.
+
 Closed for release 3.0: where release 2.1's area and routes go, the outline
 derived from them with its own rule (the largest core that the slot holds,
 56.0% starting utilization, width over height 1.603), the drop analysed on
@@ -493,10 +511,10 @@ early sign-off run, and the same for releases 2.1 and 3.0 (`make r21-ci`,
 `make r30-ci`, the latter with the floorplan check of the slot); last,
 the project's directed test of release 2.1 with the mutants it must kill
 and the proofs of two mutants (`make unit-mutants`, `make
-unit-equivalent`). It took 1,198 s on a clean clone of commit 78bdca5
-with an empty HOME and no other runs on the machine, and 1,895 s on a clean
-clone of commit f281950 beside a run of `make signoff` and one of `make
-release-3.0` (runs/, record Release 3.0 sign-off).
+unit-equivalent`). It passed in 2,110 s on a clean clone of commit 17b02b4
+with an empty HOME, beside whole sign-off runs (runs/, record Power-up
+change), and took 1,198 s alone on a clean clone of commit 78bdca5 before
+the power-up change.
 
 | Command | What it does |
 |---|---|
