@@ -26,13 +26,15 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# the stage adds three flip-flops, six gates and the eight buffers before
+# the new first stage; the sign-off counts 26 nets as routed again
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 17
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 26
 
 # bump sites of the specification's power grid, as points on the M9 straps
 # under each pad; made by scripts/bump_sources.tcl from the final layout

@@ -68,12 +68,13 @@ runs/, record Power-up change.
 
 ## Targets and results
 
-Release 1.0 is built from commit d0813df. Its figures come from one run of
-`make release` on a clean clone of that commit with an empty build folder
-(runs/, record Release run), unless the row names another run. The layout is
-the same, byte for byte, as that of whole run 9. Timing on paths through the
-SRAMs, their power and the drop rest on the SRAMs' typical views and are
-estimates.
+Release 1.0 is the layout of commit d0813df's frozen RTL and scripts, the
+same up to its finish, byte for byte, as that of whole run 9, with the
+power-up stage after it, built from commit bb0fb5c. Its figures come from
+the record run of signoff/mdet.toml on that layout and the project's checks
+on it (runs/, record Power-up change), unless the row names another run.
+Timing on paths through the SRAMs, their power and the drop rest on the
+SRAMs' typical views and are estimates.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
@@ -88,8 +89,8 @@ estimates.
 | Latency, `latency_cycles` | at most 24 | 20, asserted for every RE on the RTL and the final netlist | bench and gate simulation, test=workload |
 | Batch of 256 REs, 3 passes, `batch_cycles` | 1,831 for two carriers of data REs | 1,798 at a decoder turnaround of 100 cycles | bench, test=workload |
 | Static drop per rail, SRAMs at 2.5 mW | at most 2.5% | 1.85% | sign-off, ir |
-| Power on the workload | none | 73.46 mW at TT | sign-off, power |
-| SLVT share | at most 35% of cells | 14.1% of 47,763 placed cells | `make signoff-1.0`, threshold check |
+| Power on the workload | none | 73.47 mW at TT | sign-off, power |
+| SLVT share | at most 35% of cells | 14.0% of 47,780 placed cells | `make signoff-1.0`, threshold check |
 | Die area | 28,400 to 29,000 um2 | 28,926 um2 | sign-off, goals |
 | Starting utilization, outline | 46%, 1.6 : 1 | 46.5% after global placement; core 209.52 x 130.95 um | `make ci-flow` |
 | Global routing | no overflow | 0 | flow, global route |
@@ -97,7 +98,7 @@ estimates.
 | DRC and LVS | no class of error beyond a stock block's | pass | sign-off, drc and lvs |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off, coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, mutants |
-| Views in a parent against the flat sign-off | within 5 ps per group | 31 of 32 within 2.5 ps; a-priori input setup at SS 8.2 ps (open) | `make check-views` |
+| Views in a parent against the flat sign-off | within 5 ps per group | 31 of 32 within 1.5 ps; a-priori input setup at SS 7.2 ps (open) | `make check-views` |
 
 ## Release 1.1
 
@@ -452,11 +453,12 @@ the cover abstract LEF of all releases and its check.
 Open and known weak points:
 
 - The views check misses its 5 ps bound at the setup of the a-priori inputs
-  at SS in releases 1.0 to 1.2: 94.8 ps in the parent against 102.9 ps flat,
-  94.6 against 101.7 ps, and 95.0 against 101.3 ps. The router wrote those
-  views timing the two inputs of an AO332x1 on one net as switching together,
-  5.3 ps more than the sign-off's timer. The released views stay as they are;
-  release 1.3's time each input alone and pass.
+  at SS in releases 1.0 to 1.2: 94.8 ps in the parent against 102.0 ps flat,
+  95.1 against 101.6 ps, and 95.3 against 100.8 ps, on the layouts with the
+  power-up change. The router writes those views timing the two inputs of an
+  AO332x1 on one net as switching together, more than the sign-off's timer.
+  The views of these releases are made as when they were released; release
+  1.3's and later time each input alone and pass.
 - The sign-off counts a cell only while a pin of it is on a net. It reports
   the high tie of REVISION bit 0 as added and the low tie as removed in
   release 1.3, though both keep their places (base_layers finds no change),
