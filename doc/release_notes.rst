@@ -806,4 +806,25 @@ What changed
 - The GDS, netlist and SPEF checksums in the sections above are those of
   the changed layouts, built from commit bb0fb5c.
 
-@RELEASE_TABLE@
+Targets and measured figures
+----------------------------
+
+The record run of each configuration on the layouts with the change, one
+at a time on the working machine (runs record Power-up change), gave these
+figures. Setup is at SS in ``func``, hold the worst of both modes at FF and
+at SS, power and energy on the workload at TT, drop the worse rail. Release
+2.1 and 3.0 are open on their standard cells' power goals alone (28.55 and
+29.13 mW). In each release the four-state check passed six runs, the
+power-up orders among them, and scan shift 32 chains.
+
+======= ======= ======== ============== ========== =========== ===== =============== ================
+Release Verdict Setup SS Hold FF, SS    Power (mW) Energy (nJ) Drop  Lines, branches Mutants, control
+======= ======= ======== ============== ========== =========== ===== =============== ================
+1.0     PASS    +16.2 ps +6.5, +20.6 ps 73.47      356.5       1.85% 100%, 100%      28/30, 20/20
+1.1     PASS    +16.2 ps +6.5, +14.1 ps 74.13      710.8       1.85% 100%, 100%      30/30, 20/20
+1.2     PASS    +16.3 ps +6.5, +14.1 ps 74.13      710.8       1.85% 100%, 100%      30/30, 20/20
+1.3     PASS    +16.3 ps +6.5, +14.1 ps 74.14      710.9       1.85% 100%, 100%      30/30, 20/20
+2.0     PASS    +15.1 ps +6.3, +17.4 ps 77.65      699.5       1.93% 100%, 100%      29/30, 20/20
+2.1     OPEN    +7.2 ps  +6.7, +20.1 ps 75.74      682.3       1.92% 100%, 100%      29/30, 20/20
+3.0     OPEN    +13.8 ps +7.6, +20.8 ps 76.30      687.4       1.36% 100%, 100%      29/30, 20/20
+======= ======= ======== ============== ========== =========== ===== =============== ================

@@ -75,7 +75,7 @@ Power-up, 2.0 record    sign-off        +15.1    0        +6.3      0        0  
 Power-up, 1.3 record    sign-off        +16.3    0        +6.5      0        0   13,631     Power-up change
 Power-up, 1.2 record    sign-off        +16.3    0        +6.5      0        0   13,631     Power-up change
 Power-up, 1.1 record    sign-off        +16.2    0        +6.5      0        0   13,508     Power-up change
-@R10ROW@
+Power-up, 1.0 record    sign-off        +16.2    0        +6.5      0        0   13,368     Power-up change
 ======================= =============== ======== ======== ========= ======== === ========== ================
 
 Whole run 1 also reported DRC and LVS as errors, because the GDS had been

@@ -2,38 +2,38 @@ name,figure,value
 mdet,bench_batch_cycles,1798
 mdet,bench_latency_cycles,20
 mdet,bench_re_per_kcycle,500
-mdet,cell_area_um2,7080.49
+mdet,cell_area_um2,6962.04
 mdet,core_area_um2,27436.6
 mdet,die_area_um2,28926.1
-mdet,excepted_endpoints,54
+mdet,excepted_endpoints,56
 mdet,exceptions,10
-mdet,hold_slack_ns,0.006808
+mdet,hold_slack_ns,0.006494
 mdet,max_delays_ns,0.8888
 mdet,period_ns,0.8888
-mdet,power_mw,73.5825
-mdet,setup_slack_ns,0.023856
-mdet,synth_cells,40417
-mdet,timed_endpoints,32878
-mdet,wire_length_um,301771
+mdet,power_mw,73.4689
+mdet,setup_slack_ns,0.016232
+mdet,synth_cells,40434
+mdet,timed_endpoints,32890
+mdet,wire_length_um,300656
 mdet_eco,bench_batch_cycles,1798
 mdet_eco,bench_latency_cycles,20
 mdet_eco,bench_re_per_kcycle,500
 mdet_eco,bench_sign1_batch_cycles,1798
 mdet_eco,bench_sign1_latency_cycles,20
 mdet_eco,bench_sign1_re_per_kcycle,500
-mdet_eco,cell_area_um2,7100.8
+mdet_eco,cell_area_um2,7102.95
 mdet_eco,core_area_um2,27436.6
 mdet_eco,die_area_um2,28926.1
-mdet_eco,excepted_endpoints,56
+mdet_eco,excepted_endpoints,58
 mdet_eco,exceptions,10
-mdet_eco,hold_slack_ns,0.006459
+mdet_eco,hold_slack_ns,0.006495
 mdet_eco,max_delays_ns,0.8888
 mdet_eco,period_ns,0.8888
-mdet_eco,power_mw,74.1265
-mdet_eco,setup_slack_ns,0.016216
-mdet_eco,synth_cells,42000
-mdet_eco,timed_endpoints,32980
-mdet_eco,wire_length_um,314784
+mdet_eco,power_mw,74.1303
+mdet_eco,setup_slack_ns,0.01623
+mdet_eco,synth_cells,42017
+mdet_eco,timed_endpoints,32992
+mdet_eco,wire_length_um,314735
 mdet_r12,bench_batch_cycles,1798
 mdet_r12,bench_latency_cycles,20
 mdet_r12,bench_re_per_kcycle,500

@@ -339,10 +339,21 @@ The whole sign-off of each configuration ran with `--record` on the working
 machine, one at a time, and the project's checks of each release ran on its
 layout (runs/, record Power-up change):
 
-@STATUS_TABLE@
+| Release | Configuration | Verdict | Passed | Open or failed | Setup at SS (ps) | Hold FF, SS (ps) | Power (standard cells), mW | Drop |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | signoff/mdet.toml | SIGNOFF PASS | 30 | none | +16.2 | +6.5, +20.6 | 73.47 (27.92) | 1.85% |
+| 1.1 | signoff/mdet_eco.toml | SIGNOFF PASS | 30 | none | +16.2 | +6.5, +14.1 | 74.13 (28.58) | 1.85% |
+| 1.2 | signoff/mdet_r12.toml | SIGNOFF PASS | 30 | none | +16.3 | +6.5, +14.1 | 74.13 (28.58) | 1.85% |
+| 1.3 | signoff/mdet_r13.toml | SIGNOFF PASS | 31 | none | +16.3 | +6.5, +14.1 | 74.14 (28.59) | 1.85% |
+| 2.0 | signoff/mdet_r20.toml | SIGNOFF PASS | 31 | none | +15.1 | +6.3, +17.4 | 77.65 (30.50) | 1.93% |
+| 2.1 | signoff/mdet_r21.toml | SIGNOFF OPEN | 30 | goals | +7.2 | +6.7, +20.1 | 75.74 (28.55) | 1.92% |
+| 3.0 | signoff/mdet_r30.toml | SIGNOFF OPEN | 30 | goals | +13.8 | +7.6, +20.8 | 76.30 (29.13) | 1.36% |
 
-`make signoff` and the release bars were not run on a clean clone after the
-change. Releases 2.1 and 3.0 are not signed off on power, and their goals
+The release bars of release 3.0 (`signoff run signoff/mdet_r30.toml
+--release`) passed 31 checks, the record among them, and failed the power
+goal alone, as that goal is open. `make signoff`, and the release bars of
+releases 1.0 to 2.1, were not run after the change, and no clean-clone run
+of the sign-off was made after it. Releases 2.1 and 3.0 are not signed off on power, and their goals
 stand in signoff/pending. In releases 1.0 to 1.2 the check of the views in a
 parent misses at one group, as before the change, and that miss stands in
 signoff/pending too, so `make signoff`, `make release`, `make release-1.1`,
