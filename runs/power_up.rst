@@ -137,5 +137,8 @@ views misses of releases 1.0 to 1.2 (7.2, 6.5 and 5.6 ps against the bound
 of 5 ps, signoff/pending). Both proofs of each release's two-step
 equivalence were EQUIVALENT.
 
+Continuous integration (.ci/run, empty HOME) passed in 1,189 s on a clean
+clone of commit 09da36f alone on the machine.
+
 Not run: ``make signoff`` on a clean clone, the release bars of releases
 1.0 to 2.1, and mutant draws of other seeds.

@@ -524,10 +524,10 @@ early sign-off run, and the same for releases 2.1 and 3.0 (`make r21-ci`,
 `make r30-ci`, the latter with the floorplan check of the slot); last,
 the project's directed test of release 2.1 with the mutants it must kill
 and the proofs of two mutants (`make unit-mutants`, `make
-unit-equivalent`). It passed in 2,110 s on a clean clone of commit 17b02b4
-with an empty HOME, beside whole sign-off runs (runs/, record Power-up
-change), and took 1,198 s alone on a clean clone of commit 78bdca5 before
-the power-up change.
+unit-equivalent`). It passed in 1,189 s on a clean clone of commit 09da36f
+with an empty HOME and no other runs on the machine, and in 2,110 s on a
+clean clone of commit 17b02b4 beside whole sign-off runs (runs/, record
+Power-up change).
 
 | Command | What it does |
 |---|---|
