@@ -787,7 +787,7 @@ power-up and after scan shift the two resets must overlap, ``rst_n``
 falling before ``hresetn`` rises and ``hresetn`` falling before ``rst_n``
 rises (interface document, section Resets). No port, register or
 documented cycle changes; a commit performed at edge 1 or 2 of a fabric
-reset is lost when ``rst_n`` rose less than six ``clk`` cycles before
+reset may be lost when ``rst_n`` rose less than six ``clk`` cycles before
 ``hresetn`` fell (section Transfers cut by a fabric reset). REVISION keeps
 each release's value.
 
